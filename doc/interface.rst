@@ -1,0 +1,668 @@
+Penarth-LLB interface
+=====================
+
+Penarth-LLB (``llb_bridge``) carries CSI-2 packets over a four-lane,
+full-duplex M-PHY link at HS-G4 rate B. Packets from the camera-control
+fabric are cut into frames, kept for replay until acknowledged and sent on
+the transmit lanes. Frames from the receive lanes are checked, stored and
+delivered as packets on the ISP interface. This document gives what is seen
+at the ports and registers, in enough detail to verify the block from it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain contents
+   * - ``core_clk``
+     - 0.909 ns (1.1 GHz)
+     - 10 ns
+     - link layer, packet ports, read side of the receive lane FIFOs, write side of the transmit lane FIFOs
+   * - ``phy_clk``
+     - 3.430 ns (291.52 MHz)
+     - 10 ns
+     - lane ports, write side of the receive lane FIFOs, read side of the transmit lane FIFOs
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - register ring and the ring copy of every register
+
+The three clocks are asynchronous to each other. Each domain has an
+active-low reset (``core_rst_n``, ``phy_rst_n``, ``ring_rst_n``) that asserts
+asynchronously and is released synchronously to its own clock. A reset also
+holds every crossing that it touches idle, so each reset reaches the other
+domains asynchronously and is released in each of them by that domain's own
+synchronizer.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must stay low for at least four periods of the slowest clock that it
+reaches, with every clock running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Reaches
+     - Minimum low time (functional)
+     - Minimum low time (shift)
+   * - ``core_rst_n``
+     - core, PHY, ring
+     - 40 ns
+     - 40 ns
+   * - ``phy_rst_n``
+     - PHY, core
+     - 14 ns
+     - 40 ns
+   * - ``ring_rst_n``
+     - ring, core
+     - 40 ns
+     - 40 ns
+
+After its release a domain's logic leaves reset within eight periods of its
+own clock. Ports are not ready while the logic behind them is in reset.
+
+What a reset of one domain alone does
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Clears link state, replay and receive buffers, counters and the core
+       copy of the configuration. ``isp_valid`` and ``cam_ready`` are 0 from
+       the first ``core_clk`` edge after the reset asserts until the core has
+       left reset. Both lane FIFO directions are cleared. The transmit lanes
+       send filler rows. The ring copy of the configuration is kept and is
+       sent to the core again after the reset, so configuration written over
+       the ring survives a core reset. Status registers read 0 until the core
+       sends new values. After the reset the link announces a restart
+       (INIT with the restart flag).
+   * - ``phy_rst_n``
+     - Clears the lane registers and both lane FIFO directions.
+       ``phy_tx_valid`` is 0 during the reset. The receiver loses lock and the
+       link goes to DOWN, but sequence numbers, credits, the replay buffer and
+       the receive buffer are kept. The link trains again and resumes without
+       a restart.
+   * - ``ring_rst_n``
+     - Clears the ring node and the ring copy of the configuration to its
+       reset values. ``ring_out_valid`` is 0 during the reset. The core keeps
+       its configuration; no register in the core changes because of a ring
+       reset. After the reset the ring sends its (reset) configuration to the
+       core, so the core takes the reset values once both domains are out of
+       reset.
+
+Ports
+-----
+
+Every port is sampled or launched on the rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``, ``phy_clk``, ``ring_clk``
+     - in
+     - 1
+     - --
+     - clocks
+   * - ``core_rst_n``, ``phy_rst_n``, ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - active-low resets
+   * - ``isp_valid``
+     - out
+     - 1
+     - core
+     - receive packet word valid
+   * - ``isp_ready``
+     - in
+     - 1
+     - core
+     - ISP accepts the word
+   * - ``isp_data``
+     - out
+     - 64
+     - core
+     - packet bytes, byte 0 in bits [7:0]
+   * - ``isp_keep``
+     - out
+     - 8
+     - core
+     - bytes valid, contiguous from bit 0; partial only with ``isp_last``
+   * - ``isp_last``
+     - out
+     - 1
+     - core
+     - last word of a packet
+   * - ``isp_tc``
+     - out
+     - 1
+     - core
+     - traffic class of the packet
+   * - ``isp_error``
+     - out
+     - 1
+     - core
+     - with ``isp_last`` and ``isp_keep`` 0: the packet was cut short by a partner restart
+   * - ``cam_valid``
+     - in
+     - 1
+     - core
+     - transmit packet word valid
+   * - ``cam_ready``
+     - out
+     - 1
+     - core
+     - bridge accepts the word
+   * - ``cam_data``
+     - in
+     - 64
+     - core
+     - packet bytes, byte 0 in bits [7:0]
+   * - ``cam_keep``
+     - in
+     - 8
+     - core
+     - bytes valid; read only with ``cam_last``
+   * - ``cam_last``
+     - in
+     - 1
+     - core
+     - last word of a packet
+   * - ``cam_tc``
+     - in
+     - 1
+     - core
+     - traffic class; read on a packet's first word
+   * - ``phy_rx_data``
+     - in
+     - 128
+     - PHY
+     - lane ``l`` in bits [32l+31:32l], four decoded symbols, symbol 0 in the low byte
+   * - ``phy_rx_ctrl``
+     - in
+     - 16
+     - PHY
+     - bit 4l+b set: symbol b of lane l is a control symbol
+   * - ``phy_rx_valid``
+     - in
+     - 4
+     - PHY
+     - lane ``l`` delivers a word this cycle
+   * - ``phy_tx_data``, ``phy_tx_ctrl``, ``phy_tx_valid``
+     - out
+     - 128, 16, 4
+     - PHY
+     - as the receive lanes; all four valid bits are 1 in every cycle outside a PHY or core reset
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ring
+     - register ring input flit
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ring
+     - register ring output flit
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - --
+     - scan shift enable and test mode, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32
+     - per chain
+     - scan chains; ``scan_out`` is 0 before the chains are stitched
+
+Packet ports
+~~~~~~~~~~~~
+
+Both packet ports use a valid/ready handshake: a word moves in a cycle where
+valid and ready are both 1. Once ``isp_valid`` is 1 the bridge holds the word
+until it moves. A packet is a sequence of words ending with ``last``. Every
+word but the last has all eight bytes valid. On ``cam_*`` the last word's byte
+count is the position of the highest set bit of ``cam_keep`` plus one, and
+``cam_keep`` of 0 counts as 8. ``cam_tc`` of a packet's first word selects its
+class, and later words follow it. The bridge may hold ``cam_ready`` low for
+any time, for example while the class's replay window is full.
+
+``cam_ready`` comes from a register, and ``isp_*`` outputs come straight from
+registers. ``isp_ready`` may be low for any time.
+
+After a core reset the first ``cam_*`` word that moves starts a packet.
+
+Lane mapping
+~~~~~~~~~~~~
+
+A row is the 128 bits of the four lanes in one PHY cycle, and carries two
+64-bit core words. Word 0 of a row is on lanes 0 and 1 (bytes 0 to 3 on lane
+0), word 1 on lanes 2 and 3. The control flag of byte 0 of word 0 is
+``phy_*_ctrl[0]``, that of word 1 is ``phy_*_ctrl[8]``.
+
+The receive lanes may arrive with up to 12 words of skew between the earliest
+and latest lane at ``DESKEW_DEPTH`` = 16 (the tolerance is ``DESKEW_DEPTH`` - 4
+words). A lane may drop ``phy_rx_valid`` in any cycle; the bridge pairs the
+n-th valid word of each lane.
+
+Link layer
+----------
+
+Word types
+~~~~~~~~~~
+
+Every word that is not payload carries one control symbol in byte 0, with
+its flag set, and data in bytes 1 to 7. The symbol gives the word's type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Symbol
+     - Byte 0
+     - Use
+   * - marker
+     - K28.5
+     - 0xBC
+     - alignment; every byte of all four lanes of the row is K28.5 with its flag set
+   * - filler
+     - K28.0
+     - 0x1C
+     - idle word, bytes 1 to 7 zero
+   * - header
+     - K27.7
+     - 0xFB
+     - first word of a data frame
+   * - trailer
+     - K29.7
+     - 0xFD
+     - last word of a data frame
+   * - control
+     - K28.2
+     - 0x5C
+     - acknowledgement and credit word
+   * - INIT
+     - K28.3
+     - 0x7C
+     - link initialisation word
+
+A payload word has no flag set. Outside a marker row at most one flag is set
+in a word, and only on byte 0. A word with another flagged symbol, or flags
+on other bytes, is a symbol error.
+
+Field positions
+~~~~~~~~~~~~~~~
+
+Bits are numbered within the 64-bit word. Unlisted bits are sent as 0 and
+not checked, but are covered by the CRC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Field
+     - Bits
+   * - header
+     - sequence number
+     - [12:8]
+   * - header
+     - class
+     - [13]
+   * - header
+     - start of packet
+     - [14]
+   * - trailer
+     - byte count (1 to 272)
+     - [16:8]
+   * - trailer
+     - end of packet
+     - [17]
+   * - trailer
+     - CRC-16 of the frame
+     - [63:48]
+   * - control, INIT
+     - class 0 next expected sequence
+     - [12:8]
+   * - control, INIT
+     - class 0 NAK
+     - [13]
+   * - control, INIT
+     - class 0 cumulative credit limit
+     - [24:14]
+   * - control, INIT
+     - class 1 next expected sequence
+     - [29:25]
+   * - control, INIT
+     - class 1 NAK
+     - [30]
+   * - control, INIT
+     - class 1 cumulative credit limit
+     - [41:31]
+   * - INIT
+     - restart
+     - [42]
+   * - INIT
+     - partner seen
+     - [43]
+   * - control, INIT
+     - CRC-16 of the word
+     - [63:48]
+
+CRC-16
+~~~~~~
+
+The CRC is CRC-16/CCITT: polynomial 0x1021, preset 0xFFFF, bits of each byte
+taken most significant first, no final inversion. For a data frame it runs
+over bytes 1 to 7 of the header, the valid payload bytes in order (byte 0 of
+each word first) and bytes 1 to 5 of the trailer. For a control or INIT word
+it runs over bytes 1 to 5. The check value of the bytes "123456789" is 0x29B1.
+
+Frames
+~~~~~~
+
+A data frame is a header, 1 to 34 payload words and a trailer. The byte
+count gives the number of valid payload bytes, so the frame has
+ceil(count/8) payload words. Every frame of a packet but the last carries 272
+bytes. The first frame of a packet has start of packet set, the last has end
+of packet set, and a one-frame packet has both. A frame starts in word 0 of a
+row. A control or INIT word may stand in either word of a row, and a row
+holds at most one of them. A word of a row that carries nothing else is a
+filler.
+
+Sequence numbers run modulo 32, separately for each class. Each class has at
+most 16 frames sent and not acknowledged.
+
+Transmit order
+~~~~~~~~~~~~~~
+
+Between frames the transmitter sends, in this order of priority: a marker row
+when one is due, a pending control or INIT word, a replayed frame, a new
+frame. Classes take turns (round robin) for replays and for new frames. A
+frame is never cut, so a marker row that falls due during a frame waits for
+its end. A new frame leaves only when it is covered by credits.
+
+Marker rows
+~~~~~~~~~~~
+
+In TRAIN and INIT a marker row is sent once every 64 rows, with no other
+marker row between. In UP one is sent every 1,024 rows. A marker is
+therefore always isolated: the rows before and after it on each lane are not
+markers. The receiver locks only on isolated markers, so a partner that is
+already sending when the receiver starts, with any skew up to the tolerance,
+gives the true alignment.
+
+Deskew and lock
+~~~~~~~~~~~~~~~
+
+Out of lock, the receiver discards words on each lane until the lane holds a
+marker that follows a non-marker word, then holds that lane. When all four
+lanes hold a marker it locks, and from then on takes one word from each lane
+together. It loses lock when a row has a marker on some lanes and not on the
+others, when no marker has arrived for 2,048 rows, when a held lane's FIFO
+fills before the others reach their marker, or when the PHY domain is reset.
+
+Link states
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Sends
+     - Leaves
+   * - DOWN
+     - filler rows
+     - to TRAIN when link enable (``CONTROL`` bit 0) is 1
+   * - TRAIN
+     - marker rows every 64 rows, fillers between
+     - to INIT when the receiver locks
+   * - INIT
+     - marker rows every 64 rows, INIT words between them (one at least every 8 rows)
+     - to UP on a good INIT word with partner seen set
+   * - UP
+     - frames, control words, marker rows every 1,024 rows
+     - to INIT on a good INIT word with partner seen clear
+
+Loss of lock, a PHY reset or link enable at 0 returns any state to DOWN.
+
+INIT words carry the next expected sequence and the cumulative credit limit
+of each class, the NAK flags as 0, and two flags:
+
+- restart is 1 from a core reset until the end next reaches UP.
+- partner seen is 1 once a good INIT word has been received in this visit to
+  INIT (and always in UP).
+
+The first good INIT word with restart set in each visit to INIT is applied as
+a partner restart. Later ones in the same visit are ignored. Because the lanes
+keep order, every INIT word that the partner sent before it saw us arrives
+before its first word with partner seen set, so a stale restart can't be
+applied after UP is reached.
+
+While UP, a good INIT word with partner seen set is answered by an INIT word
+of ours (partner seen set, restart clear), without a change of state. This
+lets a partner whose copy of our INIT was corrupted reach UP.
+
+On reaching UP from INIT each end takes the partner's expected sequence as
+an acknowledgement and the partner's credit limits, and replays every class
+that has frames not yet acknowledged, from the oldest.
+
+A partner restart discards the replay buffer (counted in ``RESTARTS``),
+restarts transmit and receive sequence numbers at 0, sets the credits sent
+to 0, and drops the rest of an open camera packet up to and including its
+``cam_last`` word. If a received packet of a class is open (its last stored
+frame lacked end of packet), a one-word abort entry is stored behind the
+frames already in the buffer, which leaves the ISP port as a word with
+``isp_last`` and ``isp_error`` set and ``isp_keep`` 0. If the buffer is full
+the entry waits for space. The receive credit limit of each class restarts at
+512 less the words the buffer then holds, waiting abort entries included.
+
+A core reset of our own end clears everything, so the link comes up as after
+power-on, with restart set in its INIT words.
+
+Receiving frames
+~~~~~~~~~~~~~~~~
+
+Frames and control words are taken only in UP. A frame is checked at its
+trailer. For each class the receiver keeps the next expected sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame as received
+     - Action
+   * - CRC, symbol or length error
+     - discard; NAK the class in the header
+   * - sequence equal to expected, fits in the buffer
+     - store, advance the expected sequence, acknowledge
+   * - sequence equal to expected, does not fit
+     - discard; NAK
+   * - sequence ahead of expected (1 to 15 ahead)
+     - discard; NAK
+   * - sequence behind expected (1 to 16 behind)
+     - discard as a duplicate, and send a control word again
+   * - start of packet clear while no packet of the class is open
+     - acknowledge and discard (part of a packet cut by a restart)
+
+A NAK is sent once. The class then sends no further NAK until the expected
+frame has been stored. A control word with a CRC or symbol error is
+discarded; because its fields are cumulative, the next one supersedes it.
+
+The buffer writer never passes the words that the ISP has not yet read. A
+frame's words are written as they arrive, and the write pointer moves past
+them only when the trailer is good.
+
+Acknowledgements and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next expected sequence acknowledges every earlier frame. A control word
+is sent when an acknowledgement, a NAK or a credit limit has changed since
+the last one, or a duplicate has arrived, but at most once in 32 rows, except
+that a new NAK goes at once. While UP a control word is also sent at least
+once every 1,024 rows, so that a lost one is always followed by another.
+
+One credit is one 64-bit word of a class's receive buffer, which holds 512.
+A frame costs its payload words plus one descriptor word. The cumulative
+credit limit is the count of words that the ISP has drained from the class,
+plus 512, modulo 2,048. The sender counts the words of new frames that it
+has sent, modulo 2,048, and sends a frame of n payload words only when the
+limit less that count is at least n + 1.
+
+Replay
+~~~~~~
+
+Each class keeps its frames in 16 slots, by sequence modulo 16, from first
+transmission until acknowledged. A good control word with NAK set for a
+class, or no acknowledgement progress for the replay timeout while frames are
+outstanding, replays the class from its oldest unacknowledged frame, in
+order, before any new frame of that class. The acknowledgement in the same
+word is applied first.
+
+An acknowledgement that names a sequence outside the outstanding range is
+ignored.
+
+Acknowledgement to replay takes at most 11 ``core_clk`` cycles when nothing
+else is being sent: from the control word leaving the receive lane FIFOs to
+the first word of the replayed frame entering the transmit lane FIFOs.
+
+Register ring
+-------------
+
+The ring carries 16-bit flits, one per ``ring_clk`` cycle with
+``ring_in_valid``. A transaction is two flits in consecutive cycles: a header
+and a data flit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - [15]
+     - 1 write, 0 read
+   * - [14]
+     - done
+   * - [13:8]
+     - hop count
+   * - [7:0]
+     - register address
+
+Every node passes every flit on after one ``ring_clk`` cycle, so
+``ring_out`` is ``ring_in`` delayed by one cycle except as follows. A header
+with done clear and hop count 0 is for this node: a write stores the data
+flit into the register and a read replaces the data flit with the register's
+value, and the header leaves with done set. A header with done clear and hop
+count above 0 leaves with the hop count less one. A header with done set
+passes unchanged. A data flit with no header before it passes unchanged. A
+read of an unused address returns 0, and a write to it or to a read-only
+register is ignored; either is still marked done.
+
+Ring reads and writes take effect in the ring copy of the registers at once.
+Configuration moves to the core within 64 ``ring_clk`` cycles of the write.
+Status registers are copied from the core at least once every 64
+``ring_clk`` cycles, so a read returns a value at most that old.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4C42
+     - block identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x0001
+     - [0] link enable
+   * - 0x02
+     - ``REPLAY_TIMEOUT``
+     - RW
+     - 0x0100
+     - replay timeout in units of 16 ``core_clk`` cycles; 0 disables the timer
+   * - 0x03
+     - ``LINK_STATUS``
+     - RO
+     - 0
+     - [1:0] link state (0 DOWN, 1 TRAIN, 2 INIT, 3 UP), [2] receiver locked
+   * - 0x04
+     - ``CRC_ERRORS``
+     - RO
+     - 0
+     - frames and control words discarded for a CRC or symbol error
+   * - 0x05
+     - ``NAKS_SENT``
+     - RO
+     - 0
+     - NAKs sent, both classes
+   * - 0x06
+     - ``REPLAYS``
+     - RO
+     - 0
+     - replays started (NAK or timeout), both classes
+   * - 0x07
+     - ``RESTARTS``
+     - RO
+     - 0
+     - partner restarts applied
+   * - 0x08
+     - ``LOCK_LOSSES``
+     - RO
+     - 0
+     - transitions out of lock
+   * - 0x09
+     - ``DROPPED``
+     - RO
+     - 0
+     - frames discarded as ahead of sequence, duplicate or not fitting
+
+Counters saturate at 0xFFFF and are cleared by a core reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - transmit lanes
+     - marker, control word, replay, new frame due together
+     - the order of "Transmit order"; a frame is never cut
+   * - transmit lanes
+     - both classes with a replay or a new frame
+     - round robin, starting with class 0 after reset
+   * - ISP port
+     - both classes with a stored frame
+     - the class changes only at a packet boundary, round robin between
+       classes that have a whole frame stored
+   * - receive buffer
+     - a write and an ISP read of the same class in one cycle
+     - both proceed; the writer never reaches an unread word
+   * - replay slot
+     - an acknowledgement that frees a slot and a new frame for it in one cycle
+     - the new frame waits one cycle
+   * - ring register
+     - a ring write and a status copy from the core
+     - status registers are read-only, so nothing meets; a write to
+       ``CONTROL`` while an earlier one is moving to the core is sent next
