@@ -241,7 +241,9 @@ class, and later words follow it. The bridge may hold ``cam_ready`` low for
 any time, for example while the class's replay window is full.
 
 ``cam_ready`` comes from a register, and ``isp_*`` outputs come straight from
-registers. ``isp_ready`` may be low for any time.
+registers. ``isp_ready`` may be low for any time. Every ``isp_*`` output is 0
+from the first ``core_clk`` edge after a core reset asserts until a word is
+offered after the reset.
 
 After a core reset the first ``cam_*`` word that moves starts a packet.
 
@@ -499,6 +501,24 @@ trailer. For each class the receiver keeps the next expected sequence.
 A NAK is sent once. The class then sends no further NAK until the expected
 frame has been stored. A control word with a CRC or symbol error is
 discarded; because its fields are cumulative, the next one supersedes it.
+Such words are counted in ``CRC_ERRORS`` in every link state. Flags on bytes
+1 to 7 of a control or INIT word are a symbol error.
+
+The following cases complete the table:
+
+- A frame without end of packet whose byte count is not 272, or whose word
+  count does not match its byte count, has a length error.
+- A header, a flagged word of another type, or a lost word before the
+  trailer ends the open frame with a symbol error (NAK of the class in its
+  header, counted in ``CRC_ERRORS``).
+- Payload and trailer words outside a frame are discarded and not counted.
+- A frame with start of packet set while a packet of its class is open is
+  stored as a continuation.
+- A frame without start of packet while no packet is open is acknowledged
+  whether or not it fits, is not counted in ``DROPPED``, and re-arms the NAK.
+- A frame of a class whose abort entry is still waiting does not fit.
+- A frame that is open when the link leaves UP, or at a partner restart, is
+  discarded with no NAK and no count.
 
 The buffer writer never passes the words that the ISP has not yet read. A
 frame's words are written as they arrive, and the write pointer moves past
@@ -516,9 +536,14 @@ once every 1,024 rows, so that a lost one is always followed by another.
 One credit is one 64-bit word of a class's receive buffer, which holds 512.
 A frame costs its payload words plus one descriptor word. The cumulative
 credit limit is the count of words that the ISP has drained from the class,
-plus 512, modulo 2,048. The sender counts the words of new frames that it
-has sent, modulo 2,048, and sends a frame of n payload words only when the
-limit less that count is at least n + 1.
+plus 512, modulo 2,048. A word counts as drained when it is read from the
+buffer, descriptor and abort words included, so up to seven words of a class
+(descriptor, four prefetched, output and skid registers) may count before the
+ISP takes them. The sender counts the words of new frames that it has sent,
+modulo 2,048, and sends a frame of n payload words only when the limit less
+that count, taken as a signed 11-bit number, is at least n + 1. The
+difference can be -1 just after a partner restart with a full buffer and a
+waiting abort entry.
 
 Replay
 ~~~~~~

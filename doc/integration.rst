@@ -1,0 +1,71 @@
+Penarth-LLB integration notes
+=============================
+
+The chip has four camera ports, each with one ``llb_bridge``. These notes
+list what the chip around the block must provide and what it can rely on.
+Port behaviour is specified in the Penarth-LLB interface specification.
+
+Clocks
+------
+
+- ``core_clk`` (1.1 GHz), ``phy_clk`` (291.52 MHz, the M-PHY word clock of
+  the port) and ``ring_clk`` (100 MHz) are asynchronous to each other, and
+  the block makes no assumption about their phase. The block's timing views
+  time them separately, with every crossing bounded inside the block.
+- In scan shift all three clocks come from the tester at 100 MHz.
+- The macros' clock pins are on the core clock tree, balanced with the
+  registers.
+
+Resets
+------
+
+- The three resets are active low and may assert at any time, in any order,
+  without a clock. Each must stay low for the minimum time in the interface
+  specification (40 ns for the core and ring resets, 14 ns for the PHY reset
+  in functional mode).
+- Each reset is released inside the block by a synchronizer of its own
+  domain. The chip does not need to release them synchronously.
+- A core reset of this block is seen by the partner as a restart: its replay
+  buffer is discarded and a packet that it was receiving from us is cut.
+  The camera-control fabric should start a new packet after the block's core
+  reset, because the first word that moves is taken as a packet start.
+- The ISP should treat ``isp_error`` with ``isp_last`` as the end of a
+  damaged packet, and a core reset of this block as the end of any open
+  packet.
+
+Packet ports
+------------
+
+- ``isp_*`` outputs come straight from flops beside their pins, and
+  ``isp_ready`` feeds only two register enables, so the ISP may decode
+  headers combinationally from our outputs within its 590 ps.
+- ``cam_ready`` comes from a flop. The block accepts one word after it
+  falls, so the fabric may use a registered ``cam_valid``.
+
+Register ring
+-------------
+
+- The node answers the transaction whose hop count reaches 0 at it; the ring
+  controller sets the hop count to the node's position on the ring.
+- The ring adds one ``ring_clk`` cycle of latency per node.
+
+Scan
+----
+
+- ``SCAN_CHAINS`` = 32 chain ports on the west edge. Chains are stitched by
+  location in the layout, one clock domain per chain, each of at most 400
+  flops. ASAP7's scan flops have only an inverted output, so a chain may
+  invert its data; the chain list of the layout gives the polarity of each.
+- ``test_mode`` bypasses the reset synchronizers, so every reset comes from
+  its pin in test.
+
+Physical
+--------
+
+- Pins: PHY lanes and ``phy_clk`` on the south edge (receive west,
+  transmit east), both packet interfaces and ``core_clk`` on the north edge
+  (ISP west, camera east), ring and test pins on the west edge.
+- Signals use M1 to M7. M8 and M9 carry the block's power mesh, which the
+  chip grid joins from above.
+- The static IR drop budget is 3% per rail for the block alone. The chip's
+  own grid drop adds to it.

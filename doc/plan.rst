@@ -1,0 +1,271 @@
+Penarth-LLB design plan
+=======================
+
+Penarth-LLB is the link-layer bridge of one camera port. It terminates a
+four-lane, full-duplex M-PHY link at HS-G4 rate B and carries CSI-2 packets
+over it with a frame-based data link layer. Receive frames are checked,
+stored and delivered to the ISP. Packets from the camera-control fabric are
+cut into frames, kept for replay and sent on the transmit lanes. The block is
+one flat level, ``llb_bridge``, in ASAP7 at 1.1 GHz, with about 50,000
+placed cells and 18 ``fakeregfile_128x64`` macros. The ports, formats and
+link rules are in the Penarth-LLB interface specification; this note gives
+the structure, clocking, floorplan and the budgets behind them.
+
+We keep the block flat. The longest control path, from an acknowledgement
+on the receive side to the replay read on the transmit side, would cross any
+partition boundary, and at this size a flat run places and routes in
+minutes.
+
+Rates
+-----
+
+- Each lane carries 32 bits per PHY word clock of 291.52 MHz, so the four
+  lanes carry 4 x 32 x 291.52 = 37,315 Mbit/s in each direction.
+- The core handles one 64-bit word per cycle in each direction at 1.1 GHz,
+  which is 70,400 Mbit/s. A row (two words) arrives every 3.43 ns, or every
+  3.77 core cycles, so the core datapath is busy 53% of the time.
+- A full data frame is 36 words (18 rows) for 272 payload bytes, which is
+  94.4% of the lane rate. A control word costs one row and is sent at most
+  once in 32 rows while data flows; a marker row costs one row in 1,024. The
+  payload rate of a long burst is then 37,315 x 34/36 x 18/18.56 x 1023/1024
+  = 34,150 Mbit/s, which leaves 3.5% over the goal of 33,000 Mbit/s (88% of
+  the lane rate).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port and edge
+     - Functional
+     - Shift
+     - Setup / hold uncertainty
+   * - core
+     - ``core_clk``, north
+     - 0.909 ns
+     - 10 ns
+     - 30 / 10 ps
+   * - PHY word
+     - ``phy_clk``, south
+     - 3.430 ns
+     - 10 ns
+     - 100 / 10 ps
+   * - ring
+     - ``ring_clk``, west
+     - 10 ns
+     - 10 ns
+     - 300 / 10 ps
+
+- The three clocks are asynchronous in every mode. Every crossing has a
+  ``set_max_delay -ignore_clock_latency`` bound and a hold false path, never
+  a clock group.
+- Each domain's reset asserts asynchronously and is released through a
+  three-stage synchronizer followed by two plain flops in the receiving
+  domain. All logic uses the output of the second plain flop as a
+  synchronous reset, including clock-gate enables and resets passed in from
+  other domains. An asynchronous edge of the pin therefore reaches no data
+  input or clock-gate enable, and a reset that falls just before a clock edge
+  cannot split one register bank, or open a clock gate for a short pulse.
+  ASAP7's scan flops have no reset pin, which is the other reason for
+  synchronous resets.
+- In test mode the synchronizer is bypassed by the reset pin, so the tester
+  controls every reset directly.
+- The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at
+  100 MHz from the tester, and ``scan_en`` and ``test_mode`` are 1.
+- Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
+  OCV on cells and nets and 10% on the macros, whose view is typical-only.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``llb_rx_lane`` x4
+     - PHY
+     - port register of a receive lane
+   * - ``llb_deskew_fifo`` x4
+     - PHY to core
+     - ``DESKEW_DEPTH`` words of 36 bits, Gray pointers
+   * - ``llb_deskew``
+     - core
+     - lock on isolated markers, pops the four lanes together, loss of lock
+   * - ``llb_rx_path``
+     - core
+     - receive side: ``llb_rx_gearbox``, ``llb_rx_frame``, two ``llb_rx_buffer`` and ``llb_isp_out``
+   * - ``llb_tx_path``
+     - core
+     - transmit side: ``llb_cam_in``, ``llb_tx_frame``, two ``llb_replay``, ``llb_link_ctrl`` and ``llb_tx_mux``
+   * - ``llb_tx_gearbox``
+     - core
+     - lane striping of a row, filler for an empty half row
+   * - ``llb_tx_lane_fifo`` x4
+     - core to PHY
+     - 8 words of 36 bits, Gray pointers
+   * - ``llb_tx_lane_out``
+     - PHY
+     - pops the four lanes together, filler rows when empty, port registers
+   * - ``llb_regs``, ``llb_ring_node``
+     - ring, core
+     - register ring, configuration and status, handshake crossings
+   * - ``llb_crc16_64``
+     - core
+     - parallel CRC-16 over up to eight bytes
+
+SRAMs, clock gates and synchronizers sit behind ``llb_sram_128x64``,
+``llb_clock_gate``, ``llb_sync`` and ``llb_reset_sync``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macros
+     - Words
+     - Organisation
+   * - replay, per class
+     - 5
+     - 640
+     - 16 slots of 40 words, 36 used; word w of slot s in bank w mod 5, row 8s + w div 5
+   * - receive buffer, per class
+     - 4
+     - 512
+     - circular, a descriptor word then the payload of each frame; bank = address bits [8:7]
+
+A receive descriptor word holds the byte count in bits [8:0], start of
+packet in [9], end of packet in [10] and the abort flag in [11]; other bits
+are 0.
+
+Two consecutive words of a slot always lie in different banks, so the replay
+reads a whole row per cycle. The macro's read data appears 218 ps after the
+clock at the typical corner, about 240 ps with the 10% derate, and is
+registered before any logic uses it.
+
+Sizing
+------
+
+- Receive buffer: one credit is one word, 512 per class. A frame costs its
+  payload plus a descriptor, so 512 words hold 14 full frames or 256 one-word
+  frames. Frame descriptors live in the SRAM, not in flops.
+- Replay window: 16 frames of 18 rows each are 288 rows or 988 ns of
+  transmission, against an acknowledgement round trip of at most 32 rows of
+  control-word spacing plus about 50 rows of pipeline and partner latency, so
+  the window never closes in a long burst.
+- Deskew: ``DESKEW_DEPTH`` words per lane, even, 8 to 24. The lock search
+  holds the leading lanes at their marker while the lagging lane catches
+  up, so the leading lane's FIFO must hold the skew plus the synchronizer
+  and read latency. The tolerated skew is ``DESKEW_DEPTH`` - 4 words, 12 at
+  the planned 16.
+- Markers are 64 rows apart in training, more than twice the largest
+  tolerated skew at depth 24 (20 words), so a lane can never pair with the
+  wrong marker.
+- Scan: ``SCAN_CHAINS`` = 32 chain ports. Chains never cross a domain and
+  hold at most 400 flops each.
+
+Timing budgets
+--------------
+
+- Acknowledgement to replay: at most 11 core cycles from the row holding the
+  control word leaving the deskew FIFOs to the replayed header entering the
+  transmit lane FIFOs. Each stage is registered:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Cycle
+       - Stage
+     * - 1
+       - deskew FIFO read, aligned row registered
+     * - 2
+       - control word found in either half, CRC checked by one checker per half, fields registered
+     * - 3
+       - acknowledgement and NAK compared against the class's window
+     * - 4
+       - replay request accepted, row address registered
+     * - 5
+       - address relayed to the replay macro group
+     * - 6
+       - macro read of two banks
+     * - 7
+       - read words registered after the ten-macro one-hot mux
+     * - 8
+       - framing
+     * - 9
+       - row written into the four lane FIFOs
+     * - 10, 11
+       - spare
+
+- ISP interface: the ISP decodes headers from our ports, so the outside uses
+  590 ps of the 909 ps period and 319 ps is ours, from the clock pin through
+  the output flop and the wire to the pin, or from the pin to the first
+  flop. Every ``isp_*`` output comes straight from a flop beside its pin, and
+  ``isp_ready`` drives only the enables of the output and skid registers.
+  Reads of the receive buffer are issued from the registered occupancy of a
+  four-entry prefetch FIFO.
+- Camera interface: 410 ps outside, 499 ps ours. ``cam_ready`` comes from a
+  flop, and a two-entry skid takes the word that arrives after it falls.
+- PHY lanes: 1.37 ns of the 3.43 ns period outside, so lane inputs and
+  outputs are registered at the pins.
+- Crossings: the Gray pointer bits of the lane FIFOs are bounded to 0.909 ns
+  in both directions. A core-side pointer steps at most once in two core
+  cycles (1.818 ns), and a PHY-side one once per PHY cycle, so no sample can
+  mix two steps.
+- Placement: the placed design at SS, with scan flops, clock gates, OCV and
+  uncertainty, must be within 5% of the core period (-45 ps) before routing
+  starts.
+- Vt: flops and clock-tree cells are LVT. SLVT goes only to critical logic,
+  at most 28% of cells, with 20% as our aim.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle at 54% starting utilization, macros counted,
+sized from the first synthesis and fixed at RTL freeze. Receive data flows
+south to north in the west half and transmit data north to south in the
+east half. Link control sits in the middle, where the two halves meet.
+
+.. code-block:: text
+
+    north   core_clk  isp_*  (west half)                 cam_*  (east half)
+      +------------------------------------------------------------------------+
+      | RXB0 x4   isp_out   RXB1 x4       |  cam_in   tx_frame                 |
+      |   rx_buffer control               |  RPL0 x5  read mux  RPL1 x5        |
+    W | rx_frame   crc          link_ctrl |  replay control                    |
+      | deskew  rx_gearbox   ring, regs   |  tx_mux   tx_gearbox               |
+      | rx lane FIFOs                     |  tx lane FIFOs                     |
+      +------------------------------------------------------------------------+
+    south   phy_clk  phy_rx_*  (west half)               phy_tx_*  (east half)
+    west: ring_*, ring_clk, ring_rst_n, scan_*, test_mode
+
+- Macro pins, all on one 33.6 um edge on M4, face the logic that they serve.
+  Macros stand in back-to-back pairs with a pin channel between pairs, flush
+  with the core edge or with rows long enough for taps (30 um).
+- Every replay macro pin lies within about 60 um of the read mux and address
+  registers, because the replay address and read data are the long wires of
+  the acknowledgement-to-replay path.
+- Port pins are spread over the span of the logic that they feed.
+
+Power
+-----
+
+M1 and M2 rails, M5, M6 and M7 straps down to the rows and over the macros
+(whose supply pins are M4 stripes), and an M8 and M9 mesh as the feed.
+Signals route on M1 to M7. The static drop is at most 3% on each rail at the
+workload's power with 4 mW added for each macro.
+
+Kit update
+----------
+
+A later kit update raises M2 and M3 capacitance by 12% and M4 and M5 by 8%,
+and bans the weakest AOI and OAI variants and every SLVT sequential cell.
+Flops are LVT from the start, so the ban on SLVT sequentials touches none of
+them. The long routes (replay address and data, lane buses) are steered to
+M6 and M7 where timing allows, and the frozen design keeps setup margin on
+them.
