@@ -81,8 +81,8 @@ What a reset of one domain alone does
        the first ``core_clk`` edge after the reset asserts until the core has
        left reset. Both lane FIFO directions are cleared. The transmit lanes
        send filler rows. The ring copy of the configuration is kept and is
-       sent to the core again after the reset, so configuration written over
-       the ring survives a core reset. Status registers read 0 until the core
+       sent to the core again once both domains are out of reset, so
+       configuration written over the ring survives a core reset. Status registers read 0 until the core
        sends new values. After the reset the link announces a restart
        (INIT with the restart flag).
    * - ``phy_rst_n``
@@ -92,12 +92,12 @@ What a reset of one domain alone does
        the receive buffer are kept. The link trains again and resumes without
        a restart.
    * - ``ring_rst_n``
-     - Clears the ring node and the ring copy of the configuration to its
-       reset values. ``ring_out_valid`` is 0 during the reset. The core keeps
-       its configuration; no register in the core changes because of a ring
-       reset. After the reset the ring sends its (reset) configuration to the
-       core, so the core takes the reset values once both domains are out of
-       reset.
+     - Clears the ring node and the ring copy of every register.
+       ``ring_out_valid`` is 0 during the reset. No register in the core
+       changes because of a ring reset. After the reset the ring copy of the
+       configuration is loaded from the core with the next status copy, so
+       reads return the configuration in use. A ring write that arrives
+       before that copy wins over it.
 
 Ports
 -----
@@ -592,6 +592,11 @@ count above 0 leaves with the hop count less one. A header with done set
 passes unchanged. A data flit with no header before it passes unchanged. A
 read of an unused address returns 0, and a write to it or to a read-only
 register is ignored; either is still marked done.
+
+A flit is a header unless the flit in the cycle before was a header. A
+node in reset drops flits. Only bit 0 of ``CONTROL`` is stored; the other
+bits read 0. A write to ``CONTROL`` or ``REPLAY_TIMEOUT`` sends both fields to
+the core together.
 
 Ring reads and writes take effect in the ring copy of the registers at once.
 Configuration moves to the core within 64 ``ring_clk`` cycles of the write.
