@@ -80,7 +80,9 @@ What a reset of one domain alone does
        copy of the configuration. ``isp_valid`` and ``cam_ready`` are 0 from
        the first ``core_clk`` edge after the reset asserts until the core has
        left reset. Both lane FIFO directions are cleared. The transmit lanes
-       send filler rows. The ring copy of the configuration is kept and is
+       send filler rows, except that up to two rows of unflagged words may
+       leave in the first two PHY cycles, which a receiver discards as words
+       outside a frame. The ring copy of the configuration is kept and is
        sent to the core again once both domains are out of reset, so
        configuration written over the ring survives a core reset. Status registers read 0 until the core
        sends new values. After the reset the link announces a restart
@@ -658,7 +660,7 @@ Registers
      - ``LOCK_LOSSES``
      - RO
      - 0
-     - transitions out of lock
+     - losses of lock by the lock rules (a PHY reset is not counted)
    * - 0x09
      - ``DROPPED``
      - RO
