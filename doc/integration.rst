@@ -39,8 +39,10 @@ Packet ports
 - ``isp_*`` outputs come straight from flops beside their pins, and
   ``isp_ready`` feeds only two register enables, so the ISP may decode
   headers combinationally from our outputs within its 590 ps.
-- ``cam_ready`` comes from a flop. The block accepts one word after it
-  falls, so the fabric may use a registered ``cam_valid``.
+- ``cam_ready`` comes from a flop, and a word moves only in a cycle where
+  ``cam_valid`` and ``cam_ready`` are both 1. A two-entry skid inside the
+  block takes the word that is already in flight when its own input stage
+  stops.
 
 Register ring
 -------------

@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each row gives the failing case, its
+severity, what was changed (or why nothing was) and the test or run that
+covers it. Rows R1 to R10 come from the first review of the plan, rows C1 to
+C6 from a second reading of the plan against the requirements. Bench runs
+are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 6 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Header, trailer and control words with every symbol a control
+       symbol cannot carry the control word's fields, because 8b10b has only
+       twelve control symbols, so the link never leaves INIT.
+     - high
+     - One control symbol in byte 0 gives the word type, and bytes 1 to 7
+       are data. Only marker rows, which carry no fields, are all control
+       symbols.
+     - every bench run: the partner checks that each word outside a marker
+       row has at most one flag, on byte 0
+   * - R2
+     - With the acknowledgement in the second word of its row and the
+       replayed header starting an empty row, acknowledgement to replay
+       took 12 cycles against the limit of 11.
+     - high
+     - Control words are decoded from either half of a row in the same
+       cycle, and the replay reads two banks at once so that its first row
+       is whole.
+     - own latency test (``make latency``), acknowledgement in each half
+   * - R3
+     - Frame descriptors kept in flops: 512 one-word frames per class are
+       legal with ``isp_ready`` low, needing 10,240 flops or losing frames.
+     - high
+     - Each frame is stored as a descriptor word and its payload in the
+       receive SRAMs, and the descriptor costs one credit.
+     - bench ``backpressure``
+   * - R4
+     - A bound of one destination period on Gray pointer bits let two
+       pointer steps mix in one sample.
+     - medium
+     - Pointer bits are bounded to 0.909 ns both ways, and a core-side
+       pointer steps at most once in two core cycles.
+     - sign-off timing in ``func``; bench ``workload``
+   * - R5
+     - A lone control word in the first half of a row waited for a second
+       word, so the partner timed out after every burst.
+     - medium
+     - Frames start on a row boundary and an empty half row is sent as a
+       filler.
+     - bench ``burst``
+   * - R6
+     - After a partner's core reset alone the two ends disagreed on
+       sequence and credit state for ever.
+     - high
+     - INIT carries a restart flag, the next expected sequence and the
+       credit limit of each class. Only a core reset announces a restart.
+     - message model; bench ``restart``
+   * - R7
+     - The receive buffer wrote before the CRC was known, so with the
+       buffer full a frame with a corrupted class bit overwrote undrained
+       words.
+     - high
+     - The writer never passes the read pointer; a frame that does not fit
+       is dropped and NAKed.
+     - bench ``backpressure``
+   * - R8
+     - A synchronous reset did not reach flops behind a closed clock gate,
+       so ``isp_valid`` stayed 1 through reset with ``isp_ready`` low.
+     - high
+     - Every clock-gate enable includes its domain's reset.
+     - bench ``resets``; the four-state reset check with ``isp_ready`` low
+   * - R9
+     - A ring reset alone flipped the configuration request toggle, and the
+       core wrote reset data into the last addressed register.
+     - high
+     - Each handshake gets the other side's reset; both toggles clear and
+       the crossing stays idle until both sides are out of reset.
+     - bench ``resets``
+   * - R10
+     - The locked cell ceiling of 100,000 lets the size check pass far
+       above the planned 50,000 cells.
+     - medium
+     - No change to the limit, which is a ceiling. The planned size is held
+       by the project's own placed-cell figure.
+     - own placed-cell check in CI
+   * - C1
+     - A partner restart in mid-packet left the ISP packet open for ever,
+       or joined the next packet of the class to it.
+     - high
+     - On a partner restart an abort entry ends the open packet with
+       ``isp_last`` and ``isp_error``; frames without start of packet are
+       dropped while no packet is open; the rest of an interrupted camera
+       packet is dropped through ``cam_last``.
+     - bench ``restart``
+   * - C2
+     - Restart words still in flight reached the partner after it went UP,
+       so it restarted twice and lost three accepted frames.
+     - high
+     - INIT carries a partner-seen flag. A restart is applied once per INIT
+       visit, INIT is left only on a partner-seen word, and in UP a
+       partner-seen word is answered without a restart. Lanes keep order,
+       so no stale restart can arrive after UP.
+     - message model; bench ``restart``
+   * - C3
+     - A partner already sending continuous markers when our PHY reset
+       ends gave a false lock at zero offset, and every control word then
+       failed its CRC.
+     - high
+     - Marker rows are isolated (one in 64 rows in training), and the
+       receiver locks only on a marker that follows a non-marker.
+     - PHY-side unit test; bench ``skew``
+   * - C4
+     - One end stopped sending markers when it reached INIT, before its
+       partner had locked, and both ends hung.
+     - high
+     - Markers continue every 64 rows through INIT, between INIT words.
+     - message model; bench ``skew``
+   * - C5
+     - An asynchronous reset edge reached data inputs and clock-gate
+       enables directly, so one register bank could split across a clock
+       edge or a gated clock could glitch.
+     - high
+     - Two plain flops follow each reset synchronizer, and all
+       synchronous resets and clock-gate enables come from the second.
+     - sign-off crossings (reset scheme); bench ``resets``
+   * - C6
+     - Lost credit updates could stop a class for ever, since no further
+       control word was due once the buffer was empty.
+     - high
+     - While UP a control word is sent at least once every 1,024 rows.
+     - message model; bench ``replay``
