@@ -71,10 +71,16 @@ module llb_regs (
   );
 
   // RING COPY OF THE CONFIGURATION
-  logic        control_write;
-  logic        timeout_write;
-  logic        ring_link_enable;
-  logic [15:0] ring_replay_timeout;
+  // After a ring reset each field takes the core's value from the next status
+  // copy, unless a ring write to it comes first.
+  logic         control_write;
+  logic         timeout_write;
+  logic         ring_link_enable;
+  logic [15:0]  ring_replay_timeout;
+  logic         enable_reload;          // waits for the core's value
+  logic         timeout_reload;         // waits for the core's value
+  logic         status_load;
+  logic [115:0] status_word;
 
   assign control_write = reg_write & (reg_address == REG_CONTROL);
   assign timeout_write = reg_write & (reg_address == REG_REPLAY_TIMEOUT);
@@ -83,20 +89,34 @@ module llb_regs (
     if (ring_reset) begin
       ring_link_enable    <= LINK_ENABLE_RESET;
       ring_replay_timeout <= REPLAY_TIMEOUT_RESET;
+      enable_reload       <= 1'b1;
+      timeout_reload      <= 1'b1;
     end
     else begin
       if (control_write) begin
         ring_link_enable <= reg_write_data[0];
+        enable_reload    <= 1'b0;
+      end
+      else if (enable_reload & status_load) begin
+        ring_link_enable <= status_word[115];
+        enable_reload    <= 1'b0;
       end
       if (timeout_write) begin
         ring_replay_timeout <= reg_write_data;
+        timeout_reload      <= 1'b0;
+      end
+      else if (timeout_reload & status_load) begin
+        ring_replay_timeout <= status_word[114:99];
+        timeout_reload      <= 1'b0;
       end
     end
   end
 
   // CONFIGURATION TO THE CORE
-  // The pending flag is set throughout a reset of either domain, so the ring
-  // copy goes to the core once more when both are out of reset. A write that
+  // A core reset leaves the pending flag set, so the ring copy goes to the
+  // core again once both domains are out of reset. A ring reset alone clears
+  // the flag, and a send waits until both fields are reloaded, because a field
+  // still at its ring reset value would overwrite the core's. A write that
   // meets a transfer in flight is carried by the next one.
   logic        config_pending;
   logic        config_ready;
@@ -104,14 +124,17 @@ module llb_regs (
   logic        config_load;
   logic [16:0] config_word;
 
-  assign config_send = config_pending & config_ready;
+  assign config_send = config_pending & config_ready & ~enable_reload & ~timeout_reload;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_crossing_reset) begin
+    if (ring_core_reset) begin
       config_pending <= 1'b1;
     end
+    else if (ring_reset) begin
+      config_pending <= 1'b0;
+    end
     else begin
-      config_pending <= control_write | timeout_write | (config_pending & ~config_ready);
+      config_pending <= control_write | timeout_write | (config_pending & ~config_send);
     end
   end
 
@@ -128,8 +151,9 @@ module llb_regs (
   );
 
   // CORE CONFIGURATION
-  // A ring reset alone leaves these registers as they are, because the
-  // crossing stays idle until both domains are out of reset.
+  // A ring reset alone leaves these registers as they are. The crossing stays
+  // idle until both domains are out of reset, and the ring then sends only
+  // after a write or a core reset.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       cfg_link_enable    <= LINK_ENABLE_RESET;
@@ -205,16 +229,16 @@ module llb_regs (
 
   // STATUS TO THE RING
   // The core sends a new snapshot as soon as the last one is acknowledged,
-  // which refreshes the ring copy every few ring cycles.
-  logic        status_ready;
-  logic        status_load;
-  logic [98:0] status_word;
+  // which refreshes the ring copy every few ring cycles. The snapshot also
+  // carries the core configuration, for the ring copy after a ring reset.
+  logic status_ready;
 
-  llb_toggle_crossing #(.WIDTH(99)) u_status_crossing (
+  llb_toggle_crossing #(.WIDTH(116)) u_status_crossing (
     .src_clk   (core_clk),
     .src_reset (core_crossing_reset),
     .src_send  (status_ready),
-    .src_data  ({link_status, crc_errors, naks_sent, replays, restarts, lock_losses, dropped}),
+    .src_data  ({cfg_link_enable, cfg_replay_timeout, link_status, crc_errors, naks_sent, replays, restarts,
+                 lock_losses, dropped}),
     .src_ready (status_ready),
     .dst_clk   (ring_clk),
     .dst_reset (ring_crossing_reset),

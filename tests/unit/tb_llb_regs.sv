@@ -334,10 +334,10 @@ module tb_llb_regs;
   // HELD WORDS
   // The word on the crossing may change only while no transfer is
   // outstanding, that is with the acknowledge back at the source.
-  logic [16:0] config_held_last;
-  logic        config_idle_last;
-  logic [98:0] status_held_last;
-  logic        status_idle_last;
+  logic [16:0]  config_held_last;
+  logic         config_idle_last;
+  logic [115:0] status_held_last;
+  logic         status_idle_last;
 
   always @(negedge ring_clk) begin
     if (monitor_on && !config_idle_last && dut.u_config_crossing.held !== config_held_last) begin
@@ -512,16 +512,20 @@ module tb_llb_regs;
     check_burst(accesses, name);
   endtask
 
+  task automatic check_ring_config(input string name);
+    access_t accesses [$];
+    accesses.push_back(make_access(1'b0, 1, 8'h01, 16'h0000));
+    accesses.push_back(make_access(1'b0, 1, 8'h02, 16'h0000));
+    check_burst(accesses, name);
+  endtask
+
   // Compares the core's configuration with the ring copy, then reads the copy.
   task automatic check_config(input string name);
-    access_t accesses [$];
     if ({cfg_link_enable, cfg_replay_timeout} !== {ring_enable_model, ring_timeout_model}) begin
       fail($sformatf("%s: core configuration %b %h, expected %b %h", name, cfg_link_enable,
                      cfg_replay_timeout, ring_enable_model, ring_timeout_model));
     end
-    accesses.push_back(make_access(1'b0, 1, 8'h01, 16'h0000));
-    accesses.push_back(make_access(1'b0, 1, 8'h02, 16'h0000));
-    check_burst(accesses, name);
+    check_ring_config(name);
   endtask
 
   task automatic wait_ring(input int cycles);
@@ -547,8 +551,8 @@ module tb_llb_regs;
     if (core) core_rst_n = 1'b0;
     if (ring) ring_rst_n = 1'b0;
     #(length);
-    core_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
+    if (core) core_rst_n = 1'b1;
+    if (ring) ring_rst_n = 1'b1;
   endtask
 
   function automatic string show(input config_t value);
@@ -568,6 +572,63 @@ module tb_llb_regs;
     while (ring_release_next !== 1'b1) @(negedge ring_clk);
     check_burst_now(accesses, name);
   endtask
+
+  // First-cycle read of CONTROL after a ring reset alone. The status copy
+  // that reloads the ring copy can land before or after the read, so the
+  // reset value and the core's value are both right.
+  int reads_before_copy;
+  int reads_after_copy;
+
+  task automatic control_after_ring_reset(input string name, input logic core_enable);
+    access_t accesses [$];
+    accesses.push_back(make_access(1'b0, 1, 8'h01, 16'h0000));
+    @(negedge ring_clk);
+    while (ring_release_next !== 1'b1) @(negedge ring_clk);
+    send_now(accesses);
+    if (received.size() != 2 || received[0] !== {1'b0, 1'b1, 6'd0, 8'h01}) begin
+      fail($sformatf("%s: %0d flits back", name, received.size()));
+    end
+    else if (received[1] === {15'd0, core_enable}) begin
+      reads_after_copy++;
+    end
+    else if (received[1] === {15'd0, reset_config().enable}) begin
+      reads_before_copy++;
+    end
+    else begin
+      fail($sformatf("%s: CONTROL read %h, core %b", name, received[1], core_enable));
+    end
+  endtask
+
+  // A write whose header reaches the registers a number of cycles after the
+  // first ring cycle out of reset.
+  time race_write_time;
+
+  task automatic write_after_ring_reset(input logic [7:0] address, input logic [15:0] value, input int offset,
+                                        input string name);
+    access_t accesses [$];
+    accesses.push_back(make_access(1'b1, 1, address, value));
+    @(negedge ring_clk);
+    while (ring_release_next !== 1'b1) @(negedge ring_clk);
+    wait_ring(offset);
+    race_write_time = $time;
+    check_burst_now(accesses, name);
+  endtask
+
+  // Configuration writes between a ring reset and the first status copy
+  int   writes_before_copy;
+  logic copy_awaited;
+
+  always @(negedge ring_clk) begin
+    if (ring_reset === 1'b1) begin
+      copy_awaited = 1'b1;
+    end
+    else begin
+      if (copy_awaited === 1'b1 && dut.reg_write === 1'b1 && (dut.reg_address == 8'h01 || dut.reg_address == 8'h02)) begin
+        writes_before_copy++;
+      end
+      if (dut.status_load === 1'b1) copy_awaited = 1'b0;
+    end
+  end
 
   // Sends a transaction to the registers without waiting for it to return,
   // for a write that a reset may cut.
@@ -592,12 +653,14 @@ module tb_llb_regs;
   endtask
 
   // RING RESET ALONE
-  // After an odd number of writes the core keeps its configuration while
-  // either domain is in reset, then takes the ring's reset values once.
+  // After an odd number of writes neither the core configuration nor the
+  // counters change, and ring reads return the core's configuration again.
   // Trials from 4 on reset the ring while a fourth write is on its way, a
   // few nanoseconds later each time, so every stage of the transfer is hit.
   task automatic ring_reset_alone(input int trial);
+    config_t kept;
     config_t in_flight;
+    config_t expected;
     int      first;
     string   name;
     name = $sformatf("ring reset %0d", trial);
@@ -610,6 +673,7 @@ module tb_llb_regs;
 
     event_mode = 1;
     clear_config_log();
+    kept      = config_last;
     in_flight = config_last;
     if (trial >= 4) begin
       in_flight = {1'b0, 16'h4000 + 16'(trial)};
@@ -621,26 +685,25 @@ module tb_llb_regs;
     else begin
       pulse_reset(1'b0, 1'b1, int'($urandom_range(0, 12000)), 40000);
     end
-    ring_enable_model  = 1'b1;
-    ring_timeout_model = 16'h0100;
-    access_after_ring_reset({name, " first cycle"});
+    control_after_ring_reset({name, " first cycle"}, kept.enable);
     wait_ring(64);
     event_mode = 0;
     wait_ring(70);
 
+    // The write in flight may still land, but no later than the edge at
+    // which the reset reaches the core.
     first = 0;
-    if (config_log.size() > 1 && config_log[0] == in_flight && config_log_time[0] < core_ring_reset_rise + time'(core_period)) begin
+    if (config_log.size() > 0 && config_log[0] == in_flight && config_log_time[0] < core_ring_reset_rise + time'(core_period)) begin
       first = 1;
     end
-    if (config_log.size() != first + 1) begin
+    if (config_log.size() != first) begin
+      foreach (config_log[i]) $display("%s at %0t", show(config_log[i]), config_log_time[i]);
+      $display("ring reset %0t to %0t", ring_reset_rise, ring_reset_fall);
       fail($sformatf("%s: %0d core configuration changes", name, config_log.size()));
     end
-    for (int i = first; i < config_log.size(); i++) begin
-      if (config_log[i] != reset_config() || config_log_time[i] < ring_reset_fall) begin
-        fail($sformatf("%s: core configuration became %s at %0t, ring reset ended at %0t", name,
-                       show(config_log[i]), config_log_time[i], ring_reset_fall));
-      end
-    end
+    expected           = (first == 1) ? in_flight : kept;
+    ring_enable_model  = expected.enable;
+    ring_timeout_model = expected.timeout;
     check_config({name, " after"});
     check_quiet_status({name, " status"});
   endtask
@@ -688,6 +751,7 @@ module tb_llb_regs;
       status_cleared = 1'b1;
       check_quiet_status({name, " status during reset"});
       status_cleared = 1'b0;
+      check_ring_config({name, " ring copy during reset"});
     end
     wait (pulse_busy === 1'b0);
     wait (ring_core_reset === 1'b0);
@@ -721,6 +785,79 @@ module tb_llb_regs;
     check_quiet_status({name, " status"});
   endtask
 
+  // RING WRITE AHEAD OF THE RELOAD
+  // A write just after a ring reset sets its own field, and the other field
+  // takes the core's value. From trial 6 on a core reset starts with the ring
+  // reset and ends from 20 ns before to 90 ns after it, so that the status
+  // copy comes first in the early trials and after the write in the last.
+  task automatic ring_write_race(input int trial);
+    config_t earlier;
+    config_t expected;
+    logic    overlap;
+    int      delay;
+    int      core_length;
+    string   name;
+    name    = $sformatf("ring write race %0d", trial);
+    overlap = (trial >= 6);
+
+    write_dut(8'h01, 16'h0001);
+    write_dut(8'h02, 16'h5000 + 16'(trial));
+    write_dut(8'h02, 16'h5800 + 16'(trial));
+    earlier = {1'b1, 16'h5800 + 16'(trial)};
+    wait_ring(64);
+    check_config({name, " before"});
+
+    expected = overlap ? reset_config() : earlier;
+    if (trial % 2 == 0) expected.enable = 1'b0;
+    else expected.timeout = 16'h7000 + 16'(trial);
+
+    event_mode = 1;
+    clear_config_log();
+    delay       = int'($urandom_range(0, 12000));
+    core_length = 20000 + (trial - 6) * 20000 + int'($urandom_range(0, 10000));
+    fork
+      pulse_reset(1'b0, 1'b1, delay, 40000);
+      begin
+        if (overlap) pulse_reset(1'b1, 1'b0, delay, core_length);
+      end
+      begin
+        if (trial % 2 == 0) write_after_ring_reset(8'h01, 16'h0000, trial % 3, {name, " write"});
+        else write_after_ring_reset(8'h02, expected.timeout, trial % 3, {name, " write"});
+      end
+    join
+    wait (ring_reset === 1'b0 && ring_core_reset === 1'b0);
+    wait_ring(64);
+    event_mode = 0;
+    wait_ring(70);
+
+    if (!overlap && (config_log.size() != 1 || config_log[0] != expected || config_log_time[0] < ring_reset_fall)) begin
+      foreach (config_log[i]) $display("%s at %0t", show(config_log[i]), config_log_time[i]);
+      $display("ring reset %0t to %0t", ring_reset_rise, ring_reset_fall);
+      fail($sformatf("%s: core configuration changes, expected one to %s", name, show(expected)));
+    end
+    if (overlap && (config_log.size() != 2 || config_log[0] != reset_config() || config_log[1] != expected
+                    || config_log_time[0] > core_reset_fall || config_log_time[1] < ring_core_reset_fall)) begin
+      foreach (config_log[i]) $display("%s at %0t", show(config_log[i]), config_log_time[i]);
+      $display("ring reset %0t to %0t, core reset %0t to %0t, in the ring until %0t", ring_reset_rise,
+               ring_reset_fall, core_reset_rise, core_reset_fall, ring_core_reset_fall);
+      fail($sformatf("%s: core configuration changes, expected reset values then %s", name, show(expected)));
+    end
+    // Configuration reaches the core within 64 ring cycles of the write, or
+    // of the end of the core reset.
+    if (config_log.size() > 0) begin
+      time start;
+      start = (overlap && ring_core_reset_fall > race_write_time) ? ring_core_reset_fall : race_write_time;
+      if (config_log_time[config_log.size() - 1] > start + 64 * time'(ring_period)) begin
+        fail($sformatf("%s: core configuration changed at %0t, %0t after the write", name,
+                       config_log_time[config_log.size() - 1], config_log_time[config_log.size() - 1] - start));
+      end
+    end
+    ring_enable_model  = expected.enable;
+    ring_timeout_model = expected.timeout;
+    check_config({name, " after"});
+    check_quiet_status({name, " status"});
+  endtask
+
   // WATCHDOG
   initial begin
     #(2_000_000_000);
@@ -733,6 +870,9 @@ module tb_llb_regs;
     errors             = 0;
     odd_toggles        = 0;
     even_toggles       = 0;
+    reads_before_copy  = 0;
+    reads_after_copy   = 0;
+    writes_before_copy = 0;
     monitor_on         = 1'b0;
     status_cleared     = 1'b0;
     event_mode         = 0;
@@ -863,10 +1003,12 @@ module tb_llb_regs;
     // RESETS OF ONE DOMAIN
     for (int trial = 0; trial < 12; trial++) ring_reset_alone(trial);
     for (int trial = 0; trial < 12; trial++) core_reset_alone(trial);
+    for (int trial = 0; trial < 12; trial++) ring_write_race(trial);
     if (odd_toggles == 0 || even_toggles == 0) begin
       fail($sformatf("request toggle at reset not seen at both values: %0d odd, %0d even",
                      odd_toggles, even_toggles));
     end
+    if (writes_before_copy == 0) fail("no ring write arrived ahead of the reload");
 
     // BOTH RESETS
     write_dut(8'h02, 16'h0BAD);
@@ -897,7 +1039,8 @@ module tb_llb_regs;
     check_quiet_status("saturated counters");
 
     if (errors == 0) begin
-      $display("PASS tb_llb_regs (request toggle at reset: %0d odd, %0d even)", odd_toggles, even_toggles);
+      $display("PASS tb_llb_regs (request toggle at reset: %0d odd, %0d even; first reads before the reload %0d, after %0d; writes ahead of the reload %0d)",
+               odd_toggles, even_toggles, reads_before_copy, reads_after_copy, writes_before_copy);
     end
     else begin
       $fatal(1, "FAIL tb_llb_regs: %0d errors", errors);
