@@ -1,0 +1,78 @@
+# DESIGN
+export DESIGN_NAME      = llb_bridge
+export PLATFORM         = asap7
+export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+export NUM_CORES       ?= 4
+
+# LIBRARIES
+# Setup is closed at the slow corner. LVT comes first, so flops, taps and
+# ties default to it; SLVT is there for repair only.
+export TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF           = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+LIB_DIR                 = $(PLATFORM_DIR)/lib/NLDM
+export LIB_FILES        = $(foreach vt,LVT SLVT, \
+                            $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                            $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+                          $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+                          $(LIB_DIR)/fakeregfile_128x64.lib
+export SET_RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export PLACE_SITE       = asap7sc7p5t
+
+# RVT is read only for the port driver that the SDC names. The kit update
+# bans SLVT sequential cells, so flops and clock cells stay LVT. DFFHQx4 and
+# DFFLQx4 have no scan twin. Scan flops and clock gates are put in by the
+# flow itself, never chosen by repair.
+export DONT_USE_CELLS   = *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* \
+                          DFF*_ASAP7_75t_SL DLL*_ASAP7_75t_SL DHL*_ASAP7_75t_SL
+export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_L
+export SCAN_FLOP_VT     = L
+
+# FLOORPLAN
+export CORE_UTILIZATION  = 54
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN       = 2.16
+export CORE_STEP_X       = 0.432
+export CORE_STEP_Y       = 2.16
+export MACRO_MASTER      = fakeregfile_128x64
+export MACRO_CHANNEL     = 4.32
+export MACRO_EDGE_CHANNEL = 4.32
+export ISP_CHANNEL       = 12.96
+export MUX_CHANNEL       = 10.80
+export MUX_REACH         = 60
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_PLACER_H       = M4
+export IO_PLACER_V       = M5
+
+# POWER GRID
+export TAPCELL_DISTANCE  = 25
+export ROW_MIN_WIDTH     = 6
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POWER_LAYERS      = M1 M2 M5 M6 M7 M8 M9
+
+# SCAN
+# Each domain shifts through its own range of scan ports, as the SDC
+# constrains them.
+export SCAN_CHAIN_PORTS  = 32
+export SCAN_CHAIN_RANGES = core_clk:0-23 phy_clk:24-30 ring_clk:31-31
+export SCAN_MAX_LENGTH   = 400
+export SCAN_BAND         = 10.8
+export SCAN_LEAF_FANOUT  = 24
+export SCAN_TREE_FANOUT  = 12
+export SCAN_BUFFER       = BUFx4f_ASAP7_75t_L
+
+# PLACEMENT AND REPAIR
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 0

@@ -1,0 +1,108 @@
+include flow/config.mk
+
+FLOW_BUILD_DIR ?= build/flow
+FLOW_NETLIST   ?= build/synth/llb_bridge.v
+SDC_FILE       ?= constraints/func.sdc
+export FLOW_BUILD_DIR FLOW_NETLIST SDC_FILE
+
+ifndef ROUTER
+$(error ROUTER is unset: include the tool settings that name the router)
+endif
+
+FLOW := $(FLOW_BUILD_DIR)
+FLOW_DEF := $(FLOW)/$(DESIGN_NAME).placed.def
+FLOW_PICTURE := $(FLOW)/placed.png
+
+.PHONY: flow flow-global flow-place flow-picture flow-checks flow-check-cases flow-clean FORCE
+
+flow: flow-place flow-picture flow-checks
+
+# Through global placement and scan stitching, with its netlist.
+flow-global: $(FLOW)/$(DESIGN_NAME).stitched.v
+
+flow-place: $(FLOW_DEF)
+
+flow-picture: $(FLOW_PICTURE)
+
+# STAGE INPUTS
+# Each stage's stamp holds the hashes of its inputs and is rewritten only
+# when one of them changes, so a stage reruns only on a change of content.
+FLOW_COMMON := flow/config.mk flow/common.tcl
+
+$(FLOW)/1_floorplan.sum: flow/floorplan.tcl $(FLOW_NETLIST)
+$(FLOW)/2_pdn.sum: flow/pdn.tcl $(FLOW)/1_floorplan.odb
+$(FLOW)/3_scan_swap.sum: flow/scan_swap.tcl $(FLOW)/2_pdn.odb $(FLOW)/wrappers.txt
+$(FLOW)/4_global_place.sum: flow/global_place.tcl $(FLOW)/3_scan_swap.odb $(SDC_FILE)
+$(FLOW)/5_scan_stitch.sum: flow/scan_stitch.tcl $(FLOW)/4_global_place.odb $(FLOW)/wrappers.txt $(SDC_FILE)
+$(FLOW)/6_repair.sum: flow/repair.tcl $(FLOW)/5_scan_stitch.odb $(SDC_FILE)
+$(FLOW)/7_detail_place.sum: flow/detail_place.tcl $(FLOW)/6_repair.odb $(SDC_FILE)
+
+$(FLOW)/%.sum: $(FLOW_COMMON) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+
+# STAGES
+flow_script = flow/$(subst $(firstword $(subst _, ,$1))_,,$1).tcl
+
+$(FLOW)/%.odb: $(FLOW)/%.sum
+	@echo "flow: $*"
+	@start=$$(date +%s); \
+	  $(ROUTER) $(call flow_script,$*) > $(FLOW)/$*.log 2>&1; status=$$?; \
+	  echo "RUNTIME $* $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/$*.log; \
+	  if [ $$status -ne 0 ] || [ ! -f $@ ]; then tail -20 $(FLOW)/$*.log; rm -f $@; exit 1; fi; \
+	  if [ -n "$(ROUTER_FAULTS)" ] && grep -E '$(ROUTER_FAULTS)' $(FLOW)/$*.log; then rm -f $@; exit 1; fi
+	@grep -hE '^(FLOORPLAN|SCAN|TIMING|CELLS|Design area|Worstcase IR drop|Percentage drop|Total  |\[INFO GRT-9011\])' $(FLOW)/$*.log || true
+
+$(FLOW)/scan_chains.txt $(FLOW)/$(DESIGN_NAME).stitched.v: $(FLOW)/5_scan_stitch.odb
+	@test -f $@
+
+$(FLOW_DEF): $(FLOW)/7_detail_place.odb
+	@test -f $@
+
+# WRAPPER INSTANCES
+# Synchronizers and reset synchronizers are found by module in the
+# elaborated hierarchy, since synthesis flattens it.
+$(FLOW)/wrappers.txt: $(FLOW)/hierarchy.v scripts/wrapper_instances.py
+	python3 scripts/wrapper_instances.py $< --top $(DESIGN_NAME) \
+	  --module llb_sync --module llb_reset_sync -o $@
+
+# PICTURE
+$(FLOW_PICTURE): $(FLOW_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1 \
+	  || { tail -5 $(FLOW)/picture.log; exit 1; }
+
+# CHECKS
+LIMITS_FILE ?= signoff/$(DESIGN_NAME).limits.toml
+FLOW_LEFS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+flow-checks: $(FLOW_DEF) $(FLOW)/1_floorplan.def $(FLOW)/scan_chains.txt $(FLOW)/wrappers.txt
+	python3 scripts/check_cell_count.py $(FLOW_DEF) --lef $(FLOW_LEFS) --limits $(LIMITS_FILE)
+	python3 scripts/check_slvt_share.py $(FLOW_DEF) --lef $(FLOW_LEFS)
+	python3 scripts/check_outline.py $(FLOW)/1_floorplan.def --lef $(FLOW_LEFS) \
+	  --utilization $(CORE_UTILIZATION)
+	python3 scripts/check_floorplan.py $(FLOW_DEF) --lef $(FLOW_LEFS) --config flow/config.mk \
+	  --chains $(FLOW)/scan_chains.txt --wrappers $(FLOW)/wrappers.txt
+
+$(FLOW)/1_floorplan.def: $(FLOW)/1_floorplan.odb
+	@test -f $@
+
+# Each check must fail on its bad input.
+CASES := tests/cases
+expect_failure = if $1; then echo "a check passed its bad input: $1"; exit 1; fi
+
+flow-check-cases:
+	@$(call expect_failure,python3 scripts/check_cell_count.py $(CASES)/flow_cell_count/placed.def \
+	  --lef $(FLOW_LEFS) --limits $(CASES)/flow_cell_count/limits.toml)
+	@$(call expect_failure,python3 scripts/check_slvt_share.py $(CASES)/flow_slvt_share/placed.def \
+	  --lef $(FLOW_LEFS))
+	@$(call expect_failure,python3 scripts/check_outline.py $(CASES)/flow_outline/floorplan.def \
+	  --lef $(FLOW_LEFS))
+	@$(call expect_failure,python3 scripts/check_floorplan.py $(CASES)/flow_floorplan/placed.def \
+	  --lef $(FLOW_LEFS) --config $(CASES)/flow_floorplan/config.mk \
+	  --chains $(CASES)/flow_floorplan/scan_chains.txt --wrappers $(CASES)/flow_floorplan/wrappers.txt)
+	@echo "flow-check-cases: every check failed on its bad input"
+
+flow-clean:
+	rm -rf $(FLOW)

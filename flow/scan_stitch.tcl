@@ -1,0 +1,406 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 4_global_place
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# CLOCK DOMAINS
+# A flop's domain is the clock port that its clock pin traces back to,
+# through buffers, inverters and clock gates.
+set clock_memo [dict create]
+proc clock_port {net} {
+  global clock_memo
+  set key [$net getName]
+  if {[dict exists $clock_memo $key]} {
+    return [dict get $clock_memo $key]
+  }
+  set bterms [$net getBTerms]
+  if {$bterms ne {}} {
+    set port [[lindex $bterms 0] getName]
+  } else {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      error "clock net $key has no driver"
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [llength [$inst getITerms]] > 6} {
+      error "clock net $key is driven by [[$inst getMaster] getName] [plain_name $inst]"
+    }
+    set port [clock_port [$input getNet]]
+  }
+  dict set clock_memo $key $port
+  return $port
+}
+
+# WRAPPER INSTANCES
+set sync_prefixes {}
+set file [open [stage_file wrappers.txt]]
+while {[gets $file line] >= 0} {
+  if {[lindex $line 0] eq "llb_sync"} {
+    lappend sync_prefixes "[lindex $line 1]."
+  }
+}
+close $file
+
+proc sync_prefix {name} {
+  foreach prefix $::sync_prefixes {
+    if {[string first $prefix $name] == 0} {
+      return $prefix
+    }
+  }
+  return {}
+}
+
+# SCAN FLOPS
+set domains [dict create]
+set flop_domain [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set edge [string index [[$inst getMaster] getName] 3]
+  set domain "[clock_port [[$inst findITerm CLK] getNet]] $edge"
+  dict lappend domains $domain $inst
+  dict set flop_domain [$inst getName] $domain
+}
+
+# A synchronizer's first stage takes its data from outside its wrapper, or
+# straight from a flop of another domain. Buffers and inverters on the way
+# count as wire, since the flops have only QN.
+proc data_source {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+set first_stages [dict create]
+set used_prefixes [dict create]
+dict for {domain insts} $domains {
+  foreach inst $insts {
+    set name [plain_name $inst]
+    set prefix [sync_prefix $name]
+    if {$prefix ne {}} {
+      dict set used_prefixes $prefix 1
+    }
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL"} {
+      continue
+    }
+    set source [data_source $data]
+    set source_name [expr {$source eq "NULL" ? "" : [plain_name $source]}]
+    if {$prefix ne {} && [string first $prefix $source_name] != 0} {
+      dict set first_stages [$inst getName] 1
+    } elseif {$source ne "NULL" && [dict exists $flop_domain [$source getName]]
+              && [dict get $flop_domain [$source getName]] ne $domain} {
+      dict set first_stages [$inst getName] 1
+    }
+  }
+}
+foreach prefix $sync_prefixes {
+  if {![dict exists $used_prefixes $prefix]} {
+    error "synchronizer [string trimright $prefix .] has no scan flop in the netlist"
+  }
+}
+puts "SCAN synchronizer first stages: [dict size $first_stages]"
+
+# CHAIN ORDER
+# Flops of one domain are ordered in a serpentine over bands of the domain's
+# region, and the order is cut into chains of equal length. A chain never
+# ends on a synchronizer's first stage.
+proc serpentine {insts} {
+  set bottom 1e9
+  foreach inst $insts {
+    set bottom [expr {min($bottom, [lindex [centre $inst] 1])}]
+  }
+  set keyed {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set band [expr {int(($y - $bottom) / $::env(SCAN_BAND))}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+}
+
+set ranges [dict create]
+foreach range $::env(SCAN_CHAIN_RANGES) {
+  lassign [split $range :-] clock first last
+  dict set ranges $clock [list $first $last]
+}
+
+set chains {}
+foreach domain [lsort [dict keys $domains]] {
+  set clock [lindex $domain 0]
+  if {![dict exists $ranges $clock]} {
+    error "no scan ports are set aside for $clock"
+  }
+  lassign [dict get $ranges $clock] port last_port
+  set order [serpentine [dict get $domains $domain]]
+
+  set count [expr {int(ceil([llength $order] / double($::env(SCAN_MAX_LENGTH))))}]
+  if {$port + $count - 1 > $last_port} {
+    error "$clock needs $count chains, more than scan ports $port to $last_port"
+  }
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set stop [expr {int(round(([llength $order] * ($chain + 1.0)) / $count))}]
+    set flops [lrange $order $start [expr {$stop - 1}]]
+    set last [expr {[llength $flops] - 1}]
+    set end $last
+    while {$end >= 0 && [dict exists $first_stages [[lindex $flops $end] getName]]} {
+      incr end -1
+    }
+    if {$end < 0} {
+      error "chain of domain $domain holds only synchronizer first stages"
+    }
+    if {$end != $last} {
+      set moved [lindex $flops $end]
+      set flops [concat [lreplace $flops $end $end] [list $moved]]
+    }
+    lappend chains [list $port $clock $flops]
+    incr port
+    set start $stop
+  }
+  dict set ranges $clock [list $port $last_port]
+}
+
+# STITCHING
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The RTL drives every scan_out low. The chain's last flop takes over the
+# port's buffer, or the port directly where a tie cell drove it.
+proc drive_port {name net} {
+  set block [ord::get_db_block]
+  set port [port_net $name]
+  set driver [driver_of $port]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      [$inst findITerm A] connect $net
+      return
+    }
+    $driver disconnect
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER)] "${name}_driver"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port
+  set box [[[$block findBTerm $name] getBPins] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+set chain_report {}
+foreach chain $chains {
+  lassign $chain index clock flops
+  set scan_in  "scan_in\[$index\]"
+  set scan_out "scan_out\[$index\]"
+  set previous [port_net $scan_in]
+  set length 0.0
+  set last_xy {}
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+    set xy [centre $inst]
+    if {$last_xy ne {}} {
+      set length [expr {$length + abs([lindex $xy 0] - [lindex $last_xy 0]) + abs([lindex $xy 1] - [lindex $last_xy 1])}]
+    }
+    set last_xy $xy
+  }
+  drive_port $scan_out $previous
+  lappend chain_report [list $index $clock [llength $flops] $length $flops]
+}
+
+# TIE CELLS
+# Ties left without loads are removed. Unused scan outputs stay driven low.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set out [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$out getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [$net getBTerms] eq {}} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "SCAN tie cells removed: $removed"
+
+# SCAN ENABLE TREE
+# Every load of scan_en, the scan flops and the clock gates' test enables,
+# hangs on a tree of buffers built by location, leaves first.
+proc split_by_location {items size} {
+  set count [llength $items]
+  set groups [expr {($count + $size - 1) / $size}]
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $items]
+  set cut [expr {round($count * double($groups / 2) / $groups)}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+                 [split_by_location [lrange $sorted $cut end] $size]]
+}
+
+set enable [port_net scan_en]
+set loads {}
+set stale {}
+set pending [list $enable]
+while {$pending ne {}} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      lappend pending $out
+      lappend stale $inst $out
+      continue
+    }
+    lassign [centre $inst] x y
+    lappend loads [list $x $y $iterm]
+    $iterm disconnect
+  }
+}
+foreach {inst net} $stale {
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm SE]
+    lassign [centre $inst] x y
+    lappend loads [list $x $y $iterm]
+  }
+}
+set load_count [llength $loads]
+
+set level 0
+set fanout $::env(SCAN_LEAF_FANOUT)
+set buffer_master [$db findMaster $::env(SCAN_BUFFER)]
+set buffers 0
+while {[llength $loads] > $::env(SCAN_TREE_FANOUT)} {
+  set next {}
+  set group_index 0
+  foreach group [split_by_location $loads $fanout] {
+    set name "scan_en_tree_${level}_$group_index"
+    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      lassign $item x y iterm
+      $iterm connect $net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    lappend next [list $x $y [$buffer findITerm A]]
+    incr group_index
+    incr buffers
+  }
+  set loads $next
+  set fanout $::env(SCAN_TREE_FANOUT)
+  incr level
+}
+foreach item $loads {
+  [lindex $item 2] connect $enable
+}
+global_connect
+puts "SCAN enable tree: $load_count loads, $buffers buffers in $level levels"
+
+# CHAIN LIST
+set file [open [stage_file scan_chains.txt] w]
+puts $file "# written by flow/scan_stitch.tcl: chain, clock, length, scan input, scan output, then the"
+puts $file "# flops from scan input to scan output. Every SDFH flop shifts out QN, so each stage inverts."
+foreach item $chain_report {
+  lassign $item index clock count length flops
+  puts [format "SCAN chain %2d %-9s %4d flops %8.1f um" $index $clock $count $length]
+  puts $file "chain $index $clock $count scan_in\[$index\] scan_out\[$index\]"
+  foreach inst $flops {
+    puts $file "  [plain_name $inst]"
+  }
+}
+close $file
+puts "SCAN chains: [llength $chains] of $::env(SCAN_CHAIN_PORTS) ports"
+
+# CONSTRAINED ENDPOINTS
+# With the chains stitched, every endpoint must be timed.
+read_sdc $::env(SDC_FILE)
+with_output_to_variable text {check_setup -unconstrained_endpoints}
+if {[string trim $text] ne ""} {
+  puts $text
+  error "unconstrained endpoints after stitching"
+}
+
+check_supplies
+save_stage 5_scan_stitch
+write_verilog -remove_cells $::env(TAP_CELL_NAME) [stage_file $::env(DESIGN_NAME).stitched.v]
