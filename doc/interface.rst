@@ -361,6 +361,9 @@ not checked, but are covered by the CRC.
    * - INIT
      - partner seen
      - [43]
+   * - INIT
+     - restart seen
+     - [44]
    * - control, INIT
      - CRC-16 of the word
      - [63:48]
@@ -429,39 +432,62 @@ Link states
      - Leaves
    * - DOWN
      - filler rows
-     - to TRAIN when link enable (``CONTROL`` bit 0) is 1
+     - to TRAIN when link enable (``CONTROL`` bit 0) is 1 and the quiet
+       period after a core reset has passed
    * - TRAIN
      - marker rows every 64 rows, fillers between
      - to INIT when the receiver locks
    * - INIT
      - marker rows every 64 rows, INIT words between them (one at least every 8 rows)
-     - to UP on a good INIT word with partner seen set
+     - to UP on a good INIT word with partner seen set and restart clear,
+       while our own restart flag is clear
    * - UP
      - frames, control words, marker rows every 1,024 rows
      - to INIT on a good INIT word with partner seen clear
 
 Loss of lock, a PHY reset or link enable at 0 returns any state to DOWN.
 
-INIT words carry the next expected sequence and the cumulative credit limit
-of each class, the NAK flags as 0, and two flags:
+After a core reset an end sends filler rows, with no marker, for a quiet
+period of 2,304 rows, and ignores its receive lanes until the period ends.
+The partner's last marker was at most 1,024 rows before the reset, so the
+partner finds no marker for 2,048 rows, loses lock and starts a new INIT
+visit. Every word sent before the reset, by either end, has then arrived or
+been dropped. An end can't tell apart INIT words sent to two lives of its
+partner, so the partner must see every core reset this way.
 
-- restart is 1 from a core reset until the end next reaches UP.
-- partner seen is 1 once a good INIT word has been received in this visit to
-  INIT (and always in UP).
+INIT words carry the next expected sequence and the cumulative credit limit
+of each class, the NAK flags as 0, and three flags:
+
+- restart (bit [42]) is 1 from a core reset until a good INIT word with
+  restart seen set is received.
+- partner seen (bit [43]) is 1 once a good INIT word has been received in
+  this visit to INIT (and always in UP).
+- restart seen (bit [44]) is 1 once a partner restart has been applied in
+  this visit to INIT. It is 0 in INIT words sent in UP.
 
 The first good INIT word with restart set in each visit to INIT is applied as
-a partner restart. Later ones in the same visit are ignored. Because the lanes
-keep order, every INIT word that the partner sent before it saw us arrives
-before its first word with partner seen set, so a stale restart can't be
-applied after UP is reached.
+a partner restart. Later ones in the same visit are ignored. An end reaches
+UP only on a word with restart clear, which the partner sends only after it
+has seen our restart seen flag. Because the lanes keep order, every INIT word
+with restart set reaches us before the word that brings us to UP, so no stale
+restart can be applied afterwards, even across a loss of lock.
+
+The INIT word with partner seen clear that takes an end from UP back to INIT
+opens the new visit: it counts as a received INIT word (partner seen is set
+at once), and its restart flag, if set, is applied.
 
 While UP, a good INIT word with partner seen set is answered by an INIT word
-of ours (partner seen set, restart clear), without a change of state. This
-lets a partner whose copy of our INIT was corrupted reach UP.
+of ours (partner seen set, restart and restart seen clear), without a change
+of state. This lets a partner whose copy of our INIT was corrupted reach UP.
+The acknowledgement and credit fields of an INIT word received in UP are
+ignored, and those of an INIT word received in INIT are used only when that
+word brings the end to UP.
 
 On reaching UP from INIT each end takes the partner's expected sequence as
 an acknowledgement and the partner's credit limits, and replays every class
-that has frames not yet acknowledged, from the oldest.
+that has frames not yet acknowledged, from the oldest. Frames and control
+words received outside UP are ignored, and words received while not locked
+are dropped.
 
 A partner restart discards the replay buffer (counted in ``RESTARTS``),
 restarts transmit and receive sequence numbers at 0, sets the credits sent
@@ -474,7 +500,8 @@ the entry waits for space. The receive credit limit of each class restarts at
 512 less the words the buffer then holds, waiting abort entries included.
 
 A core reset of our own end clears everything, so the link comes up as after
-power-on, with restart set in its INIT words.
+power-on, with restart set in its INIT words. The open camera packet is
+dropped, so the next camera word starts a packet.
 
 Receiving frames
 ~~~~~~~~~~~~~~~~
@@ -543,9 +570,9 @@ buffer, descriptor and abort words included, so up to seven words of a class
 (descriptor, four prefetched, output and skid registers) may count before the
 ISP takes them. The sender counts the words of new frames that it has sent,
 modulo 2,048, and sends a frame of n payload words only when the limit less
-that count, taken as a signed 11-bit number, is at least n + 1. The
-difference can be -1 just after a partner restart with a full buffer and a
-waiting abort entry.
+that count, modulo 2,048, is at least n + 1 and at most 512. A difference
+above 512 is the deficit left by a waiting abort entry after a partner
+restart with a full buffer, and counts as no credit.
 
 Replay
 ~~~~~~
@@ -558,11 +585,26 @@ order, before any new frame of that class. The acknowledgement in the same
 word is applied first.
 
 An acknowledgement that names a sequence outside the outstanding range is
-ignored.
+ignored. An acknowledgement that passes the next frame to send during a
+replay moves the replay to the new oldest frame. A frame that is being sent
+is finished even if it has just been acknowledged. A replay request (NAK or
+timeout) that arrives while a frame is being sent is held and taken at the
+end of that frame; a second request before then merges with the first. A
+request that finds nothing outstanding after the acknowledgement in the same
+word is dropped. A timeout in the same cycle as an acknowledgement replays
+from the oldest frame after that acknowledgement.
+
+A new frame is sent from its replay slot once all of it has been written.
+A slot freed while its frame is being sent is not written again until that
+frame's last row has been read. A NAK that is due but not yet sent is
+withdrawn when the expected frame is stored. A frame behind the expected
+sequence makes a control word due.
 
 Acknowledgement to replay takes at most 11 ``core_clk`` cycles when nothing
 else is being sent: from the control word leaving the receive lane FIFOs to
-the first word of the replayed frame entering the transmit lane FIFOs.
+the first word of the replayed frame entering the transmit lane FIFOs. A new
+frame that starts on the transmit path before the replay is accepted delays
+it by that frame's length.
 
 Register ring
 -------------
@@ -693,7 +735,8 @@ Where requests meet
      - both proceed; the writer never reaches an unread word
    * - replay slot
      - an acknowledgement that frees a slot and a new frame for it in one cycle
-     - the new frame waits one cycle
+     - the new frame waits at least one cycle, and until the slot's frame has
+       been read if it is being sent
    * - ring register
      - a ring write and a status copy from the core
      - status registers are read-only, so nothing meets; a write to
