@@ -42,13 +42,13 @@ with 4 threads. The whole target took 8 minutes.
      - messages, as committed
      - 20,322,904
      - 130,237,883
-     - 142 s
+     - 163 s
      - no error
    * - ``link_progress``
      - messages, ``PROGRESS=1 LOSSES=0``
      - 2,734,848
      - 17,141,613
-     - 71 s
+     - 72 s
      - no error
    * - ``replay_pipeline``
      - replay path, as committed
@@ -60,7 +60,7 @@ with 4 threads. The whole target took 8 minutes.
      - replay path, ``SEQ_MOD=8 WINDOW=4 FRAME_ROWS=3``
      - 4,357,216
      - 101,683,920
-     - 171 s
+     - 166 s
      - no error
    * - ``fault_stale_restart``
      - messages, ``RESTART_ECHO=0``
@@ -248,14 +248,15 @@ the same cycle.
 
 Properties:
 
-- No row is read from a slot after a new frame has been written into it, and
-  no slot is written while its frame is unacknowledged.
+- No row is read from a slot after a new frame has been written into it. A
+  slot is written only when an acknowledgement has freed it.
 - Every acknowledged frame had left.
 - New frames leave in sequence order, a replay sends the outstanding frames
   from the oldest in order, and no new frame leaves while a replay is due.
 - From a control word with NAK that arrives while the transmit path is idle,
   the first replayed row is written into the lane FIFOs within 11 cycles.
-  The model gives 9 (``fault_latency`` fails at a limit of 8).
+  The model gives exactly 9: it passes at a limit of 9, and
+  ``fault_latency`` fails at a limit of 8.
 
 The model leaves out the second class and the round robin, marker rows and
 control words on the transmit side, lane FIFO backpressure, CRC and the
@@ -319,12 +320,14 @@ An end cannot tell INIT words sent for two lives of its partner apart, so the
 partner must see every core reset. We fixed it with a quiet period after a
 core reset:
 
-- After a core reset an end sends filler rows, without markers, for 4,096
+- After a core reset an end sends filler rows, without markers, for 2,304
   rows before it enters TRAIN, and ignores its receive lanes until then.
-- The partner sees no marker for 2,048 rows and loses lock, so it starts a
-  new INIT visit. Every word sent before the reset, by either end, has then
-  arrived or been dropped before the reset end takes words again (lane
-  latency is far below 2,048 rows).
+- The transmit lanes are idle during the reset itself, so the partner's
+  count of rows without a marker only runs once the reset ends. It reaches
+  2,048 within the quiet period, the partner loses lock and starts a new INIT
+  visit. The last 256 rows cover the lane latency, so every word sent before
+  the reset, by either end, has then arrived or been dropped before the reset
+  end takes words again.
 
 The model gives this as a core reset that also takes lock from the partner
 and empties both channels. With one reset in a run the fault does not occur.
@@ -465,7 +468,7 @@ credits" of the interface specification:
   set is received.
 - INIT is left for UP on a good INIT word with partner seen set and restart
   clear, and only while the end's own restart flag is clear.
-- After a core reset the end sends filler rows for 4,096 rows and ignores its
+- After a core reset the end sends filler rows for 2,304 rows and ignores its
   receive lanes before it enters TRAIN.
 - A frame of n payload words is sent only when the credit limit less the
   count, modulo 2,048, is between n + 1 and 512.
