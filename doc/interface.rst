@@ -472,6 +472,15 @@ has seen our restart seen flag. Because the lanes keep order, every INIT word
 with restart set reaches us before the word that brings us to UP, so no stale
 restart can be applied afterwards, even across a loss of lock.
 
+In INIT an INIT word is sent every 4 rows. An INIT word with restart seen
+set clears our restart flag but does not itself take the end to UP; a later
+word with partner seen set and restart clear does. The row counts of the
+quiet period, the control-word spacing and the marker spacing count rows
+issued by the transmitter, whose idle filler rows go at most once in four
+core cycles, so on the lanes the quiet period lasts at least 2,304 rows. It
+is counted whether or not link enable is set. Loss of lock in any state,
+TRAIN included, returns to DOWN.
+
 The INIT word with partner seen clear that takes an end from UP back to INIT
 opens the new visit: it counts as a received INIT word (partner seen is set
 at once), and its restart flag, if set, is applied.
@@ -562,6 +571,13 @@ the last one, or a duplicate has arrived, but at most once in 32 rows, except
 that a new NAK goes at once. While UP a control word is also sent at least
 once every 1,024 rows, so that a lost one is always followed by another.
 
+The 32-row spacing applies to control words only. An INIT answer sent in UP
+neither counts toward it nor counts as having sent the acknowledgement and
+credit fields. On reaching UP a control word is due at once, subject to the
+spacing. The keepalive control word falls due 992 rows after the last one,
+which leaves room for a marker row and a longest frame within 1,024 rows.
+A control word with NAKs of both classes counts once in ``NAKS_SENT``.
+
 One credit is one 64-bit word of a class's receive buffer, which holds 512.
 A frame costs its payload words plus one descriptor word. The cumulative
 credit limit is the count of words that the ISP has drained from the class,
@@ -593,6 +609,13 @@ end of that frame; a second request before then merges with the first. A
 request that finds nothing outstanding after the acknowledgement in the same
 word is dropped. A timeout in the same cycle as an acknowledgement replays
 from the oldest frame after that acknowledgement.
+
+The replay timer runs only in UP with frames outstanding. It restarts on
+acknowledgement progress and at each replay start. While a replay request is
+held, its class offers neither a replay nor a new frame, so a stream of new
+frames can't postpone it. ``REPLAYS`` counts replays started by a NAK or a
+timeout; merged requests count once, a dropped request not at all, and the
+replay on reaching UP is not counted.
 
 A new frame is sent from its replay slot once all of it has been written.
 A slot freed while its frame is being sent is not written again until that
