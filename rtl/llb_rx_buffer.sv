@@ -115,18 +115,23 @@ module llb_rx_buffer (
   // CREDIT LIMIT
   // Every word read from the macros counts as drained. A partner restart
   // moves the base so that the limit becomes 512 less the words held.
+  // The count is registered before the 512 is added, to keep the
+  // subtraction off the read pointer's fan-out in the same cycle.
   logic [10:0] credit_base;
+  logic [10:0] drained;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_base  <= '0;
+      drained      <= '0;
       credit_limit <= 11'd512;
     end
     else begin
       if (rebase) begin
         credit_base <= rebase_pointer;
       end
-      credit_limit <= read_pointer - credit_base + 11'd512;
+      drained      <= read_pointer - credit_base;
+      credit_limit <= drained + 11'd512;
     end
   end
 

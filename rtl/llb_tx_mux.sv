@@ -273,7 +273,16 @@ module llb_tx_mux #(
     end
   end
 
-  assign head       = buffer[buffer_read];
+  // The pointer never reaches ROW_SLOTS; any other code reads slot 0.
+  always_comb begin
+    head = buffer[0];
+    for (int slot = 1; slot < ROW_SLOTS; slot++) begin
+      if (buffer_read == PointerBits'(slot)) begin
+        head = buffer[slot];
+      end
+    end
+  end
+
   assign head_valid = buffer_count != '0;
 
   // MARKER AND IDLE COUNTS

@@ -1,0 +1,57 @@
+DESIGN_NAME  := llb_bridge
+DESKEW_DEPTH ?= 16
+THREADS      ?= 4
+export DESKEW_DEPTH
+
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+
+.PHONY: all test ci lint unit bench synth place checks eq early signoff signoff-timing clean
+
+all: place
+
+# TOOLS
+include tools/tools.mk
+include tools/layout.mk
+include tools/unit.mk
+include tools/phy_unit.mk
+include tools/tx_unit.mk
+include tb/bench.mk
+include model/model.mk
+
+# CONTINUOUS INTEGRATION
+# The checks that run on every landing: the sign-off command's function
+# groups, the unit tests, the flow through global placement with its own
+# checks, equivalence of that netlist with the RTL, and the early sign-off of
+# the placed design.
+test: ci
+
+ci: unit bench-all signoff-function flow-global flow-checks flow-check-cases eq-placed early
+
+unit: unit-test phy-test tx-test
+
+lint: phy-lint tx-lint
+
+place: flow
+
+checks: flow-checks flow-check-cases
+
+# SIGN-OFF
+# Every run of the sign-off command gets its own output folder, since a run
+# empties the one it writes.
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+
+.PHONY: signoff-function
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff-function
+
+eq-placed: flow-global
+	$(MAKE) eq EQ_NETLIST=$(FLOW)/$(DESIGN_NAME).stitched.v EQ_DIR=build/eq-placed
+
+early: flow-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DEF) --out build/signoff-early
+
+signoff: flow-final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+
+clean:
+	rm -rf build/*
