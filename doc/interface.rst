@@ -64,8 +64,13 @@ reaches, with every clock running:
      - 40 ns
      - 40 ns
 
-After its release a domain's logic leaves reset within eight periods of its
-own clock. Ports are not ready while the logic behind them is in reset.
+A reset reaches a domain's logic through two plain flops behind the
+synchronizer, so registered outputs take their reset values by the fourth
+rising edge of their clock after the pin falls (the first flop may see the
+reset one edge late). "During the reset" below means from that edge until
+the logic leaves reset. After its release a domain's logic leaves reset
+within eight periods of its own clock. Ports are not ready while the logic
+behind them is in reset.
 
 What a reset of one domain alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -77,9 +82,8 @@ What a reset of one domain alone does
      - Effect
    * - ``core_rst_n``
      - Clears link state, replay and receive buffers, counters and the core
-       copy of the configuration. ``isp_valid`` and ``cam_ready`` are 0 from
-       the first ``core_clk`` edge after the reset asserts until the core has
-       left reset. Both lane FIFO directions are cleared. The transmit lanes
+       copy of the configuration. ``isp_valid`` and ``cam_ready`` are 0 during
+       the reset. Both lane FIFO directions are cleared. The transmit lanes
        send filler rows, except that up to two rows of unflagged words may
        leave in the first two PHY cycles, which a receiver discards as words
        outside a frame. The ring copy of the configuration is kept and is
@@ -244,8 +248,7 @@ any time, for example while the class's replay window is full.
 
 ``cam_ready`` comes from a register, and ``isp_*`` outputs come straight from
 registers. ``isp_ready`` may be low for any time. Every ``isp_*`` output is 0
-from the first ``core_clk`` edge after a core reset asserts until a word is
-offered after the reset.
+during a core reset and until a word is offered after it.
 
 After a core reset the first ``cam_*`` word that moves starts a packet.
 
