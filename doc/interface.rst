@@ -93,7 +93,8 @@ What a reset of one domain alone does
        (INIT with the restart flag).
    * - ``phy_rst_n``
      - Clears the lane registers and both lane FIFO directions.
-       ``phy_tx_valid`` is 0 during the reset. The receiver loses lock and the
+       ``phy_tx_valid`` is 0 during the reset, and also during a core
+       reset. The receiver loses lock and the
        link goes to DOWN, but sequence numbers, credits, the replay buffer and
        the receive buffer are kept. The link trains again and resumes without
        a restart.
@@ -479,8 +480,8 @@ In INIT an INIT word is sent every 4 rows. An INIT word with restart seen
 set clears our restart flag but does not itself take the end to UP; a later
 word with partner seen set and restart clear does. The row counts of the
 quiet period, the control-word spacing and the marker spacing count rows
-issued by the transmitter, whose idle filler rows go at most once in four
-core cycles, so on the lanes the quiet period lasts at least 2,304 rows. It
+issued by the transmitter, whose idle filler rows are issued once every
+four core cycles, so on the lanes the quiet period lasts at least 2,304 rows. It
 is counted whether or not link enable is set. Loss of lock in any state,
 TRAIN included, returns to DOWN.
 
@@ -488,9 +489,10 @@ The INIT word with partner seen clear that takes an end from UP back to INIT
 opens the new visit: it counts as a received INIT word (partner seen is set
 at once), and its restart flag, if set, is applied.
 
-While UP, a good INIT word with partner seen set is answered by an INIT word
-of ours (partner seen set, restart and restart seen clear), without a change
-of state. This lets a partner whose copy of our INIT was corrupted reach UP.
+While UP, a good INIT word with partner seen set is answered by one INIT
+word of ours (partner seen set, restart and restart seen clear), without a
+change of state, unless an answer has been sent in the last 1,024 rows.
+Answers are not answered in turn for ever. This lets a partner whose copy of our INIT was corrupted reach UP.
 The acknowledgement and credit fields of an INIT word received in UP are
 ignored, and those of an INIT word received in INIT are used only when that
 word brings the end to UP.
@@ -557,6 +559,8 @@ The following cases complete the table:
   stored as a continuation.
 - A frame without start of packet while no packet is open is acknowledged
   whether or not it fits, is not counted in ``DROPPED``, and re-arms the NAK.
+  A sender that keeps this specification never sends one; the rule only
+  makes the receiver robust.
 - A frame of a class whose abort entry is still waiting does not fit.
 - A frame that is open when the link leaves UP, or at a partner restart, is
   discarded with no NAK and no count.
@@ -580,6 +584,10 @@ credit fields. On reaching UP a control word is due at once, subject to the
 spacing. The keepalive control word falls due 992 rows after the last one,
 which leaves room for a marker row and a longest frame within 1,024 rows.
 A control word with NAKs of both classes counts once in ``NAKS_SENT``.
+
+When traffic stops, a control word with the final acknowledgement leaves
+within 64 rows of the last trailer received, and one with the final credit
+limit within 64 rows of the last word read by the ISP.
 
 One credit is one 64-bit word of a class's receive buffer, which holds 512.
 A frame costs its payload words plus one descriptor word. The cumulative
@@ -668,6 +676,11 @@ node in reset drops flits. Only bit 0 of ``CONTROL`` is stored; the other
 bits read 0. A write to ``CONTROL`` or ``REPLAY_TIMEOUT`` sends both fields to
 the core together.
 
+A ring controller sends no flit for eight ``ring_clk`` cycles after
+``ring_rst_n`` rises. A ring reset within 64 ``ring_clk`` cycles of a write
+may cancel it; reads after the next status copy show the value that the core
+kept.
+
 Ring reads and writes take effect in the ring copy of the registers at once.
 Configuration moves to the core within 64 ``ring_clk`` cycles of the write.
 Status registers are copied from the core at least once every 64
@@ -723,7 +736,7 @@ Registers
      - ``RESTARTS``
      - RO
      - 0
-     - partner restarts applied
+     - partner restarts applied, the partner's restart at power-up included
    * - 0x08
      - ``LOCK_LOSSES``
      - RO

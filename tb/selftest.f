@@ -1,0 +1,2 @@
+-f tb/bench.f
+tb/selftest/llb_bridge.sv
