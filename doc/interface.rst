@@ -83,9 +83,9 @@ What a reset of one domain alone does
    * - ``core_rst_n``
      - Clears link state, replay and receive buffers, counters and the core
        copy of the configuration. ``isp_valid`` and ``cam_ready`` are 0 during
-       the reset. Both lane FIFO directions are cleared. The transmit lanes
-       send filler rows, except that up to two rows of unflagged words may
-       leave in the first two PHY cycles, which a receiver discards as words
+       the reset. Both lane FIFO directions are cleared. ``phy_tx_valid``
+       is 0 during the reset. Before the reset reaches the PHY side, up to two
+       rows of unflagged words may leave, which a receiver discards as words
        outside a frame. The ring copy of the configuration is kept and is
        sent to the core again once both domains are out of reset, so
        configuration written over the ring survives a core reset. Status registers read 0 until the core
