@@ -108,3 +108,166 @@ proc check_supplies {} {
     error "[llength $open] supply pins are unconnected, such as [lrange $open 0 4]"
   }
 }
+
+# SLOW AND FAST CORNERS
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# both.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES) {
+    read_liberty -corner slow $slow
+    read_liberty -corner fast $fast
+  }
+}
+
+proc load_corner_stage {name} {
+  read_corner_libraries
+  read_db [stage_file $name.odb]
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Once the tree stands, the SDC takes its port budgets from the mean clock
+# arrival at the registers, so it is read again with that flag set.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+proc report_corner_slack {stage} {
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set worst {}
+        set total 0.0
+        set failing 0
+        foreach path [find_timing_paths -path_group $name -path_delay $delay -scenes $corner \
+                        -group_path_count 1000000 -endpoint_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq {} || $slack < $worst} {
+            set worst $slack
+          }
+          if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+          }
+        }
+        if {$worst eq {}} {
+          continue
+        }
+        puts [format "TIMING %s %-4s %-5s %-9s WNS %8.1f ps  TNS %10.1f ps  failing %d" \
+          $stage $corner $check $name $worst $total $failing]
+      }
+    }
+  }
+}
+
+# CLOCK NETWORK
+# Walks each clock from its port through buffers, inverters and clock gates.
+# A net that reaches a register or macro clock pin is a leaf, the rest are
+# trunks. Nets behind a clock gate are listed as gated too.
+proc clock_nets {{clocks {}}} {
+  set block [ord::get_db_block]
+  set trunks {}
+  set leaves {}
+  set gated {}
+  if {$clocks eq {}} {
+    set clocks [all_clocks]
+  }
+  foreach clock $clocks {
+    set queue {}
+    foreach port [get_property $clock sources] {
+      lappend queue [list [[$block findBTerm [get_full_name $port]] getNet] 0]
+    }
+    while {$queue ne {}} {
+      set queue [lassign $queue item]
+      lassign $item net behind_gate
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set gate [string match ICG* [$master getName]]
+        if {[$master isBlock] || [$master isSequential] && !$gate} {
+          set leaf 1
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [list [$out getNet] [expr {$behind_gate || $gate}]]
+          }
+        }
+      }
+      if {$leaf} {
+        lappend leaves $net
+      } else {
+        lappend trunks $net
+      }
+      if {$behind_gate} {
+        lappend gated $net
+      }
+    }
+  }
+  return [list $trunks $leaves $gated]
+}
+
+proc pin_latency {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner $pin]
+  regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Latency at each register's clock pin, midway between early and late, with
+# macros and clock gates left out.
+proc register_latencies {clock corner} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set master [[$block findInst [get_full_name [get_property $pin instance]]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lappend found [pin_latency $pin $corner]
+  }
+  return $found
+}
+
+proc report_clock_tree {stage} {
+  set block [ord::get_db_block]
+  foreach corner {slow fast} {
+    foreach clock [all_clocks] {
+      set latencies [register_latencies $clock $corner]
+      set low [tcl::mathfunc::min {*}$latencies]
+      set high [tcl::mathfunc::max {*}$latencies]
+      set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+      puts [format "CLOCK %s %-4s %-9s registers %6.1f to %6.1f ps, mean %6.1f ps, skew %5.1f ps" \
+        $stage $corner [get_name $clock] $low $high $mean [expr {$high - $low}]]
+    }
+    set macro_latency {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        foreach pin {rclk wclk} {
+          lappend macro_latency [pin_latency [get_pins [$inst getName]/$pin] $corner]
+        }
+      }
+    }
+    puts [format "CLOCK %s %-4s macros    latency   %6.1f to %6.1f ps" $stage $corner \
+      [tcl::mathfunc::min {*}$macro_latency] [tcl::mathfunc::max {*}$macro_latency]]
+  }
+  set worst 0.0
+  set worst_macro 0.0
+  foreach pin [all_registers -clock_pins] {
+    set master [[$block findInst [get_full_name [get_property $pin instance]]] getMaster]
+    if {[$master isBlock]} {
+      set worst_macro [expr {max($worst_macro, [get_property $pin slew_max])}]
+    } else {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  lassign [clock_nets] trunks leaves gated
+  puts [format "CLOCK %s slow clock pin slew %.1f ps at registers, %.1f ps at macros, %d trunk and %d leaf nets" \
+    $stage $worst $worst_macro [llength $trunks] [llength $leaves]]
+}

@@ -20,6 +20,9 @@ export LIB_FILES        = $(foreach vt,LVT SLVT, \
                             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
                           $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
                           $(LIB_DIR)/fakeregfile_128x64.lib
+# Hold is closed at the fast corner too. The macro has a typical view only,
+# which serves both corners.
+export FAST_LIB_FILES   = $(subst _SS_,_FF_,$(LIB_FILES))
 export SET_RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export PLACE_SITE       = asap7sc7p5t
@@ -47,6 +50,8 @@ export MUX_CHANNEL       = 10.80
 export MUX_REACH         = 60
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_X_GRID      = 0.048
+export MACRO_X_OFFSET    = 0.024
 export IO_PLACER_H       = M4
 export IO_PLACER_V       = M5
 
@@ -75,4 +80,41 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 0
+
+# PORT BUFFERS
+# Every switching port meets a buffer, put in before the tree.
+export PORT_BUFFER       = BUFx4f_ASAP7_75t_L
+
+# CLOCK TREE
+# LVT buffers only, the strongest at the root and on the trunks. Skew and
+# slew limits are at the slow corner, which leaves the typical corner well
+# under its 60 ps clock slew limit. Trunks route on M4 and up, where the
+# estimate takes M5's resistance.
+export CTS_ROOT_BUFFER   = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS       = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MACRO_BUFFER  = BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW      = 20
+export CTS_MAX_SLEW      = 60
+export CTS_WIRE_LAYER    = M5
+export CLOCK_LAYERS      = M4-M7
+export CTS_SETUP_MARGIN  = 10
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL AND DETAILED ROUTE
+export ROUTE_THREADS     = 8
+export GRT_SETUP_MARGIN  = 5
+export DRT_END_ITERATION = 64
+export MACRO_PIN_LAYER   = M4
+export DRT_MORE_CALLS    = 2
+export DRT_TIME_LIMIT    = 600
+
+# FINISH
+# Plain fillers only, so every gap of a row is closed without decap leakage.
+# The filler placer wants them in both threshold flavours that the rows hold.
+export FILL_CELLS        = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export GDS_FILES         = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                           $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_ALLOW_EMPTY   = fakeregfile_128x64
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules

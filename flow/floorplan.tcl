@@ -95,6 +95,16 @@ set macro_width  [um [$macro_master getWidth]]
 set macro_height [um [$macro_master getHeight]]
 set channel      $::env(MACRO_CHANNEL)
 
+# Each pin is one M4 track square at the macro's edge, with supply stripes
+# one spacing inside it. An M5 track over a pin lets the router drop a via on
+# it whose M4 overhang reaches the stripes, so a pair's west edge is moved
+# west onto a grid that keeps every M5 track off the pins of both macros.
+proc pin_grid {x} {
+  set grid $::env(MACRO_X_GRID)
+  set offset $::env(MACRO_X_OFFSET)
+  return [expr {$offset + floor(($x - $offset) / $grid + 1e-6) * $grid}]
+}
+
 # The pins of a macro lie on its west edge in R0 and on its east edge in MY.
 # A back-to-back pair is an R0 macro with an MY macro to its east.
 proc place_bank {name x y orientation} {
@@ -113,6 +123,7 @@ set x [expr {$core_left + $::env(MACRO_EDGE_CHANNEL)}]
 lassign [split_classes $receive] receive_0 receive_1
 foreach class [list $receive_0 $receive_1] gap [list $::env(ISP_CHANNEL) 0] {
   foreach {west east} $class {
+    set x [pin_grid $x]
     place_bank $west $x $y R0
     place_bank $east [expr {$x + $macro_width}] $y MY
     set x [expr {$x + 2 * $macro_width + $channel}]
@@ -138,11 +149,12 @@ lassign [split_classes $replay] replay_0 replay_1
 foreach class [list $replay_0 $replay_1] y [list $tier_top $tier_bottom] {
   set x $block_left
   foreach {west east} [lrange $class 0 3] {
+    set x [pin_grid $x]
     place_bank $west $x $y R0
     place_bank $east [expr {$x + $macro_width}] $y MY
     set x [expr {$x + 2 * $macro_width + $channel}]
   }
-  place_bank [lindex $class 4] [expr {$core_right - $macro_width}] $y R0
+  place_bank [lindex $class 4] [pin_grid [expr {$core_right - $macro_width}]] $y R0
 }
 if {$block_left < $receive_east + 20.0} {
   error [format "replay banks at %.1f um leave no room east of the receive buffers at %.1f um" $block_left $receive_east]

@@ -12,8 +12,11 @@ endif
 FLOW := $(FLOW_BUILD_DIR)
 FLOW_DEF := $(FLOW)/$(DESIGN_NAME).placed.def
 FLOW_PICTURE := $(FLOW)/placed.png
+FLOW_FINAL_DEF := $(FLOW)/$(DESIGN_NAME).def
+FLOW_GDS := $(FLOW)/$(DESIGN_NAME).gds
+FLOW_ROUTED_PICTURE := $(FLOW)/routed.png
 
-.PHONY: flow flow-global flow-place flow-picture flow-checks flow-check-cases flow-clean FORCE
+.PHONY: flow flow-global flow-place flow-picture flow-route flow-checks flow-check-cases flow-clean FORCE
 
 flow: flow-place flow-picture flow-checks
 
@@ -23,6 +26,10 @@ flow-global: $(FLOW)/$(DESIGN_NAME).stitched.v
 flow-place: $(FLOW_DEF)
 
 flow-picture: $(FLOW_PICTURE)
+
+# Through routing and fill to the final database, DEF, netlists, GDS and a
+# picture of the routed layout.
+flow-route: $(FLOW_GDS) $(FLOW_ROUTED_PICTURE)
 
 # STAGE INPUTS
 # Each stage's stamp holds the hashes of its inputs and is rewritten only
@@ -36,6 +43,10 @@ $(FLOW)/4_global_place.sum: flow/global_place.tcl $(FLOW)/3_scan_swap.odb $(SDC_
 $(FLOW)/5_scan_stitch.sum: flow/scan_stitch.tcl $(FLOW)/4_global_place.odb $(FLOW)/wrappers.txt $(SDC_FILE)
 $(FLOW)/6_repair.sum: flow/repair.tcl $(FLOW)/5_scan_stitch.odb $(SDC_FILE)
 $(FLOW)/7_detail_place.sum: flow/detail_place.tcl $(FLOW)/6_repair.odb $(SDC_FILE)
+$(FLOW)/8_cts.sum: flow/cts.tcl $(FLOW)/7_detail_place.odb $(SDC_FILE)
+$(FLOW)/9_global_route.sum: flow/global_route.tcl $(FLOW)/8_cts.odb $(SDC_FILE)
+$(FLOW)/10_detail_route.sum: flow/detail_route.tcl $(FLOW)/9_global_route.odb $(SDC_FILE)
+$(FLOW)/11_finish.sum: flow/finish.tcl $(FLOW)/10_detail_route.odb $(SDC_FILE)
 
 $(FLOW)/%.sum: $(FLOW_COMMON) FORCE
 	@mkdir -p $(@D)
@@ -52,13 +63,25 @@ $(FLOW)/%.odb: $(FLOW)/%.sum
 	  echo "RUNTIME $* $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/$*.log; \
 	  if [ $$status -ne 0 ] || [ ! -f $@ ]; then tail -20 $(FLOW)/$*.log; rm -f $@; exit 1; fi; \
 	  if [ -n "$(ROUTER_FAULTS)" ] && grep -E '$(ROUTER_FAULTS)' $(FLOW)/$*.log; then rm -f $@; exit 1; fi
-	@grep -hE '^(FLOORPLAN|SCAN|TIMING|CELLS|Design area|Worstcase IR drop|Percentage drop|Total  |\[INFO GRT-9011\])' $(FLOW)/$*.log || true
+	@grep -hE '^(FLOORPLAN|SCAN|TIMING|CELLS|CLOCK|ROUTE|Design area|Worstcase IR drop|Percentage drop|Total  |\[INFO GRT-9011\])' $(FLOW)/$*.log || true
 
 $(FLOW)/scan_chains.txt $(FLOW)/$(DESIGN_NAME).stitched.v: $(FLOW)/5_scan_stitch.odb
 	@test -f $@
 
 $(FLOW_DEF): $(FLOW)/7_detail_place.odb
 	@test -f $@
+
+$(FLOW_FINAL_DEF) $(FLOW)/$(DESIGN_NAME).v $(FLOW)/$(DESIGN_NAME).physical.v: $(FLOW)/11_finish.odb
+	@test -f $@
+
+# GDS
+# The library cells come from their GDS and stay instances. The register
+# files have no layout and stay empty.
+$(FLOW_GDS): $(FLOW_FINAL_DEF) flow/stream.py
+	python3 flow/stream.py $< --tech $(KLAYOUT_TECH_FILE) --lef $(FLOW_LEFS) --gds $(GDS_FILES) \
+	  --allow-empty $(GDS_ALLOW_EMPTY) --top $(DESIGN_NAME) -o $@ > $(FLOW)/stream.log 2>&1 \
+	  || { tail -5 $(FLOW)/stream.log; rm -f $@; exit 1; }
+	@tail -1 $(FLOW)/stream.log
 
 # WRAPPER INSTANCES
 # Synchronizers and reset synchronizers are found by module in the
@@ -72,6 +95,11 @@ $(FLOW_PICTURE): $(FLOW_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1 \
 	  || { tail -5 $(FLOW)/picture.log; exit 1; }
+
+$(FLOW_ROUTED_PICTURE): $(FLOW_FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FLOW_FINAL_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW)/routed_picture.log 2>&1 \
+	  || { tail -5 $(FLOW)/routed_picture.log; exit 1; }
 
 # CHECKS
 LIMITS_FILE ?= signoff/$(DESIGN_NAME).limits.toml
