@@ -67,6 +67,7 @@
   "bench": {
     "top": "llb_tb",
     "files": [
+      "rtl/models/ICGx1_ASAP7_75t_L.sv",
       "tb/llb_ref_pkg.sv",
       "tb/llb_deskew_pkg.sv",
       "tb/llb_link_pkg.sv",
@@ -79,8 +80,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": null,
-    "plusargs": []
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stalls +seed=1",
+      "+test=replay +seed=1",
+      "+test=skew +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=resets +seed=1",
+      "+test=reset_sweep +seed=1",
+      "+test=restart +seed=1",
+      "+test=ring +seed=1",
+      "+test=burst +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": null,
