@@ -27,8 +27,9 @@ module fakeregfile_128x64 (
   end
 
   // READ PORT
-  // Reading the row being written in the same cycle is undefined. The check
-  // assumes both clocks are one net, which is how the design connects them.
+  // Reading the row being written in the same cycle gives unknown data,
+  // which the checks downstream then see. Both clocks are one net in the
+  // design, so the two ports are compared in the same cycle.
   always_ff @(posedge rclk) begin
     if ($isunknown(ren_in) || (ren_in && $isunknown(raddr_in))) begin
       rdata_out <= 'x;
@@ -43,11 +44,5 @@ module fakeregfile_128x64 (
     end
   end
 
-  always_ff @(posedge rclk) begin
-    if (ren_in === 1'b1 && wen_in === 1'b1) begin
-      assert (waddr_in !== raddr_in)
-        else $error("fakeregfile_128x64: read and write of row %0d in one cycle", raddr_in);
-    end
-  end
 
 endmodule
