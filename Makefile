@@ -15,6 +15,7 @@ include tools/layout.mk
 include tools/unit.mk
 include tools/phy_unit.mk
 include tools/tx_unit.mk
+include tools/checks.mk
 include tb/bench.mk
 include model/model.mk
 

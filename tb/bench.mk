@@ -1,8 +1,9 @@
 # TESTBENCH OF LLB_BRIDGE
 # make bench-verilator BENCH_TEST=replay BENCH_SEED=3
-# make bench-poppy BENCH_TEST=replay BENCH_SEED=3
-# make bench-all           every run in Verilator, with its wall time
-# make bench-selftest      every run against the behavioural stand-in of the bridge
+# make bench-all              every run in Verilator, with its wall time
+# make bench-selftest         every run against the behavioural stand-in of the bridge
+# make bench-selftest-faults  the stand-in with one fault at a time, each of which must fail
+# The four-state simulator's rule for one run is in tools/checks.mk.
 
 BENCH_DIR     := build/bench
 BENCH_TOP     := llb_tb
@@ -19,7 +20,7 @@ BENCH_ARGS     = +test=$(BENCH_TEST) +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERI
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-ZERODLY --top-module $(BENCH_TOP) -j $(BENCH_JOBS)
 
-.PHONY: bench-verilator bench-poppy bench-all bench-selftest
+.PHONY: bench-verilator bench-all bench-selftest bench-selftest-faults
 
 # BUILDS
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.f
@@ -31,9 +32,6 @@ $(BENCH_DIR)/selftest/V$(BENCH_TOP): $(BENCH_MODEL) $(BENCH_SOURCES) tb/bench.f
 # ONE RUN
 bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	$< $(BENCH_ARGS)
-
-bench-poppy:
-	poppy sim --timescale 1ns/1ps $(BENCH_RTL) -f tb/bench.f --top $(BENCH_TOP) --seed $(BENCH_SEED) $(BENCH_ARGS)
 
 # EVERY RUN
 # A run passes only when its last line is BENCH PASS.
@@ -54,4 +52,35 @@ bench-selftest: $(BENCH_DIR)/selftest/V$(BENCH_TOP)
 	  verdict=$$(grep -v '^- ' $(BENCH_DIR)/selftest/logs/$$run.log | tail -n 1); \
 	  printf '%-14s %s\n' $$run "$$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# BAD INPUTS
+# Each entry is a stand-in plusarg, a run and a pattern of the error that the
+# run must report. The stand-in's defaults sit exactly on the specification's
+# limits, so bench-selftest shows that no check is stricter than the limit
+# and these show that none is looser.
+BENCH_FAULTS := \
+  reset_edges=5,skew,phy_tx_valid.is.1111.during.a.PHY.reset \
+  reset_edges=5,resets,phy_tx_valid.is.1111.during.a.core.reset \
+  reset_edges=5,resets,cam_ready.is.1.during.a.core.reset \
+  reset_edges=5,resets,isp_valid.is.1.during.a.core.reset \
+  reset_edges=5,restart,isp_..not.0.after.a.core.reset \
+  reset_edges=5,reset_sweep,ring_out_valid.is.1.during.a.ring.reset \
+  ring_leave_cycles=9,resets,ID.read.in.the.first.cycle.allowed \
+  answer_gap_rows=0,restart,INIT.answers.*rows.apart \
+  ack_latency_rows=80,burst,last.acknowledgement.left \
+  ack_latency_rows=80,burst,credits.left
+
+bench-selftest-faults: $(BENCH_DIR)/selftest/V$(BENCH_TOP)
+	@mkdir -p $(BENCH_DIR)/selftest/faults
+	@status=0; for fault in $(BENCH_FAULTS); do \
+	  plusarg=$${fault%%,*}; rest=$${fault#*,}; run=$${rest%%,*}; pattern=$${rest#*,}; \
+	  log=$(BENCH_DIR)/selftest/faults/$$plusarg-$$run.log; \
+	  $< +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) +$$plusarg > $$log 2>&1; \
+	  verdict=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$verdict" = "BENCH FAIL" ] && grep -q "ERROR $$pattern" $$log; then \
+	    printf '%-22s %-12s failed as expected: %s\n' $$plusarg $$run "$$(grep -m 1 "ERROR $$pattern" $$log | sed 's/.*ERROR //')"; \
+	  else \
+	    printf '%-22s %-12s NOT DETECTED (%s)\n' $$plusarg $$run "$$verdict"; status=1; \
+	  fi; \
 	done; exit $$status

@@ -31,8 +31,21 @@ module llb_cam_driver (
   llb_packet   packet;
   int          word_index;
   int          next_id;
-  bit          previous_edge_in_reset;
+  int          reset_edges;
   longint      words_moved;
+
+  // The count changes after the edge, so the checks on that edge read the
+  // count of the outputs that they sample.
+  realtime reset_fall_time = 0.0;
+
+  always @(negedge rst_n)
+    reset_fall_time = $realtime;
+
+  always @(posedge rst_n)
+    reset_fall_time = -1.0;
+
+  always @(posedge clk)
+    reset_edges <= reset_edges_after(reset_edges, rst_n, reset_fall_time, $realtime);
 
   initial begin
     cam_valid = 0;
@@ -101,7 +114,7 @@ module llb_cam_driver (
     if (checks_on) begin
       if ($isunknown(cam_ready))
         fail("cam_ready is unknown");
-      else if (previous_edge_in_reset && cam_ready)
+      else if (reset_edges >= RESET_EDGES && cam_ready)
         fail("cam_ready is 1 during a core reset");
     end
 
@@ -133,7 +146,6 @@ module llb_cam_driver (
       end else
         cam_valid <= 0;
     end
-    previous_edge_in_reset = !rst_n;
   end
 
 endmodule

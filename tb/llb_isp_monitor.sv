@@ -26,11 +26,25 @@ module llb_isp_monitor (
   bit           open;
   bit           open_tc;
   bit           previous_edge_in_reset;
+  int           reset_edges;
   bit           zero_until_word;          // every output 0 after a core reset until a word is offered
   bit           waiting;
   logic [74:0]  waiting_word;
   int           errors_seen[2];
   realtime      last_move_time;
+
+  // The count changes after the edge, so the checks on that edge read the
+  // count of the outputs that they sample.
+  realtime reset_fall_time = 0.0;
+
+  always @(negedge rst_n)
+    reset_fall_time = $realtime;
+
+  always @(posedge rst_n)
+    reset_fall_time = -1.0;
+
+  always @(posedge clk)
+    reset_edges <= reset_edges_after(reset_edges, rst_n, reset_fall_time, $realtime);
 
   initial
     isp_ready = 0;
@@ -70,13 +84,17 @@ module llb_isp_monitor (
     end
   endfunction
 
+  // The outputs sampled here were registered on the last edge, which is in
+  // the reset once it is the fourth after the pin fell.
   always @(posedge clk) begin
+    if (reset_edges >= RESET_EDGES)
+      zero_until_word = 1;
     if (checks_on) begin
       if ($isunknown(isp_valid))
         fail("isp_valid is unknown");
       else if (isp_valid && $isunknown({isp_keep, isp_last, isp_tc, isp_error, isp_data}))
         fail("isp_* unknown while isp_valid is 1");
-      if (previous_edge_in_reset && isp_valid)
+      if (reset_edges >= RESET_EDGES && isp_valid)
         fail("isp_valid is 1 during a core reset");
       if (zero_until_word && isp_valid !== 1'b1
           && {isp_data, isp_keep, isp_last, isp_tc, isp_error} !== '0) begin
@@ -84,12 +102,12 @@ module llb_isp_monitor (
         zero_until_word = 0;
       end
     end
-    if (previous_edge_in_reset)
-      zero_until_word = 1;
-    else if (isp_valid === 1'b1)
+    if (reset_edges < RESET_EDGES && isp_valid === 1'b1)
       zero_until_word = 0;
 
     // A word shown before the reset still moves on the first edge of it.
+    // Words shown on the next edges, before the outputs reach their reset
+    // values, belong to the packet that the reset cuts and are dropped.
     if (!previous_edge_in_reset) begin
       if (waiting && isp_valid !== 1'b1)
         fail("isp_valid fell before the word moved");

@@ -37,6 +37,7 @@ module llb_partner #(
   int drop_control;                       // replace the next control words with fillers
   bit drop_control_hold;                  // replace every control word while set
   bit broken_marker;                      // send a marker row without lane 3 between frames
+  bit control_in_word1;                   // move the next lone control word into word 1 of its row
   int injected_crc;                       // injected errors that the far end must count
 
   // SOURCE AND SINK KNOBS
@@ -83,16 +84,28 @@ module llb_partner #(
   int     inits_seen_unseen;              // far-end INIT words with partner seen clear
   int     far_markers;
   int     far_frames;
+  bit     far_known_up;                   // a control word arrived in UP since we last left it
+  bit     answer_tracked;
+  longint last_answer_row;
+  link_state_e state_before;
 
   // TIMES
-  realtime last_trailer_time;
   realtime last_control_sent_time;
-  realtime all_acked_time;
-  realtime credits_home_time;
   realtime first_go_back_time;
-  bit      outstanding_before;
-  bit      credits_short_before;
   int      go_backs_before;
+
+  // TIMES AT THE FAR END'S PORTS
+  realtime trailer_in_time;               // edge on which the far end took the last trailer row
+  realtime far_acked_time;                // edge showing the first control word that acknowledges all
+  realtime far_credits_home_time;         // edge showing the first control word that returns all credits
+  bit      far_acked;
+  bit      far_credits_home;
+  int      frames_sent_seen;
+  int      restarts_seen;
+  bit      lane_trailer[4][$];
+  int      trailer_rows_out[4];
+  int      trailer_rows_complete;
+  bit      trailer_driven;
 
   initial begin
     shadow.buffer_words = 1 << 30;
@@ -112,6 +125,7 @@ module llb_partner #(
     last_marker_row = 0;
     init_tracked    = 0;
     control_tracked = 0;
+    far_known_up    = 0;
   endfunction
 
   // RESETS
@@ -119,8 +133,11 @@ module llb_partner #(
     for (int lane = 0; lane < 4; lane++) begin
       lane_queue[lane].delete();
       lane_due[lane].delete();
+      lane_trailer[lane].delete();
       lane_extra[lane] = 0;
+      trailer_rows_out[lane] = 0;
     end
+    trailer_rows_complete = 0;
   endfunction
 
   task automatic phy_reset(realtime length);
@@ -250,11 +267,24 @@ module llb_partner #(
     return row;
   endfunction
 
+  function automatic row_t swap_words(row_t row);
+    row_t swapped;
+    swapped      = row;
+    swapped.data = {row.data[63:0], row.data[127:64]};
+    swapped.ctrl = {row.ctrl[7:0], row.ctrl[15:8]};
+    swapped.kind = {row.kind[0], row.kind[1]};
+    swapped.cls  = {row.cls[0], row.cls[1]};
+    return swapped;
+  endfunction
+
   // LANES OUT
   function automatic void send_row(row_t row);
+    bit trailer;
+    trailer = row.kind[0] == WORD_TRAILER || row.kind[1] == WORD_TRAILER;
     for (int lane = 0; lane < 4; lane++) begin
       lane_queue[lane].push_back({row.ctrl[4*lane +: 4], row.data[32*lane +: 32]});
       lane_due[lane].push_back(cycle + skew[lane]);
+      lane_trailer[lane].push_back(trailer);
     end
   endfunction
 
@@ -278,7 +308,15 @@ module llb_partner #(
         lane_extra[lane] = 0;
       {ctrl[4*lane +: 4], data[32*lane +: 32]} = lane_queue[lane].pop_front();
       void'(lane_due[lane].pop_front());
+      if (lane_trailer[lane].pop_front())
+        trailer_rows_out[lane]++;
       valid[lane] = 1;
+    end
+    // a trailer row is in once its last lane word is
+    if (trailer_rows_out[0] > trailer_rows_complete && trailer_rows_out[1] > trailer_rows_complete
+        && trailer_rows_out[2] > trailer_rows_complete && trailer_rows_out[3] > trailer_rows_complete) begin
+      trailer_rows_complete++;
+      trailer_driven = 1;
     end
     tx_data  <= data;
     tx_ctrl  <= ctrl;
@@ -334,7 +372,16 @@ module llb_partner #(
         far_init_seen       = 1;
         rows_since_far_init = 0;
         control_tracked = 0;
+        // An INIT word with partner seen from a far end known to be UP is
+        // an answer, and answers come at most once in 1,024 rows.
+        if (word[43] && far_known_up) begin
+          if (answer_tracked && far_rows - last_answer_row < CONTROL_GAP_MAX)
+            fail($sformatf("INIT answers %0d rows apart", far_rows - last_answer_row));
+          last_answer_row = far_rows;
+          answer_tracked  = 1;
+        end
         if (!word[43]) begin
+          far_known_up = 0;
           far_end_up = 0;
           inits_seen_unseen++;
           if (!far_end_resetting && init_tracked && far_rows - last_init_row > INIT_PERIOD_MAX + 1)
@@ -345,6 +392,21 @@ module llb_partner #(
           init_tracked = 0;
       end
       if (kind == WORD_CONTROL && word[63:48] == control_crc(word)) begin
+        control_fields_t fields;
+        bit              acked;
+        bit              home;
+        fields = control_decode(word);
+        acked  = fields.expected[0] == link.next_new[0] && fields.expected[1] == link.next_new[1];
+        home   = credit_difference(fields.limit[0], link.credits_sent[0]) == BUFFER_WORDS
+                 && credit_difference(fields.limit[1], link.credits_sent[1]) == BUFFER_WORDS;
+        if (acked && !far_acked)
+          far_acked_time = $realtime;
+        if (home && !far_credits_home)
+          far_credits_home_time = $realtime;
+        far_acked        = acked;
+        far_credits_home = home;
+        if (link.state == LINK_UP)
+          far_known_up = 1;
         controls_seen++;
         init_tracked = 0;
         if (!far_end_resetting && control_tracked) begin
@@ -367,6 +429,15 @@ module llb_partner #(
     logic [15:0]  row_ctrl;
     bit           lost;
     cycle++;
+    if (trailer_driven)
+      trailer_in_time = $realtime;
+    trailer_driven = 0;
+    if (link.frames_sent != frames_sent_seen || link.restarts != restarts_seen) begin
+      far_acked        = 0;
+      far_credits_home = 0;
+    end
+    frames_sent_seen = link.frames_sent;
+    restarts_seen    = link.restarts;
 
     // lanes in
     if (check_outputs) begin
@@ -385,8 +456,10 @@ module llb_partner #(
     rows_since_far_init++;
     if (link.state == LINK_UP && far_init_seen && rows_since_far_init > 2 * INIT_PERIOD_MAX + 4)
       far_end_up = 1;
-    if (far_end_resetting)
+    if (far_end_resetting) begin
       expect_far_end_down();
+      answer_tracked = 0;
+    end
 
     if (in_reset) begin
       tx_valid <= '0;
@@ -422,14 +495,15 @@ module llb_partner #(
         row_t row;
         row = link.transmit_row();
         row = inject(row);
+        if (control_in_word1 && row.kind[0] == WORD_CONTROL && row.kind[1] == WORD_FILLER) begin
+          control_in_word1 = 0;
+          row = swap_words(row);
+        end
         if (continuous_markers)
           row = marker_row();
-        for (int position = 0; position < 2; position++) begin
-          if (row.kind[position] == WORD_TRAILER)
-            last_trailer_time = $realtime;
+        for (int position = 0; position < 2; position++)
           if (row.kind[position] == WORD_CONTROL)
             last_control_sent_time = $realtime;
-        end
         if (shadow_enable)
           shadow.receive_row(row.data, row.ctrl);
         send_row(row);
@@ -439,6 +513,9 @@ module llb_partner #(
     end
     while (link.started.size() > 0)
       to_isp.issue(link.started.pop_front());
+    if (link.state != state_before && link.state != LINK_UP)
+      far_known_up = 0;
+    state_before = link.state;
 
     // A restart drops the rest of an open packet, so a frame that continues
     // a packet we do not hold is always an error.
@@ -462,23 +539,9 @@ module llb_partner #(
     shadow.anomalies.delete();
 
     // times
-    begin
-      bit outstanding_now;
-      bit credits_short_now;
-      outstanding_now   = link.outstanding(0) > 0 || link.outstanding(1) > 0;
-      credits_short_now = link.state == LINK_UP
-                          && (credit_difference(link.partner_limit[0], link.credits_sent[0]) != BUFFER_WORDS
-                              || credit_difference(link.partner_limit[1], link.credits_sent[1]) != BUFFER_WORDS);
-      if (outstanding_before && !outstanding_now)
-        all_acked_time = $realtime;
-      if (credits_short_before && !credits_short_now)
-        credits_home_time = $realtime;
-      if (link.go_backs[0] + link.go_backs[1] != go_backs_before)
-        first_go_back_time = first_go_back_time == 0 ? $realtime : first_go_back_time;
-      go_backs_before      = link.go_backs[0] + link.go_backs[1];
-      outstanding_before   = outstanding_now;
-      credits_short_before = credits_short_now;
-    end
+    if (link.go_backs[0] + link.go_backs[1] != go_backs_before)
+      first_go_back_time = first_go_back_time == 0 ? $realtime : first_go_back_time;
+    go_backs_before = link.go_backs[0] + link.go_backs[1];
   end
 
 endmodule

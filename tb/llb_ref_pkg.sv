@@ -19,6 +19,11 @@ package llb_ref_pkg;
   localparam int INIT_INTERVAL_ROWS   = 4;
   localparam int CONTROL_KEEPALIVE    = 992;
 
+  // RESETS
+  localparam int RESET_EDGES          = 4;      // outputs at reset values by this edge after the pin falls
+  localparam int RESET_LEAVE_CYCLES   = 8;      // logic out of reset this many cycles after the pin rises
+  localparam int RING_QUIET_CYCLES    = 8;      // no ring flit for this many cycles after ring_rst_n rises
+
   // CONTROL SYMBOLS
   localparam logic [7:0] SYMBOL_MARKER  = 8'hBC;
   localparam logic [7:0] SYMBOL_FILLER  = 8'h1C;
@@ -95,6 +100,19 @@ package llb_ref_pkg;
 
   function automatic void note(string message);
     $display("%0.3f ns %s", $realtime, message);
+  endfunction
+
+  // RESET EDGES
+  // Rising edges after a reset pin fell, while it stays low. The watcher
+  // keeps the time of the fall and clears it when the pin rises, so an edge
+  // in the same time step as the fall is never counted, whichever process
+  // runs first.
+  function automatic int reset_edges_after(int edges, logic rst_n, realtime fall_time, realtime now);
+    if (rst_n !== 1'b0)
+      return 0;
+    if (fall_time >= 0.0 && fall_time < now)
+      return edges + 1;
+    return edges;
   endfunction
 
   // PSEUDO-RANDOM NUMBERS

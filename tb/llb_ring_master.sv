@@ -20,6 +20,20 @@ module llb_ring_master (
   // STATE
   logic in_valid_sampled;
   bit   previous_edge_in_reset;
+  int   reset_edges;
+
+  // The count changes after the edge, so the checks on that edge read the
+  // count of the outputs that they sample.
+  realtime reset_fall_time = 0.0;
+
+  always @(negedge rst_n)
+    reset_fall_time = $realtime;
+
+  always @(posedge rst_n)
+    reset_fall_time = -1.0;
+
+  always @(posedge clk)
+    reset_edges <= reset_edges_after(reset_edges, rst_n, reset_fall_time, $realtime);
 
   initial begin
     ring_in_valid = 0;
@@ -31,7 +45,7 @@ module llb_ring_master (
     if (checks_on) begin
       if ($isunknown(ring_out_valid))
         fail("ring_out_valid is unknown");
-      else if (previous_edge_in_reset && ring_out_valid)
+      else if (reset_edges >= RESET_EDGES && ring_out_valid)
         fail("ring_out_valid is 1 during a ring reset");
       else if (rst_n && !previous_edge_in_reset && !tolerant && ring_out_valid !== in_valid_sampled)
         fail($sformatf("ring_out_valid is %b one cycle after ring_in_valid %b", ring_out_valid, in_valid_sampled));
@@ -64,6 +78,21 @@ module llb_ring_master (
     @(posedge clk);
     data_valid = ring_out_valid;
     data_out   = ring_out_data;
+  endtask
+
+  // Flits for other nodes in every cycle, each header marked done so that
+  // it passes unchanged.
+  task automatic pass_flits(int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      ring_in_valid = 1;
+      ring_in_data  = i % 2 == 0 ? 16'h4000 | i[7:0] : 16'hA500 | i[7:0];
+    end
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    ring_in_valid = 0;
+    ring_in_data  = 16'h0000;
   endtask
 
   task automatic access(input bit write, input logic [7:0] address, input logic [15:0] data,

@@ -23,8 +23,8 @@ module llb_tb;
   localparam realtime STATUS_AGE     = 700.0;     // 64 ring cycles of status copy plus a read
   localparam int      REFILL_ROWS    = 64;        // from a PHY reset to the partner's next marker
 
-  // An acknowledgement or credit change may wait 32 rows for the control
-  // spacing and takes under 32 rows through both lane pipelines.
+  // The final acknowledgement and the final credit limit leave within 64
+  // rows, counted at the bridge's own lane ports.
   localparam int      ACK_BOUND_ROWS = 64;
 
   // PORTS
@@ -158,23 +158,48 @@ module llb_tb;
 
   // RESET CHECKS
   int rows_out_of_reset;
-  int phy_reset_edges;
+  int      phy_edges_in_phy_reset;
+  int      phy_edges_in_core_reset;
+  realtime phy_reset_fall_time  = 0.0;
+  realtime core_reset_fall_time = 0.0;
 
   always @(negedge core_rst_n or negedge phy_rst_n) begin
     rows_out_of_reset = 0;
     u_partner.far_end_resetting = 1;
   end
 
-  // phy_tx_valid must be 0 from the first PHY edge after phy_rst_n falls.
+  always @(negedge phy_rst_n)
+    phy_reset_fall_time = $realtime;
+
+  always @(posedge phy_rst_n)
+    phy_reset_fall_time = -1.0;
+
+  always @(negedge core_rst_n)
+    core_reset_fall_time = $realtime;
+
+  always @(posedge core_rst_n)
+    core_reset_fall_time = -1.0;
+
+  // counted after the edge, as the check below reads them
+  always @(posedge phy_clk) begin
+    phy_edges_in_phy_reset  <= reset_edges_after(phy_edges_in_phy_reset, phy_rst_n, phy_reset_fall_time, $realtime);
+    phy_edges_in_core_reset <= reset_edges_after(phy_edges_in_core_reset, core_rst_n, core_reset_fall_time, $realtime);
+  end
+
+  // phy_tx_valid must be 0 from the fourth PHY edge after phy_rst_n or
+  // core_rst_n falls.
   always @(posedge phy_clk) begin
     if (!core_rst_n || !phy_rst_n)
       rows_out_of_reset = 0;
     else if (rows_out_of_reset < 1000)
       rows_out_of_reset++;
     u_partner.far_end_resetting = rows_out_of_reset < 32;
-    if (phy_reset_edges >= 1 && u_partner.check_outputs && phy_tx_valid !== 4'h0)
-      fail($sformatf("phy_tx_valid is %b during a PHY reset", phy_tx_valid));
-    phy_reset_edges = phy_rst_n ? 0 : phy_reset_edges + 1;
+    if (u_partner.check_outputs && phy_tx_valid !== 4'h0) begin
+      if (phy_edges_in_phy_reset >= RESET_EDGES)
+        fail($sformatf("phy_tx_valid is %b during a PHY reset", phy_tx_valid));
+      else if (phy_edges_in_core_reset >= RESET_EDGES)
+        fail($sformatf("phy_tx_valid is %b during a core reset", phy_tx_valid));
+    end
   end
 
   // COMMON STEPS
@@ -260,29 +285,37 @@ module llb_tb;
     @(posedge phy_clk);
   endtask
 
-  // Ring reset, then a read of ID driven in the first cycle after it. The
-  // node may still be leaving reset, so the read may be lost, but it must
-  // never return a wrong value.
-  task automatic ring_reset(realtime length);
+  // Ring reset, then a read of ID in the first cycle that a controller may
+  // use, after eight quiet cycles. The node has left reset by then, so the
+  // read must be answered.
+  task automatic ring_reset(realtime length, bit in_stream = 0);
     logic        header_valid;
     logic [15:0] header_out;
     logic        data_valid;
     logic [15:0] data_out;
     u_ring.tolerant = 1;
+
+    // A node in reset drops flits, so a stream of passing flits may run on
+    // into the reset. It starts four cycles before the reset and its last
+    // flit is taken on the edge before the release.
+    if (in_stream) begin
+      fork
+        u_ring.pass_flits(4 + int'($floor(length / RING_PERIOD)));
+      join_none
+      repeat (4) @(posedge ring_clk);
+      #(DRIVE_DELAY);
+    end
     ring_rst_n = 0;
     #(length);
     @(posedge ring_clk);
     #(DRIVE_DELAY);
     ring_rst_n = 1;
+    repeat (RING_QUIET_CYCLES)
+      @(posedge ring_clk);
     u_ring.transfer(16'h0000, 16'h0000, header_valid, header_out, data_valid, data_out, 1);
-    if (header_valid === 1'b1) begin
-      if (header_out === 16'h4000) begin
-        if (data_valid !== 1'b1 || data_out !== ID_VALUE)
-          fail($sformatf("ID read right after a ring reset returned %b/%04x", data_valid, data_out));
-      end else if (header_out !== 16'h0000)
-        fail($sformatf("ID read right after a ring reset: header came back as %04x", header_out));
-    end else if (data_valid === 1'b1 && data_out !== 16'h0000 && data_out !== 16'h4000)
-      fail($sformatf("ID read right after a ring reset: lone flit %04x came back", data_out));
+    if (header_valid !== 1'b1 || header_out !== 16'h4000 || data_valid !== 1'b1 || data_out !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle allowed after a ring reset came back as %b/%04x %b/%04x",
+                     header_valid, header_out, data_valid, data_out));
     repeat (10) @(posedge ring_clk);
     u_ring.tolerant = 0;
     u_ring.expect_read(REG_ID, ID_VALUE);
@@ -318,6 +351,16 @@ module llb_tb;
         return;
     end
     fail("partner marker schedule not found");
+  endtask
+
+  // The bridge answers an INIT word in UP only if it has sent no answer in
+  // its last 1,024 rows. Its transmitter issues a row at least every four
+  // core cycles, so that many rows with no INIT word arriving is enough.
+  task automatic wait_answer_allowed();
+    int rows;
+    rows = int'($ceil(CONTROL_GAP_MAX * 4 * core_period / PHY_PERIOD)) + 1;
+    while (u_partner.rows_since_far_init < rows)
+      after_phy_edge();
   endtask
 
   // After a PHY reset the partner retrains as well, so the link comes back
@@ -877,7 +920,8 @@ module llb_tb;
   // RUN: RESET SWEEP
   // PHY and core resets at their minimum length, asserted at points spread
   // over a PHY cycle, so the assertion falls in every stage of a lane FIFO
-  // transfer; ring resets spread over a configuration transfer.
+  // transfer; ring resets spread over a configuration transfer, and one
+  // while flits pass through the node.
   task automatic run_reset_sweep();
     start_watchdog(70000.0);
     u_isp.ready_percent = 70;
@@ -913,6 +957,9 @@ module llb_tb;
       if (!u_partner.far_end_up)
         fail("link left UP after a ring reset");
     end
+    note("sweep: ring reset while flits pass through the node");
+    ring_reset(RING_RESET_MIN, 1);
+    expect_config(16'h0100);
     drain("reset sweep");
   endtask
 
@@ -971,6 +1018,7 @@ module llb_tb;
 
     // an INIT word with restart and partner seen while UP changes nothing
     note("restart: INIT word with restart set while UP");
+    wait_answer_allowed();
     inits_before = u_partner.inits_seen;
     u_partner.link.send_init_restart = 1;
     u_partner.link.send_init_now     = 1;
@@ -1193,7 +1241,8 @@ module llb_tb;
     start_watchdog(40000.0);
     u_partner.link.replay_timeout_rows = 256;
     bring_up("power-on");
-    bound = ACK_BOUND_ROWS * PHY_PERIOD;
+    // A control word shown on an edge left the bridge one row earlier.
+    bound = (ACK_BOUND_ROWS + 1) * PHY_PERIOD;
     for (int burst = 0; burst < 4; burst++) begin
       note($sformatf("burst %0d", burst));
       timeouts_before = u_partner.link.timeouts;
@@ -1203,22 +1252,23 @@ module llb_tb;
       while (u_partner.source_budget[0] != 0 || u_partner.source_budget[1] > 0 || !u_partner.source_idle())
         after_phy_edge();
       phy_rows(ACK_BOUND_ROWS);
-      if (u_partner.all_acked_time - u_partner.last_trailer_time > bound)
-        fail($sformatf("last acknowledgement came %0.0f ns after the last trailer, bound %0.0f ns",
-                       u_partner.all_acked_time - u_partner.last_trailer_time, bound));
+      if (u_partner.far_acked_time - u_partner.trailer_in_time > bound
+          || u_partner.far_acked_time < u_partner.trailer_in_time)
+        fail($sformatf("last acknowledgement left %0.0f ns after the last trailer came in, bound %0.0f ns",
+                       u_partner.far_acked_time - u_partner.trailer_in_time, bound));
       else
-        note($sformatf("last acknowledgement %0.0f ns after the last trailer",
-                       u_partner.all_acked_time - u_partner.last_trailer_time));
+        note($sformatf("last acknowledgement left %0.0f ns after the last trailer came in",
+                       u_partner.far_acked_time - u_partner.trailer_in_time));
       while (owed_total() > 0)
         after_phy_edge();
       phy_rows(ACK_BOUND_ROWS + 10);
-      if (u_partner.credits_home_time - u_isp.last_move_time > bound
-          || u_partner.credits_home_time < u_isp.last_move_time)
-        fail($sformatf("credits came back %0.0f ns after the last ISP word, bound %0.0f ns",
-                       u_partner.credits_home_time - u_isp.last_move_time, bound));
+      if (u_partner.far_credits_home_time - u_isp.last_move_time > bound
+          || u_partner.far_credits_home_time < u_isp.last_move_time)
+        fail($sformatf("credits left %0.0f ns after the last ISP word, bound %0.0f ns",
+                       u_partner.far_credits_home_time - u_isp.last_move_time, bound));
       else
-        note($sformatf("credits back %0.0f ns after the last ISP word",
-                       u_partner.credits_home_time - u_isp.last_move_time));
+        note($sformatf("credits left %0.0f ns after the last ISP word",
+                       u_partner.far_credits_home_time - u_isp.last_move_time));
       #(1200.0);
       if (u_partner.link.timeouts != timeouts_before)
         fail("partner replayed on timeout after a receive-only burst");

@@ -71,12 +71,31 @@ module llb_bridge #(
   int           isp_class;
   int           isp_turn;
 
+  // RESET TIMING
+  // By default outputs reach their reset values on the last edge that the
+  // specification allows, and the ring logic leaves reset as late as it
+  // may. Plusargs move either past its limit, and can slow the control
+  // words or space the INIT answers less, to show that the bench fails.
+  int           reset_edges       = RESET_EDGES;
+  int           ring_leave_cycles = RESET_LEAVE_CYCLES;
+  int           core_low_edges;
+  int           phy_low_edges;
+  int           phy_core_low_edges;
+  int           ring_low_edges;
+  int           ring_high_edges;
+  bit           ring_in_reset;
+
   assign scan_out = '0;
 
-  // The stand-in answers every INIT word, as the rule is written.
   initial begin
-    link.answer_gap_rows = 0;
+    int value;
     core_period = 0.909;
+    void'($value$plusargs("reset_edges=%d", reset_edges));
+    void'($value$plusargs("ring_leave_cycles=%d", ring_leave_cycles));
+    if ($value$plusargs("answer_gap_rows=%d", value))
+      link.answer_gap_rows = value;
+    if ($value$plusargs("ack_latency_rows=%d", value))
+      link.ack_latency_rows = value;
   end
 
   // PHY DOMAIN
@@ -85,13 +104,15 @@ module llb_bridge #(
     logic [15:0]  row_ctrl;
     bit           lost;
     row_t         row;
-    if (!phy_rst_n || !core_rst_n) begin
+    phy_low_edges      = phy_rst_n ? 0 : phy_low_edges + 1;
+    phy_core_low_edges = core_rst_n ? 0 : phy_core_low_edges + 1;
+    if (phy_low_edges >= reset_edges || phy_core_low_edges >= reset_edges) begin
       deskew.reset();
-      if (!core_rst_n)
+      if (phy_core_low_edges >= reset_edges)
         link.core_reset();
       else
         link.go_down();
-      phy_tx_valid <= phy_rst_n ? 4'hF : 4'h0;
+      phy_tx_valid <= 4'h0;
       phy_tx_data  <= {2{filler_word()}};
       phy_tx_ctrl  <= 16'h0101;
     end else begin
@@ -114,7 +135,8 @@ module llb_bridge #(
     if (core_edge_time > 0)
       core_period = $realtime - core_edge_time;
     core_edge_time = $realtime;
-    if (!core_rst_n) begin
+    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+    if (core_low_edges >= reset_edges) begin
       link.core_reset();
       isp_data     <= '0;
       isp_keep     <= '0;
@@ -203,7 +225,10 @@ module llb_bridge #(
   endfunction
 
   always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    ring_low_edges  = ring_rst_n ? 0 : ring_low_edges + 1;
+    ring_high_edges = ring_rst_n ? ring_high_edges + 1 : 0;
+    ring_in_reset   = ring_low_edges >= reset_edges || ring_rst_n && ring_high_edges <= ring_leave_cycles;
+    if (ring_in_reset) begin
       ring_out_valid   <= 0;
       ring_control      = 16'h0001;
       ring_timeout      = 16'h0100;
