@@ -244,7 +244,7 @@ module llb_link_ctrl (
   logic [1:0][10:0] sent_limit;
   logic [9:0]       control_gap;        // rows since the last control word
   logic [2:0]       init_gap;           // rows since the last control or INIT word
-  logic [9:0]       answer_gap;         // rows since the last INIT answer in UP
+  logic [10:0]      answer_gap;         // rows since the last INIT answer in UP, to 1,024
   logic             word_is_init;
   logic             taken_control;
   logic             taken_init;
@@ -268,7 +268,7 @@ module llb_link_ctrl (
       sent_limit      <= '0;
       control_gap     <= '1;
       init_gap        <= '1;
-      answer_gap      <= '1;
+      answer_gap      <= 11'd1024;
       stat_nak_sent   <= 1'b0;
     end
     else begin
@@ -286,7 +286,7 @@ module llb_link_ctrl (
                        | rx_nak_request;
         duplicate_due <= (duplicate_due & ~taken_control) | (rx_duplicate != 2'b00);
         refresh_due   <= refresh_due & ~taken_control;
-        answer_due    <= (answer_due & ~taken_init) | (up_answer & (answer_gap == '1));
+        answer_due    <= (answer_due & ~taken_init) | (up_answer & answer_gap[10]);
       end
 
       if (taken_control) begin
@@ -301,8 +301,8 @@ module llb_link_ctrl (
       if (taken_init & in_up) begin
         answer_gap <= '0;
       end
-      else if (row_load & (answer_gap != '1)) begin
-        answer_gap <= answer_gap + 10'd1;
+      else if (row_load & ~answer_gap[10]) begin
+        answer_gap <= answer_gap + 11'd1;
       end
 
       if (taken_control) begin
