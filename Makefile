@@ -1,5 +1,5 @@
 DESIGN_NAME  := llb_bridge
-DESKEW_DEPTH ?= 16
+DESKEW_DEPTH ?= 24
 THREADS      ?= 4
 export DESKEW_DEPTH
 

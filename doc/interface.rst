@@ -261,10 +261,10 @@ A row is the 128 bits of the four lanes in one PHY cycle, and carries two
 0), word 1 on lanes 2 and 3. The control flag of byte 0 of word 0 is
 ``phy_*_ctrl[0]``, that of word 1 is ``phy_*_ctrl[8]``.
 
-The receive lanes may arrive with up to 12 words of skew between the earliest
-and latest lane at ``DESKEW_DEPTH`` = 16 (the tolerance is ``DESKEW_DEPTH`` - 4
-words). A lane may drop ``phy_rx_valid`` in any cycle; the bridge pairs the
-n-th valid word of each lane.
+The receive lanes may arrive with up to 20 words of skew between the earliest
+and latest lane. The tolerance is ``DESKEW_DEPTH`` - 4 words, and the block is
+built with ``DESKEW_DEPTH`` = 24. A lane may drop ``phy_rx_valid`` in any
+cycle; the bridge pairs the n-th valid word of each lane.
 
 Link layer
 ----------

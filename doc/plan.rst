@@ -161,13 +161,17 @@ Sizing
 - Deskew: ``DESKEW_DEPTH`` words per lane, even, 8 to 24. The lock search
   holds the leading lanes at their marker while the lagging lane catches
   up, so the leading lane's FIFO must hold the skew plus the synchronizer
-  and read latency. The tolerated skew is ``DESKEW_DEPTH`` - 4 words, 12 at
-  the planned 16.
+  and read latency. The tolerated skew is ``DESKEW_DEPTH`` - 4 words. The
+  first synthesis gave 21,580, 23,304 and 25,790 cells at depths 8, 16 and
+  24, about 280 cells a word, so no allowed depth reaches the planned
+  50,000. We build at 24, the nearest, which tolerates 20 words.
 - Markers are 64 rows apart in training, more than twice the largest
   tolerated skew at depth 24 (20 words), so a lane can never pair with the
   wrong marker.
 - Scan: ``SCAN_CHAINS`` = 32 chain ports. Chains never cross a domain and
-  hold at most 400 flops each.
+  hold at most 400 flops each: ports 0 to 20 carry the core domain, 21 to 30
+  the PHY domain and 31 the ring domain, which holds 394 PHY flops a chain at
+  depth 24.
 
 Timing budgets
 --------------

@@ -68,7 +68,7 @@ export POWER_LAYERS      = M1 M2 M5 M6 M7 M8 M9
 # Each domain shifts through its own range of scan ports, as the SDC
 # constrains them.
 export SCAN_CHAIN_PORTS  = 32
-export SCAN_CHAIN_RANGES = core_clk:0-23 phy_clk:24-30 ring_clk:31-31
+export SCAN_CHAIN_RANGES = core_clk:0-20 phy_clk:21-30 ring_clk:31-31
 export SCAN_MAX_LENGTH   = 400
 export SCAN_BAND         = 10.8
 export SCAN_LEAF_FANOUT  = 24

@@ -170,7 +170,17 @@ foreach domain [lsort [dict keys $domains]] {
   lassign [dict get $ranges $clock] port last_port
   set order [serpentine [dict get $domains $domain]]
 
-  set count [expr {int(ceil([llength $order] / double($::env(SCAN_MAX_LENGTH))))}]
+  # Every port of the clock's range carries a chain, shared out between the
+  # clock's domains, so no scan port is left constant or unread.
+  set needed [expr {int(ceil([llength $order] / double($::env(SCAN_MAX_LENGTH))))}]
+  set domains_left 0
+  foreach other [dict keys $domains] {
+    if {[lindex $other 0] eq $clock && [lsort [list $other $domain]] eq [list $domain $other]} {
+      incr domains_left
+    }
+  }
+  set share [expr {($last_port - $port + 1) / $domains_left}]
+  set count [expr {max($needed, min($share, [llength $order]))}]
   if {$port + $count - 1 > $last_port} {
     error "$clock needs $count chains, more than scan ports $port to $last_port"
   }

@@ -1,6 +1,6 @@
 // CSI-2 over M-PHY link-layer bridge, top level.
 module llb_bridge #(
-  parameter int DESKEW_DEPTH = 16,
+  parameter int DESKEW_DEPTH = 24,
   parameter int SCAN_CHAINS  = 32
 ) (
   input  logic                   core_clk,

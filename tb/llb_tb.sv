@@ -679,8 +679,9 @@ module llb_tb;
     int inits_before;
     logic [15:0] status;
     start_watchdog(40000.0);
-    u_partner.skew = '{6, 0, 12, 6};             // lane 1 early, lane 2 late
-    bring_up("power-on with 12 words of skew");
+    // The tolerance is DESKEW_DEPTH - 4 words, 20 at the bridge's depth of 24.
+    u_partner.skew = '{10, 0, 20, 10};           // lane 1 early, lane 2 late
+    bring_up("power-on with 20 words of skew");
     camera(1, 1, 64, 2000);
     partner_source(1, 1, 64, 2000);
     #(2000.0);
