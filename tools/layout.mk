@@ -1,7 +1,7 @@
 # Included by the top Makefile. The router runs the layout stages in flow/,
 # and synthesis elaborates the hierarchy that the scan stages read.
 
-DESKEW_DEPTH ?= 16
+DESKEW_DEPTH ?= 24
 LAYOUT_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LAYOUT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 

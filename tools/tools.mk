@@ -2,7 +2,7 @@
 # and simulation tools is here, so a change of tools stays in this folder.
 
 THREADS ?= 4
-DESKEW_DEPTH ?= 16
+DESKEW_DEPTH ?= 24
 ASAP7 := /opt/orfs/flow/platforms/asap7
 ASAP7_LIB := $(ASAP7)/lib/NLDM
 
