@@ -105,6 +105,14 @@ proc pin_grid {x} {
   return [expr {$offset + floor(($x - $offset) / $grid + 1e-6) * $grid}]
 }
 
+# The same grid, rounded east, for a pair placed east of a channel: the
+# channel then never shrinks below its width.
+proc pin_grid_east {x} {
+  set grid $::env(MACRO_X_GRID)
+  set offset $::env(MACRO_X_OFFSET)
+  return [expr {$offset + ceil(($x - $offset) / $grid - 1e-6) * $grid}]
+}
+
 # The pins of a macro lie on its west edge in R0 and on its east edge in MY.
 # A back-to-back pair is an R0 macro with an MY macro to its east.
 proc place_bank {name x y orientation} {
@@ -123,7 +131,7 @@ set x [expr {$core_left + $::env(MACRO_EDGE_CHANNEL)}]
 lassign [split_classes $receive] receive_0 receive_1
 foreach class [list $receive_0 $receive_1] gap [list $::env(ISP_CHANNEL) 0] {
   foreach {west east} $class {
-    set x [pin_grid $x]
+    set x [pin_grid_east $x]
     place_bank $west $x $y R0
     place_bank $east [expr {$x + $macro_width}] $y MY
     set x [expr {$x + 2 * $macro_width + $channel}]
@@ -141,20 +149,24 @@ if {$receive_east > $middle} {
 # Two tiers in the northeast corner, class 0 above class 1, with the read
 # mux in the channel between them. In each tier two pairs and a single bank,
 # whose back is flush with the east core edge.
-set block_width [expr {5 * $macro_width + 2 * $channel}]
-set block_left  [expr {$core_right - $block_width}]
+# The block starts two grid steps west of its width, which the rounding of
+# its two pairs can take up without narrowing the channel to the single bank.
+set block_width [expr {5 * $macro_width + 2 * $channel + 2 * $::env(MACRO_X_GRID)}]
+set block_left  [pin_grid [expr {$core_right - $block_width}]]
 set tier_top    [expr {$core_top - $macro_height}]
 set tier_bottom [expr {$tier_top - $::env(MUX_CHANNEL) - $macro_height}]
 lassign [split_classes $replay] replay_0 replay_1
 foreach class [list $replay_0 $replay_1] y [list $tier_top $tier_bottom] {
   set x $block_left
   foreach {west east} [lrange $class 0 3] {
-    set x [pin_grid $x]
+    set x [pin_grid_east $x]
     place_bank $west $x $y R0
     place_bank $east [expr {$x + $macro_width}] $y MY
     set x [expr {$x + 2 * $macro_width + $channel}]
   }
-  place_bank [lindex $class 4] [pin_grid [expr {$core_right - $macro_width}]] $y R0
+  # Flush with the core edge, so no sliver is left behind it; its pins face
+  # the pair channel, off the M5 pin grid.
+  place_bank [lindex $class 4] [expr {$core_right - $macro_width}] $y R0
 }
 if {$block_left < $receive_east + 20.0} {
   error [format "replay banks at %.1f um leave no room east of the receive buffers at %.1f um" $block_left $receive_east]
