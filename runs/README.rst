@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS with 5% OCV and the
+SDC's uncertainty; placement runs use ideal clocks. Each run names the
+commit that it was made from and its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - core WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells / area
+     - Record
+   * - synth, depths 8, 16, 24
+     - 5cd6c9d
+     - synthesis
+     - (estimate) 0
+     - --
+     - --
+     - --
+     - --
+     - 21,580 / 23,304 / 25,790 cells
+     - `First synthesis and deskew depth <synth_deskew_depth.rst>`_
+   * - flow-int1, depth 16
+     - 4a00aa3 (flow) on the depth-16 netlist
+     - detailed placement
+     - +67.1
+     - 0
+     - not timed
+     - 0 (trial global route)
+     - --
+     - 25,643 cells, 59.1% placed
+     - `Placement at depths 16 and 24 <placement.rst>`_
+   * - signoff-full, depth 16
+     - 30a5e8b RTL, layout from the depth-16 netlist
+     - GDS, whole sign-off
+     - setup met in func at SS, TT, FF
+     - 0 (func)
+     - +8.6
+     - --
+     - 1,290 router markers (M5 spacing)
+     - 23,286 synthesized cells
+     - `First routed layout and sign-off run <route_first.rst>`_
+   * - flow-int2, depth 24
+     - 7247d0c
+     - detailed placement
+     - +60.1
+     - 0
+     - not timed
+     - GPL final overflow 0.099
+     - --
+     - 28,140 cells, 59.6% placed
+     - `Placement at depths 16 and 24 <placement.rst>`_
