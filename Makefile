@@ -5,7 +5,7 @@ export DESKEW_DEPTH
 
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 
-.PHONY: all test ci lint unit bench synth place checks eq early signoff signoff-timing clean
+.PHONY: own-checks all test ci lint unit bench synth place checks eq early signoff signoff-timing clean
 
 all: place
 
@@ -26,7 +26,11 @@ include model/model.mk
 # the placed design.
 test: ci
 
-ci: unit bench-all signoff-function flow-global flow-checks flow-check-cases eq-placed early
+ci: unit bench-all own-checks signoff-function flow-global flow-checks flow-check-cases eq-placed early
+
+# The project's own tests of what the sign-off command does not measure, each
+# with a run on a bad input that must fail.
+own-checks: latency latency-fails reset-check reset-check-fails
 
 unit: unit-test phy-test tx-test
 
@@ -51,7 +55,7 @@ eq-placed: flow-global
 early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DEF) --out build/signoff-early
 
-signoff: flow-final
+signoff: flow-final own-checks checks
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
 
 clean:
