@@ -24,9 +24,11 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 
 # BUILDS
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.f
+	@mkdir -p $(BENCH_DIR)/verilator
 	$(BENCH_VERILATOR) -Mdir $(BENCH_DIR)/verilator $(BENCH_RTL) -f tb/bench.f
 
 $(BENCH_DIR)/selftest/V$(BENCH_TOP): $(BENCH_MODEL) $(BENCH_SOURCES) tb/bench.f
+	@mkdir -p $(BENCH_DIR)/selftest
 	$(BENCH_VERILATOR) -Mdir $(BENCH_DIR)/selftest -f tb/bench.f $(BENCH_MODEL)
 
 # ONE RUN
