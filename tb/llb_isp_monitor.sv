@@ -28,6 +28,8 @@ module llb_isp_monitor (
   bit           previous_edge_in_reset;
   int           reset_edges;
   bit           zero_until_word;          // every output 0 after a core reset until a word is offered
+  bit           offered[logic [74:0]];    // words offered since the last core reset
+  bit           stale_reported;
   bit           waiting;
   logic [74:0]  waiting_word;
   int           errors_seen[2];
@@ -104,6 +106,22 @@ module llb_isp_monitor (
     end
     if (reset_edges < RESET_EDGES && isp_valid === 1'b1)
       zero_until_word = 0;
+
+    // Idle outputs may hold an earlier word, but never one from before the
+    // last core reset, because the reset clears the receive buffers.
+    if (reset_edges >= RESET_EDGES) begin
+      offered.delete();
+      stale_reported = 0;
+    end
+    else if (isp_valid === 1'b1 && !$isunknown({isp_data, isp_keep, isp_last, isp_tc, isp_error}))
+      offered[{isp_data, isp_keep, isp_last, isp_tc, isp_error}] = 1;
+    else if (checks_on && isp_valid === 1'b0 && !stale_reported
+             && !$isunknown({isp_data, isp_keep, isp_last, isp_tc, isp_error})
+             && {isp_data, isp_keep, isp_last, isp_tc, isp_error} != '0
+             && !offered.exists({isp_data, isp_keep, isp_last, isp_tc, isp_error})) begin
+      fail($sformatf("isp_* idle with data %016x, which was not offered since the last core reset", isp_data));
+      stale_reported = 1;
+    end
 
     // A word shown before the reset still moves on the first edge of it.
     // Words shown on the next edges, before the outputs reach their reset

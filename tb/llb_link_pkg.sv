@@ -3,6 +3,8 @@
 package llb_link_pkg;
   import llb_ref_pkg::*;
 
+  localparam int NAK_FRAMES_MAX = 3;        // frames of a class between a NAK leaving and its replay
+
   // A data frame as it is kept for replay.
   class llb_frame;
     bit          cls;
@@ -144,6 +146,15 @@ package llb_link_pkg;
     int credit_violations;
     int go_backs[2];
     int last_rx_seq[2];
+
+    // NAK TO REPLAY
+    // Set when a good NAK leaves for the far end, cleared by the frame that
+    // the NAK names. Only the frames already on their way and one more may
+    // come between, so a class that keeps sending new frames fails.
+    bit nak_watch[2];
+    int nak_watch_seq[2];
+    int nak_watch_frames[2];              // other frames of the class since the NAK
+    int nak_watch_frames_max;             // most in one wait, over the run
     int controls_received;
     int naks_received;
     int naks_words_received;
@@ -707,9 +718,29 @@ package llb_link_pkg;
       endcase
     endfunction
 
+    function void watch_nak(int c, int seq);
+      if (nak_watch[c] && nak_watch_seq[c] == seq)
+        return;
+      nak_watch[c]        = 1;
+      nak_watch_seq[c]    = seq;
+      nak_watch_frames[c] = 0;
+    endfunction
+
     function void note_sequence(bit c, int seq);
       if (state != LINK_UP)
         return;
+      if (nak_watch[c] && seq == nak_watch_seq[c])
+        nak_watch[c] = 0;
+      else if (nak_watch[c]) begin
+        nak_watch_frames[c]++;
+        if (nak_watch_frames[c] > nak_watch_frames_max)
+          nak_watch_frames_max = nak_watch_frames[c];
+        if (nak_watch_frames[c] > NAK_FRAMES_MAX) begin
+          fail($sformatf("%s: class %0d sent %0d other frames after a NAK for sequence %0d, without replaying it",
+                         name, c, nak_watch_frames[c], nak_watch_seq[c]));
+          nak_watch[c] = 0;
+        end
+      end
       if (seq_distance(last_rx_seq[c] + 1, seq) >= WINDOW_FRAMES)
         go_backs[c]++;
       last_rx_seq[c] = seq;

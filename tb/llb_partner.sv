@@ -38,6 +38,7 @@ module llb_partner #(
   bit drop_control_hold;                  // replace every control word while set
   bit broken_marker;                      // send a marker row without lane 3 between frames
   bit control_in_word1;                   // move the next lone control word into word 1 of its row
+  bit control_in_word1_hold;              // move every lone control word while set
   int injected_crc;                       // injected errors that the far end must count
 
   // SOURCE AND SINK KNOBS
@@ -495,15 +496,25 @@ module llb_partner #(
         row_t row;
         row = link.transmit_row();
         row = inject(row);
-        if (control_in_word1 && row.kind[0] == WORD_CONTROL && row.kind[1] == WORD_FILLER) begin
+        if ((control_in_word1 || control_in_word1_hold) && row.kind[0] == WORD_CONTROL && row.kind[1] == WORD_FILLER) begin
           control_in_word1 = 0;
           row = swap_words(row);
         end
         if (continuous_markers)
           row = marker_row();
         for (int position = 0; position < 2; position++)
-          if (row.kind[position] == WORD_CONTROL)
+          if (row.kind[position] == WORD_CONTROL) begin
+            logic [63:0] word;
+            word = row.data[64*position +: 64];
             last_control_sent_time = $realtime;
+            if (word[63:48] == control_crc(word) && link.state == LINK_UP) begin
+              control_fields_t fields;
+              fields = control_decode(word);
+              for (int c = 0; c < 2; c++)
+                if (word[c ? 30 : 13])
+                  link.watch_nak(c, fields.expected[c]);
+            end
+          end
         if (shadow_enable)
           shadow.receive_row(row.data, row.ctrl);
         send_row(row);
@@ -513,8 +524,10 @@ module llb_partner #(
     end
     while (link.started.size() > 0)
       to_isp.issue(link.started.pop_front());
-    if (link.state != state_before && link.state != LINK_UP)
+    if (link.state != state_before && link.state != LINK_UP) begin
       far_known_up = 0;
+      link.nak_watch = '{0, 0};
+    end
     state_before = link.state;
 
     // A restart drops the rest of an open packet, so a frame that continues

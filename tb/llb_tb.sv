@@ -549,7 +549,10 @@ module llb_tb;
     if (rx_mbps < 33000 || tx_mbps < 33000)
       note("throughput is below the 33,000 Mbit/s goal");
 
+    // The drain leaves lone control words, which go in word 1 of their rows.
+    u_partner.control_in_word1_hold = 1;
     drain("workload");
+    u_partner.control_in_word1_hold = 0;
     #(STATUS_AGE);
     read_counters(0);
     expect_delta("CRC_ERRORS", REG_CRC_ERRORS, 0);
@@ -663,6 +666,19 @@ module llb_tb;
     if (u_partner.link.go_backs[0] + u_partner.link.go_backs[1] == timeouts_seen)
       fail("lost last frame was not replayed on timeout");
     u_cam.budget[0] = -1;
+
+    // The NAKs meet class 1 frames in mid-read, and the long timeout leaves
+    // them alone to start the replays.
+    note("replay: class 1 frames lost in a stream of long frames");
+    set_replay_timeout(16'h0100);
+    camera(0, 1, 4000, 4000);
+    #(600.0);
+    for (int i = 0; i < 3; i++) begin
+      u_partner.link.rx_drop_frames = 1;
+      #(1200.0);
+    end
+    camera(0, 0, 100, 1500);
+    set_replay_timeout(16'h0020);
 
     partner_quiet("replay");
     u_partner.shadow_enable = 0;
@@ -815,7 +831,7 @@ module llb_tb;
     int          inits_before;
     realtime     expected_timeout;
     realtime     measured;
-    start_watchdog(70000.0);
+    start_watchdog(90000.0);
     note("resets: all three at their minimum length from the initial state");
     power_on(CORE_RESET_MIN, PHY_RESET_MIN, RING_RESET_MIN);
     wait_link_up("power-on");
@@ -898,6 +914,21 @@ module llb_tb;
     end
     settle(1, 400);
 
+    // Earlier traffic has filled every entry of the ISP output queue. After
+    // the reset one two-word packet leaves the queue empty at its third
+    // entry, whose idle outputs must show nothing from before the reset.
+    note("resets: core reset after traffic, then one two-word packet");
+    partner_quiet("resets");
+    loosen();
+    core_reset(CORE_RESET_MIN);
+    wait_link_up("core reset before a two-word packet");
+    settle(1);
+    u_partner.source_budget[0] = 1;
+    partner_source(1, 0, 9, 16);
+    #(1000.0);
+    u_partner.source_budget[0] = -1;
+    partner_source(1, 1, 64, 3000);
+
     note("resets: all three together at their minimum length in mid-traffic");
     loosen();
     fork
@@ -971,7 +1002,7 @@ module llb_tb;
     int      partner_restarts;
     int      inits_before;
     realtime start;
-    start_watchdog(70000.0);
+    start_watchdog(90000.0);
     u_partner.skew = '{10, 10, 10, 10};          // longer round trip, more INIT words with restart
     bring_up("power-on");
     u_partner.size_min[0] = 6000;
@@ -1049,6 +1080,27 @@ module llb_tb;
     if (counters_now[REG_RESTARTS] != 0 || counters_now[REG_LOCK_LOSSES] != 0 || counters_now[REG_CRC_ERRORS] != 0)
       fail($sformatf("counters after a core reset: RESTARTS %0d, LOCK_LOSSES %0d, CRC_ERRORS %0d",
                      counters_now[REG_RESTARTS], counters_now[REG_LOCK_LOSSES], counters_now[REG_CRC_ERRORS]));
+
+    // A second core reset while the partner still answers the first in INIT.
+    // Its INIT words with restart seen reach the bridge in the quiet period
+    // and must not clear the new restart flag.
+    note("restart: second core reset during the INIT exchange of the first");
+    partner_restarts = u_partner.link.restarts;
+    loosen();
+    core_reset(CORE_RESET_MIN);
+    u_partner.link.rx_drop_init_seen = 1_000_000;
+    start = $realtime;
+    while (u_partner.link.restarts == partner_restarts && $realtime - start < LINK_UP_BOUND)
+      after_phy_edge();
+    if (u_partner.link.restarts == partner_restarts)
+      fail("partner saw no restart after a core reset");
+    phy_rows(60);
+    core_reset(CORE_RESET_MIN);
+    u_partner.link.rx_drop_init_seen = 0;
+    wait_link_up("second core reset");
+    settle(1);
+    if (u_partner.link.restarts != partner_restarts + 2)
+      fail($sformatf("partner applied %0d restarts for two core resets", u_partner.link.restarts - partner_restarts));
 
     // PHY reset alone keeps every packet
     note("restart: PHY reset alone");
@@ -1285,6 +1337,8 @@ module llb_tb;
       u_partner.to_isp.final_check();
       u_partner.from_cam.final_check();
     end
+    note($sformatf("at most %0d frames of a class came between a NAK and its replay",
+                   u_partner.link.nak_watch_frames_max));
     if (error_count == 0)
       $display("BENCH PASS");
     else begin
