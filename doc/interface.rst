@@ -249,7 +249,9 @@ any time, for example while the class's replay window is full.
 
 ``cam_ready`` comes from a register, and ``isp_*`` outputs come straight from
 registers. ``isp_ready`` may be low for any time. Every ``isp_*`` output is 0
-during a core reset and until a word is offered after it.
+during a core reset and until a word is offered after it. While
+``isp_valid`` is 0 the other ``isp_*`` outputs show 0 or a word offered since
+the last core reset, never data from before it.
 
 After a core reset the first ``cam_*`` word that moves starts a packet.
 
@@ -468,6 +470,10 @@ of each class, the NAK flags as 0, and three flags:
   this visit to INIT (and always in UP).
 - restart seen (bit [44]) is 1 once a partner restart has been applied in
   this visit to INIT. It is 0 in INIT words sent in UP.
+
+An INIT word received outside INIT and UP, including during the quiet
+period, changes nothing: it neither clears the restart flag nor counts as
+seen.
 
 The first good INIT word with restart set in each visit to INIT is applied as
 a partner restart. Later ones in the same visit are ignored. An end reaches
