@@ -55,7 +55,7 @@ eq-placed: flow-global
 early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DEF) --out build/signoff-early
 
-signoff: flow-final own-checks checks
+signoff: flow-route own-checks checks
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
 
 clean:

@@ -120,10 +120,13 @@ proc read_corner_libraries {} {
   }
 }
 
+# The first mode that is named takes the place of the default one and drops
+# its constraints, so the functional mode is named before any are read.
 proc load_corner_stage {name} {
   read_corner_libraries
   read_db [stage_file $name.odb]
   set_dont_use $::env(DONT_USE_CELLS)
+  set_mode func
 }
 
 # Once the tree stands, the SDC takes its port budgets from the mean clock
@@ -134,8 +137,18 @@ proc read_tree_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# The shift mode is timed at both corners too, for hold only, so that paths
+# that only test mode opens (the reset bypass) get hold repair. Its scenes
+# come after those of the functional mode, which stays the mode of commands.
+proc read_shift_mode {} {
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+  set_scene slow
+}
+
 proc report_corner_slack {stage} {
-  foreach corner {slow fast} {
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
     foreach {check delay} {setup max hold min} {
       foreach clock [all_clocks] {
         set name [get_name $clock]
@@ -156,7 +169,7 @@ proc report_corner_slack {stage} {
         if {$worst eq {}} {
           continue
         }
-        puts [format "TIMING %s %-4s %-5s %-9s WNS %8.1f ps  TNS %10.1f ps  failing %d" \
+        puts [format "TIMING %s %-10s %-5s %-9s WNS %8.1f ps  TNS %10.1f ps  failing %d" \
           $stage $corner $check $name $worst $total $failing]
       }
     }

@@ -99,6 +99,7 @@ export CTS_WIRE_LAYER    = M5
 export CLOCK_LAYERS      = M4-M7
 export CTS_SETUP_MARGIN  = 10
 export HOLD_SLACK_MARGIN = 10
+export SHIFT_SDC_FILE    = constraints/shift.sdc
 
 # GLOBAL AND DETAILED ROUTE
 export ROUTE_THREADS     = 8

@@ -34,7 +34,7 @@ flow-route: $(FLOW_GDS) $(FLOW_ROUTED_PICTURE)
 # STAGE INPUTS
 # Each stage's stamp holds the hashes of its inputs and is rewritten only
 # when one of them changes, so a stage reruns only on a change of content.
-FLOW_COMMON := flow/config.mk flow/common.tcl
+FLOW_COMMON := flow/config.mk flow/common.tcl $(ROUTER_FILES)
 
 $(FLOW)/1_floorplan.sum: flow/floorplan.tcl $(FLOW_NETLIST)
 $(FLOW)/2_pdn.sum: flow/pdn.tcl $(FLOW)/1_floorplan.odb
@@ -43,10 +43,13 @@ $(FLOW)/4_global_place.sum: flow/global_place.tcl $(FLOW)/3_scan_swap.odb $(SDC_
 $(FLOW)/5_scan_stitch.sum: flow/scan_stitch.tcl $(FLOW)/4_global_place.odb $(FLOW)/wrappers.txt $(SDC_FILE)
 $(FLOW)/6_repair.sum: flow/repair.tcl $(FLOW)/5_scan_stitch.odb $(SDC_FILE)
 $(FLOW)/7_detail_place.sum: flow/detail_place.tcl $(FLOW)/6_repair.odb $(SDC_FILE)
-$(FLOW)/8_cts.sum: flow/cts.tcl $(FLOW)/7_detail_place.odb $(SDC_FILE)
-$(FLOW)/9_global_route.sum: flow/global_route.tcl $(FLOW)/8_cts.odb $(SDC_FILE)
+$(FLOW)/8_cts.sum: flow/cts.tcl $(FLOW)/7_detail_place.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(FLOW)/9_global_route.sum: flow/global_route.tcl $(FLOW)/8_cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
 $(FLOW)/10_detail_route.sum: flow/detail_route.tcl $(FLOW)/9_global_route.odb $(SDC_FILE)
-$(FLOW)/11_finish.sum: flow/finish.tcl $(FLOW)/10_detail_route.odb $(SDC_FILE)
+$(FLOW)/11_finish.sum: flow/finish.tcl $(FLOW)/10_detail_route.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
+
+# Routing runs on its own thread count.
+$(FLOW)/9_global_route.odb $(FLOW)/10_detail_route.odb $(FLOW)/11_finish.odb: private override NUM_CORES = $(ROUTE_THREADS)
 
 $(FLOW)/%.sum: $(FLOW_COMMON) FORCE
 	@mkdir -p $(@D)

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/llb_bridge.v"
-def = "build/flow-be/llb_bridge.def"
-gds = "build/flow-be/llb_bridge.gds"
+def = "build/flow/llb_bridge.def"
+gds = "build/flow/llb_bridge.gds"
 
 # PORTS
 [[timing.port]]
