@@ -7,6 +7,14 @@ LAYOUT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 ROUTER = laypnr -threads $(NUM_CORES) -no_splash -exit
 
+# Options and commands of the router's own that the stages in flow/ take
+# from here: the tree builder's skew and slew bounds, the time limit of each
+# further detailed route, and the procedures that close and count a route.
+export CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+export DRT_TOOL_OPTIONS = -droute_time_limit $(DRT_TIME_LIMIT)
+export ROUTER_HOOKS = $(abspath tools/layout_hooks.tcl)
+ROUTER_FILES = tools/layout.mk tools/layout_hooks.tcl
+
 # Messages that fail a stage: a constraint that matches no object or does
 # nothing.
 ROUTER_FAULTS = STA-0349|STA-0366|STA-0471
