@@ -87,11 +87,9 @@ foreach {port clocks} [list core_rst_n [list $core $phy $ring] phy_rst_n [list $
     }
 }
 
-# The pins still clear the release chains asynchronously. That path is
-# bounded as in functional mode, to one core cycle of 909 ps.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n phy_rst_n ring_rst_n}] -to [get_cells *release_chain*]
-# The release chains are not used in test mode, so their removal is not checked.
-set_false_path -hold -from [get_ports {core_rst_n phy_rst_n ring_rst_n}] -to [get_cells *release_chain*]
+# The same pins clear the release chains asynchronously. With the tester
+# driving them against the shift clocks, the clear is checked for recovery
+# and removal against those input delays, so no bound is set here.
 
 # CROSSINGS: RECEIVE LANE FIFOS, PHY TO CORE
 # The same wires as in functional mode, so the same bounds, in ps of the
