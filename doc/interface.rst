@@ -268,6 +268,33 @@ and latest lane. The tolerance is ``DESKEW_DEPTH`` - 4 words, and the block is
 built with ``DESKEW_DEPTH`` = 24. A lane may drop ``phy_rx_valid`` in any
 cycle; the bridge pairs the n-th valid word of each lane.
 
+Scan
+~~~~
+
+Every flop except the first three stages of each reset synchronizer is on a
+scan chain. A chain holds the flops of one clock only, and at most 400 of
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+   * - 0 to 20
+     - ``core_clk``
+   * - 21 to 30
+     - ``phy_clk``
+   * - 31
+     - ``ring_clk``
+
+In shift, ``scan_en`` and ``test_mode`` are 1, the three resets are held at
+1 and each clock runs at 100 MHz. Every clock gate is open. A bit taken from
+``scan_in[n]`` at a rising edge appears on ``scan_out[n]`` after L - 1 more
+edges of the chain's clock, where L is the chain's length. Each stage
+inverts, so a chain of odd length delivers the complement. Lengths and
+flop order are fixed by the layout and handed over with it in its chains
+file.
+
 Link layer
 ----------
 
