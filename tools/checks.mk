@@ -62,3 +62,54 @@ reset-check-fails:
 	grep -q '^RESET CHECK FAIL$$' $(RESET_CHECK_DIR)/reset_check_fault.log \
 	  && grep -q 'ERROR power-on: isp_keep is' $(RESET_CHECK_DIR)/reset_check_fault.log \
 	  && echo "reset-check-fails: the check failed on the unreset isp_keep, as it must"
+
+# SCAN SHIFT
+# Every chain of the routed netlist shifts its own random sequence and then
+# the flush pattern, with scan_en and test_mode high and the resets released.
+# The chain lengths come from the stitching stage's chains file, and each
+# chain's polarity from the inverting stages on its path in the netlist.
+SCAN_NETLIST ?= $(FLOW)/$(DESIGN_NAME).v
+SCAN_CHAINS  ?= $(FLOW)/scan_chains.txt
+SCAN_DIR     ?= build/scan
+SCAN_TIMEOUT ?= 1800
+SCAN_BENCH   := tests/scan/llb_scan_shift_tb.sv
+
+# $(call scan_shift_run,NETLIST,CHAINS,FOLDER) leaves FOLDER/scan_shift.log.
+scan_shift_run = python3 scripts/scan_chain_include.py --netlist $1 --chains $2 --models $(GATE_SIM_ARGS) \
+                   -o $3/scan_chains.svh > $3/scan_shift.log 2>&1 \
+                 && timeout $(SCAN_TIMEOUT) $(CHECK_SIM) --timescale 1ns/1ps -nospecify $(SIM_ARGS) -I $3 \
+                   $1 $(GATE_SIM_ARGS) $(SCAN_BENCH) --top llb_scan_shift_tb --seed $(CHECK_SEED) \
+                   +seed=$(CHECK_SEED) >> $3/scan_shift.log 2>&1
+
+.PHONY: scan-shift scan-shift-fails
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	@start=$$(date +%s); $(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_DIR)); \
+	status=$$?; grep -E '^(scan chain|chain |ERROR|SCAN SHIFT|[0-9]+ shift cycles)' $(SCAN_DIR)/scan_shift.log; \
+	echo "scan-shift: $(SCAN_NETLIST), $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && grep -q '^SCAN SHIFT PASS$$' $(SCAN_DIR)/scan_shift.log \
+	  && ! grep -q 'SCAN SHIFT FAIL' $(SCAN_DIR)/scan_shift.log
+
+# Bad input: the routed netlist with the scan inputs of two flops on
+# different chains swapped, and a chains file that adds one flop to the
+# length of the ring chain. Exactly those three chains must fail, each on
+# its own cause.
+SCAN_FAULT_DIR := $(SCAN_DIR)/fails
+SCAN_SWAP      := 2:120 9:60
+
+scan-shift-fails: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS)
+	@mkdir -p $(SCAN_FAULT_DIR)
+	python3 tests/scan/swap_scan_inputs.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --swap $(SCAN_SWAP) -o $(SCAN_FAULT_DIR)/llb_bridge.v
+	awk '$$1 == "chain" && $$2 == 31 { $$4 = $$4 + 1 } { print }' $(SCAN_CHAINS) > $(SCAN_FAULT_DIR)/scan_chains.txt
+	@$(call scan_shift_run,$(SCAN_FAULT_DIR)/llb_bridge.v,$(SCAN_FAULT_DIR)/scan_chains.txt,$(SCAN_FAULT_DIR)); \
+	grep -E 'FAIL|ERROR' $(SCAN_FAULT_DIR)/scan_shift.log; \
+	log=$(SCAN_FAULT_DIR)/scan_shift.log; \
+	grep -q '^SCAN SHIFT FAIL$$' $$log \
+	  && [ $$(grep -c '^chain .*, FAIL: ' $$log) -eq 3 ] \
+	  && [ $$(grep -c '^chain .* bits PASS$$' $$log) -eq 29 ] \
+	  && grep -q '^chain  2 .* FAIL: .*scan_out\[2\] follows scan_in\[9\] at ' $$log \
+	  && grep -q '^chain  9 .* FAIL: .*scan_out\[9\] follows scan_in\[2\] at ' $$log \
+	  && grep -q '^chain 31 .* FAIL: .*scan_out\[31\] follows scan_in\[31\] at [0-9]* cycles.*lists [0-9]* flops for a length of ' $$log \
+	  && echo "scan-shift-fails: the check failed on the swapped scan inputs and the wrong length, as it must"
