@@ -8,6 +8,10 @@ the transmit lanes. Frames from the receive lanes are checked, stored and
 delivered as packets on the ISP interface. This document gives what is seen
 at the ports and registers, in enough detail to verify the block from it.
 
+The RTL that it describes is frozen, built with ``DESKEW_DEPTH`` = 24, on a
+die of 191.808 x 95.040 um (18,229 um2). The design plan (section RTL
+freeze) gives the outline and the rule for later changes.
+
 Clocks and resets
 -----------------
 

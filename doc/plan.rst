@@ -256,6 +256,28 @@ east half. Link control sits in the middle, where the two halves meet.
   the acknowledgement-to-replay path.
 - Port pins are spread over the span of the logic that they feed.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at ``DESKEW_DEPTH`` = 24, and the outline with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 191.808 x 95.040 um (18,229 um2), aspect 2.02
+   * - core
+     - 187.488 x 90.720 um (17,009 um2), 2.16 um inside the die
+   * - starting utilization
+     - 53.91%: 4,114 um2 of cells and 5,056 um2 of macros in the frozen netlist
+
+The outline is what 54% gave the frozen netlist, rounded to the row and
+track grid (``CORE_SIZE`` and ``DIE_SIZE`` in the flow settings), and it no
+longer follows the netlist. A later RTL change needs a reason from a report,
+a review or a failing test, and is listed here with that reason.
+
 Power
 -----
 

@@ -38,6 +38,10 @@ export SCAN_FLOP_VT     = L
 
 # FLOORPLAN
 export CORE_UTILIZATION  = 54
+# Core of the frozen outline, die 191.808 x 95.040 um: the size that 54%
+# gave the netlist at the RTL freeze.
+export CORE_SIZE         = 187.488 90.720
+export DIE_SIZE          = 191.808 95.040
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN       = 2.16
 export CORE_STEP_X       = 0.432

@@ -33,6 +33,13 @@ set aspect      $::env(CORE_ASPECT_RATIO)
 set die_height  [expr {(2 * $margin * (1 + $aspect) + sqrt(pow(2 * $margin * (1 - $aspect), 2) + 4 * $aspect * $core_target)) / 2}]
 set core_height [expr {round(($die_height - 2 * $margin) / $::env(CORE_STEP_Y)) * $::env(CORE_STEP_Y)}]
 set core_width  [expr {ceil($core_target / $core_height / $::env(CORE_STEP_X)) * $::env(CORE_STEP_X)}]
+
+# The outline is fixed from the RTL freeze on. The sizing above is still
+# printed, so that a later netlist shows how far it has moved from 54%.
+puts [format "FLOORPLAN sized at %.0f %%: core %.3f x %.3f um" $::env(CORE_UTILIZATION) $core_width $core_height]
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 

@@ -15,6 +15,10 @@ def main():
     parser.add_argument("--tolerance", type=float, default=1.0, help="in percentage points")
     parser.add_argument("--aspect", type=float, default=2.0, help="die width over height")
     parser.add_argument("--aspect-tolerance", type=float, default=0.05)
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the frozen die in um, which must match exactly")
+    parser.add_argument("--final", action="store_true",
+                        help="a final layout: report its utilization, hold only the outline")
     args = parser.parse_args()
 
     try:
@@ -40,7 +44,9 @@ def main():
     failures = []
     if abs(aspect - args.aspect) > args.aspect_tolerance:
         failures.append(f"aspect {aspect:.3f}, not {args.aspect} +- {args.aspect_tolerance}")
-    if abs(utilization - args.utilization) > args.tolerance:
+    if args.die and (abs(die_width - args.die[0]) > 0.0005 or abs(die_height - args.die[1]) > 0.0005):
+        failures.append(f"die {die_width:.3f} x {die_height:.3f} um, not the frozen {args.die[0]:.3f} x {args.die[1]:.3f}")
+    if not args.final and abs(utilization - args.utilization) > args.tolerance:
         failures.append(f"utilization {utilization:.2f} %, not {args.utilization} +- {args.tolerance}")
 
     figure = (f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.3f}, "
