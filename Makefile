@@ -5,7 +5,7 @@ export DESKEW_DEPTH
 
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 
-.PHONY: own-checks all test ci lint unit bench synth place checks eq early signoff signoff-timing clean
+.PHONY: own-checks all test ci lint unit bench synth place checks eq early signoff signoff-timing handoff clean
 
 all: place
 
@@ -43,7 +43,7 @@ checks: flow-checks flow-check-cases
 # SIGN-OFF
 # Every run of the sign-off command gets its own output folder, since a run
 # empties the one it writes.
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function
 signoff-function:
@@ -55,8 +55,16 @@ eq-placed: flow-global
 early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DEF) --out build/signoff-early
 
-signoff: flow-route own-checks checks
+# The whole run, after the own checks of the routed layout: cell count,
+# SLVT share and outline of the final layout, and the scan shift through
+# every chain with its bad input.
+signoff: flow-route own-checks checks flow-final-checks scan-shift scan-shift-fails
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+
+# HAND-OFF
+# GDS, abstract, timing models at SS and FF, netlist, parasitics, both
+# modes' constraints and the scan chains, in build/flow/views.
+handoff: flow-views
 
 clean:
 	rm -rf build/*

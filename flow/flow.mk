@@ -16,7 +16,7 @@ FLOW_FINAL_DEF := $(FLOW)/$(DESIGN_NAME).def
 FLOW_GDS := $(FLOW)/$(DESIGN_NAME).gds
 FLOW_ROUTED_PICTURE := $(FLOW)/routed.png
 
-.PHONY: flow flow-global flow-place flow-picture flow-route flow-checks flow-check-cases flow-clean FORCE
+.PHONY: flow flow-global flow-place flow-picture flow-route flow-checks flow-final-checks flow-check-cases flow-clean FORCE
 
 flow: flow-place flow-picture flow-checks
 
@@ -112,9 +112,16 @@ flow-checks: $(FLOW_DEF) $(FLOW)/1_floorplan.def $(FLOW)/scan_chains.txt $(FLOW)
 	python3 scripts/check_cell_count.py $(FLOW_DEF) --lef $(FLOW_LEFS) --limits $(LIMITS_FILE)
 	python3 scripts/check_slvt_share.py $(FLOW_DEF) --lef $(FLOW_LEFS)
 	python3 scripts/check_outline.py $(FLOW)/1_floorplan.def --lef $(FLOW_LEFS) \
-	  --utilization $(CORE_UTILIZATION)
+	  --utilization $(CORE_UTILIZATION) --die $(DIE_SIZE)
 	python3 scripts/check_floorplan.py $(FLOW_DEF) --lef $(FLOW_LEFS) --config flow/config.mk \
 	  --chains $(FLOW)/scan_chains.txt --wrappers $(FLOW)/wrappers.txt
+
+# The same counts on the routed layout, with its utilization after repair,
+# the tree and hold buffers.
+flow-final-checks: $(FLOW_FINAL_DEF)
+	python3 scripts/check_cell_count.py $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) --limits $(LIMITS_FILE)
+	python3 scripts/check_slvt_share.py $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS)
+	python3 scripts/check_outline.py $(FLOW_FINAL_DEF) --lef $(FLOW_LEFS) --final --die $(DIE_SIZE)
 
 $(FLOW)/1_floorplan.def: $(FLOW)/1_floorplan.odb
 	@test -f $@
@@ -130,6 +137,8 @@ flow-check-cases:
 	  --lef $(FLOW_LEFS))
 	@$(call expect_failure,python3 scripts/check_outline.py $(CASES)/flow_outline/floorplan.def \
 	  --lef $(FLOW_LEFS))
+	@$(call expect_failure,python3 scripts/check_outline.py $(CASES)/flow_outline_die/final.def \
+	  --lef $(FLOW_LEFS) --final --die $(DIE_SIZE))
 	@$(call expect_failure,python3 scripts/check_floorplan.py $(CASES)/flow_floorplan/placed.def \
 	  --lef $(FLOW_LEFS) --config $(CASES)/flow_floorplan/config.mk \
 	  --chains $(CASES)/flow_floorplan/scan_chains.txt --wrappers $(CASES)/flow_floorplan/wrappers.txt)
@@ -137,3 +146,51 @@ flow-check-cases:
 
 flow-clean:
 	rm -rf $(FLOW)
+
+# HAND-OFF VIEWS
+# The routed block as chip integration takes it.
+VIEWS := $(FLOW)/views
+VIEW_CORNERS := slow fast
+VIEW_FILES := $(VIEWS)/$(DESIGN_NAME).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN_NAME)_%.lib) \
+  $(VIEWS)/$(DESIGN_NAME)_func.sdc $(VIEWS)/$(DESIGN_NAME)_shift.sdc \
+  $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).spef $(VIEWS)/$(DESIGN_NAME).gds \
+  $(VIEWS)/scan_chains.txt
+
+.PHONY: flow-views
+
+flow-views: $(VIEW_FILES)
+
+$(FLOW)/$(DESIGN_NAME).spef: $(FLOW)/11_finish.odb
+	@test -f $@
+
+# The view sessions read run-time copies of the SDCs with every
+# set_driving_cell line taken out. A call left in any other form stops here.
+$(FLOW)/views_func.sdc: $(SDC_FILE)
+$(FLOW)/views_shift.sdc: $(SHIFT_SDC_FILE)
+$(FLOW)/views_func.sdc $(FLOW)/views_shift.sdc:
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	@if grep -n '^[^#]*set_driving_cell' $@; then rm -f $@; exit 1; fi
+
+$(FLOW)/12_views.sum: flow/views.tcl $(FLOW)/11_finish.odb $(FLOW)/$(DESIGN_NAME).spef \
+  $(FLOW)/views_func.sdc $(FLOW)/views_shift.sdc
+
+# One session for each corner. The slow one also writes the abstract and
+# the SDCs.
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(FLOW)/12_views.sum
+	@mkdir -p $(@D)
+	@echo "flow: views $*"
+	@start=$$(date +%s); \
+	  VIEW_CORNER=$* SDC_FILE=$(FLOW)/views_func.sdc SHIFT_SDC_FILE=$(FLOW)/views_shift.sdc \
+	    $(ROUTER) flow/views.tcl > $(FLOW)/12_views_$*.log 2>&1; status=$$?; \
+	  echo "RUNTIME 12_views_$* $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/12_views_$*.log; \
+	  if [ $$status -ne 0 ] || [ ! -f $@ ]; then tail -20 $(FLOW)/12_views_$*.log; rm -f $@; exit 1; fi; \
+	  if [ -n "$(ROUTER_FAULTS)" ] && grep -E '$(ROUTER_FAULTS)' $(FLOW)/12_views_$*.log; then rm -f $@; exit 1; fi
+	@grep -hE '^TIMING' $(FLOW)/12_views_$*.log || true
+
+$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME)_func.sdc $(VIEWS)/$(DESIGN_NAME)_shift.sdc: $(VIEWS)/$(DESIGN_NAME)_slow.lib
+	@test -f $@
+
+$(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).spef $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/scan_chains.txt: $(VIEWS)/%: $(FLOW)/%
+	@mkdir -p $(@D)
+	cp $< $@
