@@ -91,6 +91,17 @@ foreach {port clocks} [list core_rst_n [list $core $phy $ring] phy_rst_n [list $
 # driving them against the shift clocks, the clear is checked for recovery
 # and removal against those input delays, so no bound is set here.
 
+# A delay against one clock says nothing of a flop on another, since the
+# clocks are unrelated. Hold and removal from a reset pin are checked only
+# against the clock of its own input delay, as for every other crossing.
+foreach launch {core_clk phy_clk ring_clk} {
+    foreach capture {core_clk phy_clk ring_clk} {
+        if {$launch ne $capture} {
+            set_false_path -hold -from [get_clocks $launch] -through [get_ports {core_rst_n phy_rst_n ring_rst_n}] -to [get_clocks $capture]
+        }
+    }
+}
+
 # CROSSINGS: RECEIVE LANE FIFOS, PHY TO CORE
 # The same wires as in functional mode, so the same bounds, in ps of the
 # functional core period.
