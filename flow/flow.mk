@@ -16,7 +16,7 @@ FLOW_FINAL_DEF := $(FLOW)/$(DESIGN_NAME).def
 FLOW_GDS := $(FLOW)/$(DESIGN_NAME).gds
 FLOW_ROUTED_PICTURE := $(FLOW)/routed.png
 
-.PHONY: flow flow-global flow-place flow-picture flow-route flow-checks flow-final-checks flow-check-cases flow-clean FORCE
+.PHONY: flow flow-global flow-place flow-picture flow-route flow-checks flow-final-checks flow-check-cases flow-doc-pictures flow-clean FORCE
 
 flow: flow-place flow-picture flow-checks
 
@@ -103,6 +103,16 @@ $(FLOW_ROUTED_PICTURE): $(FLOW_FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FLOW_FINAL_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW)/routed_picture.log 2>&1 \
 	  || { tail -5 $(FLOW)/routed_picture.log; exit 1; }
+
+# The documents' pictures, redrawn from the final layout at a coarser
+# resolution and committed.
+flow-doc-pictures: $(FLOW_DEF) $(FLOW_FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DEF) PICTURE_FILE=doc/images/placed.png PICTURE_RESOLUTION=0.16 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW)/doc_pictures.log 2>&1 \
+	  || { tail -5 $(FLOW)/doc_pictures.log; exit 1; }
+	PICTURE_DEF=$(FLOW_FINAL_DEF) PICTURE_FILE=doc/images/routed.png PICTURE_RESOLUTION=0.16 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl >> $(FLOW)/doc_pictures.log 2>&1 \
+	  || { tail -5 $(FLOW)/doc_pictures.log; exit 1; }
 
 # CHECKS
 LIMITS_FILE ?= signoff/$(DESIGN_NAME).limits.toml
