@@ -58,3 +58,23 @@ commit that it was made from and its record.
      - --
      - 28,140 cells, 59.6% placed
      - `Placement at depths 16 and 24 <placement.rst>`_
+   * - flow-d24 and signoff-w1
+     - ffced1d
+     - GDS, whole sign-off
+     - +66.2 (sign-off, SS)
+     - 0
+     - -18.2 (shift removal, FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 37,681 cells, 64.8%
+     - `Routed depth-24 layout and whole sign-off runs <signoff_depth24.rst>`_
+   * - flow-d24b and signoff-w2
+     - f19c680
+     - GDS, whole sign-off (open: mutants, record)
+     - +48.4 (sign-off, SS)
+     - 0
+     - +5.7 (shift, FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 37,995 cells, 65.0%
+     - `Routed depth-24 layout and whole sign-off runs <signoff_depth24.rst>`_
