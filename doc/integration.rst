@@ -71,3 +71,21 @@ Physical
   chip grid joins from above.
 - The static IR drop budget is 3% per rail for the block alone. The chip's
   own grid drop adds to it.
+
+Views
+-----
+
+``make handoff`` writes the block's views into ``build/flow/views``: GDS,
+an abstract LEF, a timing model at SS and at FF, the routed netlist, its
+parasitics, the constraints of both modes and the chains file.
+
+- The abstract blocks every layer over the whole die, M8 and M9 included.
+  Its supply pins are the M9 straps (17 for VDD, 18 for VSS, 1.6 um wide),
+  which the chip grid must join from above.
+- The timing models assume propagated clocks and carry nominal delays, so
+  the chip applies its own derates. With ideal clocks the model's minimum
+  clock-to-output exceeds its maximum.
+- The models leave out the block's exceptions at the reset pins. The chip
+  constrains the three resets as asynchronous inputs of the block.
+- The models were written without the SDC's port driver, which the chip's
+  own drivers replace.
