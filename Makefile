@@ -58,8 +58,9 @@ early: flow-place
 # The whole run, after the own checks of the routed layout: cell count,
 # SLVT share and outline of the final layout, and the scan shift through
 # every chain with its bad input.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 signoff: flow-route own-checks checks flow-final-checks scan-shift scan-shift-fails
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff $(SIGNOFF_ARGS)
 
 # HAND-OFF
 # GDS, abstract, timing models at SS and FF, netlist, parasitics, both
