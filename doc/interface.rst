@@ -483,6 +483,10 @@ Link states
      - to INIT on a good INIT word with partner seen clear
 
 Loss of lock, a PHY reset or link enable at 0 returns any state to DOWN.
+A frame that has started leaving when the link leaves UP is finished, whole
+and with its CRC, before the filler rows, since a frame is never cut. This
+holds across a PHY reset alone too: the frame continues into the transmit
+lanes once the PHY side leaves its reset.
 
 After a core reset an end sends filler rows, with no marker, for a quiet
 period of 2,304 rows, and ignores its receive lanes until the period ends.

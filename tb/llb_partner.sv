@@ -83,6 +83,7 @@ module llb_partner #(
   int     controls_seen;
   int     inits_seen;
   int     inits_seen_unseen;              // far-end INIT words with partner seen clear
+  int     far_answers;                    // far-end INIT words in the form of an answer, after a control word
   int     far_markers;
   int     far_frames;
   bit     far_known_up;                   // a control word arrived in UP since we last left it
@@ -107,6 +108,18 @@ module llb_partner #(
   int      trailer_rows_out[4];
   int      trailer_rows_complete;
   bit      trailer_driven;
+
+  // FAR-END FRAMES
+  // Only frames whose header comes with every far-end reset pin high, and
+  // no reset before their trailer, are checked, because a reset clears the
+  // lane FIFOs under a frame in flight.
+  int          far_resets;                // far-end reset pin falls, counted by the bench
+  bit          far_reset_low = 1;         // a far-end reset pin is low, set by the bench
+  bit          far_frame_open;
+  bit          far_frame_clean;
+  int          far_frame_resets;
+  logic [63:0] far_frame_header;
+  logic [63:0] far_frame_payload[$];
 
   initial begin
     shadow.buffer_words = 1 << 30;
@@ -324,6 +337,50 @@ module llb_partner #(
     tx_valid <= valid;
   endfunction
 
+  // FAR-END FRAME CHECK
+  function automatic void check_far_frame(logic [63:0] trailer);
+    int          count;
+    bit          eop;
+    logic [15:0] crc;
+    count = trailer[16:8];
+    eop   = trailer[17];
+    if (count < 1 || count > FRAME_BYTES_MAX || far_frame_payload.size() != (count + 7) / 8
+        || (!eop && count != FRAME_BYTES_MAX)) begin
+      fail($sformatf("far end sent class %0d seq %0d with %0d payload words and byte count %0d",
+                     far_frame_header[13], far_frame_header[12:8], far_frame_payload.size(), count));
+      return;
+    end
+    crc = frame_crc(far_frame_header, far_frame_payload, count, trailer);
+    if (crc != trailer[63:48])
+      fail($sformatf("far end sent class %0d seq %0d with CRC %04x, expected %04x",
+                     far_frame_header[13], far_frame_header[12:8], trailer[63:48], crc));
+  endfunction
+
+  // A word that is neither payload nor trailer closes the frame unchecked.
+  function automatic void track_far_frame(logic [63:0] word, logic [2:0] kind);
+    if (far_frame_open) begin
+      if (far_resets != far_frame_resets)
+        far_frame_clean = 0;
+      if (kind == WORD_PAYLOAD) begin
+        far_frame_payload.push_back(word);
+        return;
+      end
+      far_frame_open = 0;
+      if (kind == WORD_TRAILER) begin
+        if (far_frame_clean)
+          check_far_frame(word);
+        return;
+      end
+    end
+    if (kind == WORD_HEADER) begin
+      far_frame_open   = 1;
+      far_frame_clean  = !far_reset_low;
+      far_frame_resets = far_resets;
+      far_frame_header = word;
+      far_frame_payload.delete();
+    end
+  endfunction
+
   // CHECKS ON THE FAR END'S LANES
   // Spacings count rows issued by the far end, and an idle far end issues
   // rows more slowly than the lanes carry them, so on the lanes only the
@@ -347,6 +404,7 @@ module llb_partner #(
       last_marker_row = far_rows;
       far_markers++;
       previous_marker = 1;
+      far_frame_open  = 0;
       return;
     end
     previous_marker = 0;
@@ -362,6 +420,9 @@ module llb_partner #(
       if (flags != 8'h00 && flags != 8'h01)
         fail($sformatf("word %0d has control flags %02x (only byte 0 may be flagged)", position, flags));
       kind = classify_word(word, flags);
+      track_far_frame(word, kind);
+      if (kind == WORD_FILLER && word[63:8] != '0)
+        fail($sformatf("filler word %0d %016x has bytes 1 to 7 not zero", position, word));
       if (far_rows < quiet_until && kind != WORD_FILLER && kind != WORD_PAYLOAD)
         fail($sformatf("word %016x %0d rows before the end of the quiet period", word, quiet_until - far_rows));
       if (kind == WORD_ERROR)
@@ -370,6 +431,8 @@ module llb_partner #(
         far_frames++;
       if (kind == WORD_INIT && word[63:48] == control_crc(word)) begin
         inits_seen++;
+        if (word[43] && !word[42] && !word[44] && controls_seen > 0)
+          far_answers++;
         far_init_seen       = 1;
         rows_since_far_init = 0;
         control_tracked = 0;

@@ -166,7 +166,11 @@ module llb_tb;
   always @(negedge core_rst_n or negedge phy_rst_n) begin
     rows_out_of_reset = 0;
     u_partner.far_end_resetting = 1;
+    u_partner.far_resets++;
   end
+
+  always @(core_rst_n or phy_rst_n)
+    u_partner.far_reset_low = !(core_rst_n && phy_rst_n);
 
   always @(negedge phy_rst_n)
     phy_reset_fall_time = $realtime;
@@ -513,11 +517,29 @@ module llb_tb;
     expect_delta("REPLAYS", REG_REPLAYS, go_backs);
   endtask
 
+  // After power-on both ends announce a restart, so every INIT word that
+  // the bridge sends in INIT has restart or restart seen set, and only an
+  // answer in UP has both clear. Until the bridge has answered, an INIT word
+  // with partner seen that reaches it in UP must be answered. One of ours
+  // still in flight when it reached UP has usually drawn that answer already.
+  task automatic expect_first_answer(string step);
+    if (u_partner.far_answers > 0) begin
+      note($sformatf("%s: bridge has answered an INIT word in UP", step));
+      return;
+    end
+    u_partner.link.send_init_restart = 0;
+    u_partner.link.send_init_now     = 1;
+    phy_rows(ACK_BOUND_ROWS * 2);
+    if (u_partner.far_answers == 0)
+      fail($sformatf("%s: bridge did not answer an INIT word received in UP", step));
+  endtask
+
   // Brings the link up from reset and leaves it quiet, strict checks on.
   task automatic bring_up(string step);
     power_on(100.0, 100.0, 100.0);
     wait_link_up(step);
     settle(1);
+    expect_first_answer(step);
   endtask
 
   // RUN: WORKLOAD
@@ -836,6 +858,7 @@ module llb_tb;
     power_on(CORE_RESET_MIN, PHY_RESET_MIN, RING_RESET_MIN);
     wait_link_up("power-on");
     settle(1);
+    expect_first_answer("power-on");
     camera(1, 1, 64, 3000);
     partner_source(1, 1, 64, 3000);
     #(1500.0);

@@ -4,7 +4,7 @@
 // that the testbench can be run before the RTL exists. It is not a model of
 // the RTL's timing.
 module llb_bridge #(
-  parameter int DESKEW_DEPTH = 16,
+  parameter int DESKEW_DEPTH = 24,
   parameter int SCAN_CHAINS  = 32
 ) (
   input  logic                   core_clk,
