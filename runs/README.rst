@@ -78,3 +78,13 @@ commit that it was made from and its record.
      - 0 router, 0 deck markers outside the stock rules
      - 37,995 cells, 65.0%
      - `Routed depth-24 layout and whole sign-off runs <signoff_depth24.rst>`_
+   * - signoff-final and signoff-pass
+     - 087f437 (recorded), 84e9984 (pass)
+     - whole sign-off on the flow-d24b layout: SIGNOFF PASS
+     - +48.4 (sign-off, SS)
+     - 0
+     - +5.7 (shift, FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 37,995 cells, 65.0%
+     - `Routed depth-24 layout and whole sign-off runs <signoff_depth24.rst>`_

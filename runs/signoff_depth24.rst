@@ -111,3 +111,43 @@ Not checked in these runs: the lock comparison (both ran from a copy of the
 checkout outside its usual folder, where the locked limits are not found),
 antennas (the kit has no antenna rules) and the record, which is written by
 the run from the final commit.
+
+Recorded and final runs (signoff-final, signoff-pass)
+-----------------------------------------------------
+
+With the bench's new frame and answer checks (commit 087f437), ``make
+signoff SIGNOFF_ARGS=--record`` ran the own checks of the routed layout and
+then the whole sign-off from the main checkout, where the locked limits are
+compared. The layout was not rebuilt, since no input of a stage had
+changed. The run took 20 min 25 s, passed 28 checks, mutants among them,
+and failed only on the open row of the record that it wrote:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+    fail pending/*: nothing fails under the pending row llb_bridge:record: remove the row
+    SIGNOFF FAIL llb_bridge (not signed off): 28 passed; failed: record
+
+Its figures equal those of signoff-w2 above. ``runs/signoff.csv`` holds
+them, and the row was removed before the next run.
+
+``make signoff`` from commit 84e9984 then ran the own checks and the whole
+sign-off again on the same layout (14 min 54 s for the sign-off). Every
+check passed, the record within 2% of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+    PASS  slack        45 of 45 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS llb_bridge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks in the same call passed: latency (9 cycles), the four-state
+reset check, the floorplan and scan checks, the cell count, SLVT share and
+outline of the routed layout, and the scan shift through all 32 chains,
+each with its bad input failing as it must. Still open is the planned cell
+count: 37,995 placed cells against about 50,000, of which 8,463 are hold
+buffers (6,172 of them between scan stages, where the 10 ps hold margin
+and 10 ps of uncertainty meet a direct flop-to-flop link at FF).
