@@ -151,3 +151,9 @@ each with its bad input failing as it must. Still open is the planned cell
 count: 37,995 placed cells against about 50,000, of which 8,463 are hold
 buffers (6,172 of them between scan stages, where the 10 ps hold margin
 and 10 ps of uncertainty meet a direct flop-to-flop link at FF).
+
+The same ``make signoff`` in a fresh clone of commit 9a0090b, with an empty
+build folder, took 20 min 21 s from synthesis to verdict and gave the same
+netlist and final DEF, byte for byte, and ``SIGNOFF PASS llb_bridge: 28
+passed``. The lock was not applicable there, because the clone's folder has
+no locked limits beside it.
