@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 placed cells
+cells = 52000                  # ceiling: twice the corrected planned size, 26,000 synthesized cells
 
 [limits]
 ir_drop_pct = 3                # per rail, static
@@ -96,3 +96,8 @@ min = 33000                    # 88% of the 37,315 Mbit/s lane rate
 [[goal]]
 figure = "bench_tx_payload_mbps"
 min = 33000
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 18230                    # 191.808 x 95.040 um, 2.02:1, 54% starting utilization
