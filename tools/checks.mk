@@ -66,10 +66,10 @@ reset-check-fails:
 # SCAN SHIFT
 # Every chain of the routed netlist shifts its own random sequence and then
 # the flush pattern, with scan_en and test_mode high and the resets released.
-# The chain lengths come from the stitching stage's chains file, and each
+# The chain lengths come from the tree stage's chains file, and each
 # chain's polarity from the inverting stages on its path in the netlist.
 SCAN_NETLIST ?= $(FLOW)/$(DESIGN_NAME).v
-SCAN_CHAINS  ?= $(FLOW)/scan_chains.txt
+SCAN_CHAINS  ?= $(FLOW)/scan_chains_final.txt
 SCAN_DIR     ?= build/scan
 SCAN_TIMEOUT ?= 1800
 SCAN_BENCH   := tests/scan/llb_scan_shift_tb.sv
