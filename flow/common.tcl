@@ -147,6 +147,22 @@ proc read_shift_mode {} {
   set_scene slow
 }
 
+# Hold repair, functional mode first with its own margin, then the shift
+# mode. The second repair pads every end to the shift margin, so the
+# functional margin must not be the smaller one.
+proc repair_hold {} {
+  if {$::env(HOLD_MARGIN_SHIFT) > $::env(HOLD_MARGIN_FUNC)} {
+    error "HOLD_MARGIN_SHIFT is above HOLD_MARGIN_FUNC"
+  }
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_FUNC)
+  if {[lsearch [lmap scene [sta::scenes] {$scene name}] shift_fast] < 0} {
+    read_shift_mode
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_SHIFT)
+  set_dont_use $::env(HOLD_CELLS)
+}
+
 proc report_corner_slack {stage} {
   foreach corner [lmap scene [sta::scenes] {$scene name}] {
     foreach {check delay} {setup max hold min} {

@@ -102,8 +102,29 @@ export CTS_MAX_SLEW      = 60
 export CTS_WIRE_LAYER    = M5
 export CLOCK_LAYERS      = M4-M7
 export CTS_SETUP_MARGIN  = 10
-export HOLD_SLACK_MARGIN = 10
 export SHIFT_SDC_FILE    = constraints/shift.sdc
+
+# SCAN ORDER
+# After the tree each domain's flops are ordered leaf by leaf. A link
+# between two flops of one leaf meets hold at FF with about 14 ps to spare
+# and no buffer: falling data binds, the SDFH scan input's hold is 4 to 10
+# ps at 5 to 40 ps of clock slew, clock to QN is about 31 ps after the early
+# derate, and the uncertainty takes 10 ps. A step to another leaf also
+# loses the leaves' latency difference and 5% of the clock path below
+# their common buffer. The next leaf is therefore one whose latency at FF
+# is at most 4 ps above the last one's, which leaves about 7 ps for the
+# derates once the hold margin below is taken.
+export SCAN_LEAF_SKEW    = 4
+
+# HOLD REPAIR
+# The margins cover what the estimate at global route missed against the
+# extracted layout, measured at FF on the routed layout by mode: 0.4 ps on
+# the worst functional end and 0.5 ps on the worst shift end. Hold repair
+# may use the kit's delay cells, which the DONT_USE_CELLS pattern *xp* bars
+# for every other step; they are freed by name.
+export HOLD_MARGIN_FUNC  = 3
+export HOLD_MARGIN_SHIFT = 3
+export HOLD_CELLS        = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # GLOBAL AND DETAILED ROUTE
 export ROUTE_THREADS     = 8

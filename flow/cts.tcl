@@ -96,10 +96,12 @@ estimate_parasitics -placement
 report_clock_tree tree
 report_corner_slack tree
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-read_shift_mode
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 
 detailed_placement
 optimize_mirroring

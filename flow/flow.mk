@@ -40,10 +40,11 @@ $(FLOW)/1_floorplan.sum: flow/floorplan.tcl $(FLOW_NETLIST)
 $(FLOW)/2_pdn.sum: flow/pdn.tcl $(FLOW)/1_floorplan.odb
 $(FLOW)/3_scan_swap.sum: flow/scan_swap.tcl $(FLOW)/2_pdn.odb $(FLOW)/wrappers.txt
 $(FLOW)/4_global_place.sum: flow/global_place.tcl $(FLOW)/3_scan_swap.odb $(SDC_FILE)
-$(FLOW)/5_scan_stitch.sum: flow/scan_stitch.tcl $(FLOW)/4_global_place.odb $(FLOW)/wrappers.txt $(SDC_FILE)
+$(FLOW)/5_scan_stitch.sum: flow/scan_stitch.tcl flow/scan_common.tcl $(FLOW)/4_global_place.odb $(FLOW)/wrappers.txt $(SDC_FILE)
 $(FLOW)/6_repair.sum: flow/repair.tcl $(FLOW)/5_scan_stitch.odb $(SDC_FILE)
 $(FLOW)/7_detail_place.sum: flow/detail_place.tcl $(FLOW)/6_repair.odb $(SDC_FILE)
-$(FLOW)/8_cts.sum: flow/cts.tcl $(FLOW)/7_detail_place.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(FLOW)/8_cts.sum: flow/cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(FLOW)/7_detail_place.odb \
+  $(FLOW)/wrappers.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
 $(FLOW)/9_global_route.sum: flow/global_route.tcl $(FLOW)/8_cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
 $(FLOW)/10_detail_route.sum: flow/detail_route.tcl $(FLOW)/9_global_route.odb $(SDC_FILE)
 $(FLOW)/11_finish.sum: flow/finish.tcl $(FLOW)/10_detail_route.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
@@ -69,6 +70,10 @@ $(FLOW)/%.odb: $(FLOW)/%.sum
 	@grep -hE '^(FLOORPLAN|SCAN|TIMING|CELLS|CLOCK|ROUTE|Design area|Worstcase IR drop|Percentage drop|Total  |\[INFO GRT-9011\])' $(FLOW)/$*.log || true
 
 $(FLOW)/scan_chains.txt $(FLOW)/$(DESIGN_NAME).stitched.v: $(FLOW)/5_scan_stitch.odb
+	@test -f $@
+
+# The chains as the tree stage orders them, leaf by leaf.
+$(FLOW)/scan_chains_final.txt: $(FLOW)/8_cts.odb
 	@test -f $@
 
 $(FLOW_DEF): $(FLOW)/7_detail_place.odb
@@ -201,6 +206,10 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(FLOW)/12_views.sum
 $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME)_func.sdc $(VIEWS)/$(DESIGN_NAME)_shift.sdc: $(VIEWS)/$(DESIGN_NAME)_slow.lib
 	@test -f $@
 
-$(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).spef $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/scan_chains.txt: $(VIEWS)/%: $(FLOW)/%
+$(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).spef $(VIEWS)/$(DESIGN_NAME).gds: $(VIEWS)/%: $(FLOW)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/scan_chains.txt: $(FLOW)/scan_chains_final.txt
 	@mkdir -p $(@D)
 	cp $< $@

@@ -69,14 +69,13 @@ report_corner_slack groute
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
-read_shift_mode
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 
 # Hold buffers can land on a long net, such as write data shared by a bank
 # group of register files, and drive it at 0.42 ns of slew. Slew and load
 # are repaired again, and hold after that.
 repair_design
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file [stage_file congestion_repaired.rpt]

@@ -5,135 +5,21 @@ load_stage 4_global_place
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-proc plain_name {inst} {
-  return [string map {\\ {}} [$inst getName]]
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-               [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# CLOCK DOMAINS
-# A flop's domain is the clock port that its clock pin traces back to,
-# through buffers, inverters and clock gates.
-set clock_memo [dict create]
-proc clock_port {net} {
-  global clock_memo
-  set key [$net getName]
-  if {[dict exists $clock_memo $key]} {
-    return [dict get $clock_memo $key]
-  }
-  set bterms [$net getBTerms]
-  if {$bterms ne {}} {
-    set port [[lindex $bterms 0] getName]
-  } else {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      error "clock net $key has no driver"
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL" || [llength [$inst getITerms]] > 6} {
-      error "clock net $key is driven by [[$inst getMaster] getName] [plain_name $inst]"
-    }
-    set port [clock_port [$input getNet]]
-  }
-  dict set clock_memo $key $port
-  return $port
-}
-
-# WRAPPER INSTANCES
-set sync_prefixes {}
-set file [open [stage_file wrappers.txt]]
-while {[gets $file line] >= 0} {
-  if {[lindex $line 0] eq "llb_sync"} {
-    lappend sync_prefixes "[lindex $line 1]."
-  }
-}
-close $file
-
-proc sync_prefix {name} {
-  foreach prefix $::sync_prefixes {
-    if {[string first $prefix $name] == 0} {
-      return $prefix
-    }
-  }
-  return {}
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 # SCAN FLOPS
 set domains [dict create]
-set flop_domain [dict create]
+set flop_domains [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set edge [string index [[$inst getMaster] getName] 3]
-  set domain "[clock_port [[$inst findITerm CLK] getNet]] $edge"
+  set domain [flop_domain $inst]
   dict lappend domains $domain $inst
-  dict set flop_domain [$inst getName] $domain
+  dict set flop_domains [$inst getName] $domain
 }
 
-# A synchronizer's first stage takes its data from outside its wrapper, or
-# straight from a flop of another domain. Buffers and inverters on the way
-# count as wire, since the flops have only QN.
-proc data_source {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return NULL
-}
-
-set first_stages [dict create]
-set used_prefixes [dict create]
-dict for {domain insts} $domains {
-  foreach inst $insts {
-    set name [plain_name $inst]
-    set prefix [sync_prefix $name]
-    if {$prefix ne {}} {
-      dict set used_prefixes $prefix 1
-    }
-    set data [[$inst findITerm D] getNet]
-    if {$data eq "NULL"} {
-      continue
-    }
-    set source [data_source $data]
-    set source_name [expr {$source eq "NULL" ? "" : [plain_name $source]}]
-    if {$prefix ne {} && [string first $prefix $source_name] != 0} {
-      dict set first_stages [$inst getName] 1
-    } elseif {$source ne "NULL" && [dict exists $flop_domain [$source getName]]
-              && [dict get $flop_domain [$source getName]] ne $domain} {
-      dict set first_stages [$inst getName] 1
-    }
-  }
-}
-foreach prefix $sync_prefixes {
-  if {![dict exists $used_prefixes $prefix]} {
-    error "synchronizer [string trimright $prefix .] has no scan flop in the netlist"
-  }
-}
+set first_stages [first_stage_flops $flop_domains]
 puts "SCAN synchronizer first stages: [dict size $first_stages]"
 
 # CHAIN ORDER
@@ -184,53 +70,14 @@ foreach domain [lsort [dict keys $domains]] {
   if {$port + $count - 1 > $last_port} {
     error "$clock needs $count chains, more than scan ports $port to $last_port"
   }
-  set start 0
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set stop [expr {int(round(([llength $order] * ($chain + 1.0)) / $count))}]
-    set flops [lrange $order $start [expr {$stop - 1}]]
-    set last [expr {[llength $flops] - 1}]
-    set end $last
-    while {$end >= 0 && [dict exists $first_stages [[lindex $flops $end] getName]]} {
-      incr end -1
-    }
-    if {$end < 0} {
-      error "chain of domain $domain holds only synchronizer first stages"
-    }
-    if {$end != $last} {
-      set moved [lindex $flops $end]
-      set flops [concat [lreplace $flops $end $end] [list $moved]]
-    }
+  foreach flops [cut_chains $order $count $first_stages $domain] {
     lappend chains [list $port $clock $flops]
     incr port
-    set start $stop
   }
   dict set ranges $clock [list $port $last_port]
 }
 
 # STITCHING
-proc port_net {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "no port $name"
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-    $iterm connect $net
-  }
-  return $net
-}
-
 # The RTL drives every scan_out low. The chain's last flop takes over the
 # port's buffer, or the port directly where a tie cell drove it.
 proc drive_port {name net} {
@@ -254,25 +101,14 @@ proc drive_port {name net} {
   $buffer setPlacementStatus PLACED
 }
 
-set chain_report {}
 foreach chain $chains {
   lassign $chain index clock flops
-  set scan_in  "scan_in\[$index\]"
-  set scan_out "scan_out\[$index\]"
-  set previous [port_net $scan_in]
-  set length 0.0
-  set last_xy {}
+  set previous [port_net "scan_in\[$index\]"]
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
-    set xy [centre $inst]
-    if {$last_xy ne {}} {
-      set length [expr {$length + abs([lindex $xy 0] - [lindex $last_xy 0]) + abs([lindex $xy 1] - [lindex $last_xy 1])}]
-    }
-    set last_xy $xy
   }
-  drive_port $scan_out $previous
-  lappend chain_report [list $index $clock [llength $flops] $length $flops]
+  drive_port "scan_out\[$index\]" $previous
 }
 
 # TIE CELLS
@@ -388,18 +224,7 @@ global_connect
 puts "SCAN enable tree: $load_count loads, $buffers buffers in $level levels"
 
 # CHAIN LIST
-set file [open [stage_file scan_chains.txt] w]
-puts $file "# written by flow/scan_stitch.tcl: chain, clock, length, scan input, scan output, then the"
-puts $file "# flops from scan input to scan output. Every SDFH flop shifts out QN, so each stage inverts."
-foreach item $chain_report {
-  lassign $item index clock count length flops
-  puts [format "SCAN chain %2d %-9s %4d flops %8.1f um" $index $clock $count $length]
-  puts $file "chain $index $clock $count scan_in\[$index\] scan_out\[$index\]"
-  foreach inst $flops {
-    puts $file "  [plain_name $inst]"
-  }
-}
-close $file
+write_chain_list $chains flow/scan_stitch.tcl scan_chains.txt
 puts "SCAN chains: [llength $chains] of $::env(SCAN_CHAIN_PORTS) ports"
 
 # CONSTRAINED ENDPOINTS

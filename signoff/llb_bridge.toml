@@ -1,10 +1,14 @@
 include = "signoff/llb_bridge.limits.toml"
 design = "design.json"
 
+# The layout's build folder; another one is judged with -D flow=NAME.
+[vars]
+flow = "flow"
+
 [files]
 synth = "build/synth/llb_bridge.v"
-def = "build/flow/llb_bridge.def"
-gds = "build/flow/llb_bridge.gds"
+def = "build/$flow/llb_bridge.def"
+gds = "build/$flow/llb_bridge.gds"
 
 # PORTS
 [[timing.port]]
