@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, its
 severity, what was changed (or why nothing was) and the test or run that
 covers it. Rows R1 to R10 come from the first review of the plan, rows C1 to
-C6 from a second reading of the plan against the requirements. Bench runs
-are named by their ``+test=`` argument.
+C6 from a second reading of the plan against the requirements, and rows E1
+to E5 from the review of the closure and kit-update ECO plan after the RTL
+freeze. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +139,51 @@ are named by their ``+test=`` argument.
      - high
      - While UP a control word is sent at least once every 1,024 rows.
      - message model; bench ``replay``
+   * - E1
+     - The unused fourth slot of the ``llb_tx_mux`` row buffer is read
+       while undefined, and the plan proposed an RTL change after freeze to
+       define it.
+     - low
+     - No change. The read value never reaches a port, and sign-off's
+       equivalence matches an X of the RTL with either value, so it needs
+       none. The equivalence job keeps its option for unknowns, with the
+       read named as its reason.
+     - sign-off ``equiv`` and ``rtl`` on both databases
+   * - E2
+     - A ban of the weakest AOI and OAI cells by name alone misses the
+       inverting compounds ``A2O1A1Ixp33``, ``A2O1A1O1Ixp25`` and
+       ``O2A1O1Ixp33``, which then stay in the ECO netlist.
+     - high
+     - The banned list is derived from each cell's Liberty function: every
+       inverting AND-OR or OR-AND of its inputs, grouped by function and
+       threshold flavour, loses its weakest variant.
+     - banned-instance check on the ECO netlist, and its case with one
+       compound gate
+   * - E3
+     - A replacement up to 12 sites wider than the banned cell moves its
+       neighbours and clock cells in legalization, so the tree and the
+       routed wires of untouched nets change.
+     - medium
+     - Only new and resized cells may move: every other cell is locked
+       around the legalizer, and the tree's nets and cells are held from
+       repair.
+     - ECO sign-off ``frozen`` (pins, outline, clock tree) and the ECO run
+       record's moved-cell count
+   * - E4
+     - The plan named the ``isp_ready`` path and the replay write-data
+       fan-out as the first paths the added wire capacitance reaches. Weak
+       cells driving long M2 and M3 wires lose more (about 10 ps for an
+       ``AOI21xp33`` on 30 um of M2 at SS).
+     - medium
+     - The frozen layout is timed with the updated rules before the ECO,
+       and its near-failing ends are read by cell and layer.
+     - kit-update preview run record
+   * - E5
+     - The plan took the margin of a buffer-free scan link at FF as 20 ps.
+       It is about 14 ps: falling data binds, the SDFH scan input's hold is
+       4 to 10 ps, clock to QN about 31 ps after the early derate, and the
+       uncertainty 10 ps. Links between clock leaves then need buffers.
+     - medium
+     - Chains are ordered leaf by leaf after the tree, and the hold margin
+       is set from the measured gap between the flow and sign-off.
+     - hold repair run record (hold cells by class before and after)

@@ -6,8 +6,8 @@ four-lane, full-duplex M-PHY link at HS-G4 rate B and carries CSI-2 packets
 over it with a frame-based data link layer. Receive frames are checked,
 stored and delivered to the ISP. Packets from the camera-control fabric are
 cut into frames, kept for replay and sent on the transmit lanes. The block is
-one flat level, ``llb_bridge``, in ASAP7 at 1.1 GHz, with about 50,000
-placed cells and 18 ``fakeregfile_128x64`` macros. The ports, formats and
+one flat level, ``llb_bridge``, in ASAP7 at 1.1 GHz, with about 26,000
+synthesized cells and 18 ``fakeregfile_128x64`` macros. The ports, formats and
 link rules are in the Penarth-LLB interface specification; this note gives
 the structure, clocking, floorplan and the budgets behind them.
 
@@ -163,8 +163,9 @@ Sizing
   up, so the leading lane's FIFO must hold the skew plus the synchronizer
   and read latency. The tolerated skew is ``DESKEW_DEPTH`` - 4 words. The
   first synthesis gave 21,580, 23,304 and 25,790 cells at depths 8, 16 and
-  24, about 280 cells a word, so no allowed depth reaches the planned
-  50,000. We build at 24, the nearest, which tolerates 20 words.
+  24, about 280 cells a word, so no allowed depth reaches the statement of
+  work's estimate of 50,000 placed cells. We build at 24, the nearest, which
+  tolerates 20 words.
 - Markers are 64 rows apart in training, more than twice the largest
   tolerated skew at depth 24 (20 words), so a lane can never pair with the
   wrong marker.
@@ -172,6 +173,258 @@ Sizing
   hold at most 400 flops each: ports 0 to 20 carry the core domain, 21 to 30
   the PHY domain and 31 the ring domain, which holds 394 PHY flops a chain at
   depth 24.
+
+Planned size
+~~~~~~~~~~~~
+
+The statement of work estimated about 50,000 placed cells. The specified
+function does not reach that at any allowed deskew depth, and no logic is
+added to reach it. The planned size is about 26,000 synthesized
+cells, and the locked cell ceiling of 52,000 is twice that. The table below
+is synthesis with the hierarchy kept (``make units``, run units-1, written
+by ``scripts/unit_table.py``); cells and area are standard cells, and each
+unit's macros are counted apart. It sums to 25,604 cells against 25,591 in
+the flat netlist that the layout starts from, with the same 9,283 flops.
+The four deskew FIFOs alone hold 7,529 cells, 29% of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Macros
+   * - top level
+     - ``llb_bridge``
+     - 541
+     - 35
+     - 40.4
+     - 0
+   * - ``g_rx_lane[0].u_rx_lane``
+     - ``llb_rx_lane``
+     - 74
+     - 37
+     - 14.0
+     - 0
+   * - ``g_rx_lane[1].u_rx_lane``
+     - ``llb_rx_lane``
+     - 74
+     - 37
+     - 14.0
+     - 0
+   * - ``g_rx_lane[2].u_rx_lane``
+     - ``llb_rx_lane``
+     - 74
+     - 37
+     - 14.0
+     - 0
+   * - ``g_rx_lane[3].u_rx_lane``
+     - ``llb_rx_lane``
+     - 74
+     - 37
+     - 14.0
+     - 0
+   * - ``g_rx_lane[0].u_deskew_fifo``
+     - ``llb_deskew_fifo``
+     - 1,918
+     - 969
+     - 365.7
+     - 0
+   * - ``g_rx_lane[1].u_deskew_fifo``
+     - ``llb_deskew_fifo``
+     - 1,865
+     - 969
+     - 365.2
+     - 0
+   * - ``g_rx_lane[2].u_deskew_fifo``
+     - ``llb_deskew_fifo``
+     - 1,872
+     - 969
+     - 365.7
+     - 0
+   * - ``g_rx_lane[3].u_deskew_fifo``
+     - ``llb_deskew_fifo``
+     - 1,874
+     - 969
+     - 365.7
+     - 0
+   * - ``u_deskew``
+     - ``llb_deskew``
+     - 395
+     - 171
+     - 68.3
+     - 0
+   * - ``u_rx_path``
+     - ``llb_rx_path``
+     - 297
+     - 0
+     - 22.4
+     - 0
+   * - ``u_rx_path.u_gearbox``
+     - ``llb_rx_gearbox``
+     - 1,428
+     - 385
+     - 209.4
+     - 0
+   * - ``u_rx_path.u_frame``
+     - ``llb_rx_frame``
+     - 1,629
+     - 320
+     - 222.6
+     - 0
+   * - ``u_rx_path.g_buffer[0].u_buffer``
+     - ``llb_rx_buffer``
+     - 618
+     - 209
+     - 93.7
+     - 4
+   * - ``u_rx_path.g_buffer[1].u_buffer``
+     - ``llb_rx_buffer``
+     - 618
+     - 209
+     - 93.7
+     - 4
+   * - ``u_rx_path.u_isp_out``
+     - ``llb_isp_out``
+     - 1,133
+     - 505
+     - 196.2
+     - 0
+   * - ``u_tx_path``
+     - ``llb_tx_path``
+     - 440
+     - 0
+     - 30.7
+     - 0
+   * - ``u_tx_path.u_cam_in``
+     - ``llb_cam_in``
+     - 548
+     - 226
+     - 93.9
+     - 0
+   * - ``u_tx_path.u_tx_frame``
+     - ``llb_tx_frame``
+     - 1,105
+     - 131
+     - 136.0
+     - 0
+   * - ``u_tx_path.u_link_ctrl``
+     - ``llb_link_ctrl``
+     - 847
+     - 205
+     - 116.7
+     - 0
+   * - ``u_tx_path.g_replay[0].u_replay``
+     - ``llb_replay``
+     - 748
+     - 192
+     - 99.8
+     - 5
+   * - ``u_tx_path.g_replay[1].u_replay``
+     - ``llb_replay``
+     - 778
+     - 192
+     - 101.1
+     - 5
+   * - ``u_tx_path.u_tx_mux``
+     - ``llb_tx_mux``
+     - 2,547
+     - 629
+     - 351.3
+     - 0
+   * - ``u_tx_gearbox``
+     - ``llb_tx_gearbox``
+     - 1
+     - 1
+     - 0.3
+     - 0
+   * - ``g_tx_lane[0].u_tx_lane_fifo``
+     - ``llb_tx_lane_fifo``
+     - 437
+     - 321
+     - 103.4
+     - 0
+   * - ``g_tx_lane[1].u_tx_lane_fifo``
+     - ``llb_tx_lane_fifo``
+     - 437
+     - 321
+     - 103.3
+     - 0
+   * - ``g_tx_lane[2].u_tx_lane_fifo``
+     - ``llb_tx_lane_fifo``
+     - 436
+     - 321
+     - 103.3
+     - 0
+   * - ``g_tx_lane[3].u_tx_lane_fifo``
+     - ``llb_tx_lane_fifo``
+     - 436
+     - 321
+     - 103.3
+     - 0
+   * - ``u_tx_lane_out``
+     - ``llb_tx_lane_out``
+     - 939
+     - 148
+     - 112.8
+     - 0
+   * - ``u_regs``
+     - ``llb_regs``
+     - 1,243
+     - 389
+     - 172.7
+     - 0
+   * - ``u_regs.u_ring_node``
+     - ``llb_ring_node``
+     - 178
+     - 28
+     - 20.5
+     - 0
+   * - total
+     - 
+     - 25,604
+     - 9,283
+     - 4,114.1
+     - 18
+
+The routed layout adds cells that synthesis does not make. In the frozen
+layout (run flow-hold, counted by ``scripts/cell_classes.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+   * - logic (synthesized cells, scan flops among them)
+     - 25,282
+     - 4,819.1
+   * - clock tree (buffers, root and macro clock buffers)
+     - 779
+     - 148.5
+   * - port buffers
+     - 573
+     - 61.0
+   * - hold cells
+     - 2,656
+     - 171.6
+   * - other repair buffers (setup, slew, load)
+     - 1,212
+     - 109.3
+   * - scan-enable tree
+     - 428
+     - 49.9
+   * - tie cells
+     - 1,170
+     - 51.2
+   * - placed cells in all
+     - 32,100
+     - 5,410.7
+   * - taps (not counted as placed cells)
+     - 1,599
+     - 46.6
 
 Timing budgets
 --------------

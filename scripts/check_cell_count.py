@@ -13,7 +13,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limits", required=True, help="limits file whose 'cells' is the ceiling")
-    parser.add_argument("--plan", type=int, default=50000)
+    parser.add_argument("--plan", type=int, default=26000, help="planned synthesized cells")
     args = parser.parse_args()
 
     try:
@@ -34,7 +34,7 @@ def main():
             count += 1
 
     deviation = 100.0 * (count - args.plan) / args.plan
-    figure = f"{count} placed cells, {deviation:+.1f} % against the plan of {args.plan}, ceiling {ceiling}"
+    figure = f"{count} placed cells, {deviation:+.1f} % against the planned {args.plan} synthesized cells, ceiling {ceiling}"
     if count > ceiling:
         sys.exit(f"FAIL cell count: {figure}")
     print(f"PASS cell count: {figure}")
