@@ -12,21 +12,26 @@ all: place
 # TOOLS
 include tools/tools.mk
 include tools/layout.mk
+include flow/kit_update.mk
+include flow/eco.mk
 include tools/unit.mk
 include tools/phy_unit.mk
 include tools/tx_unit.mk
 include tools/checks.mk
+include tools/units.mk
 include tb/bench.mk
 include model/model.mk
 
 # CONTINUOUS INTEGRATION
 # The checks that run on every landing: the sign-off command's function
 # groups, the unit tests, the flow through global placement with its own
-# checks, equivalence of that netlist with the RTL, and the early sign-off of
-# the placed design.
+# checks, equivalence of that netlist with the RTL, the early sign-off of
+# the placed design, and the kit update with the banned-instance check's
+# bad input.
 test: ci
 
-ci: unit bench-all own-checks signoff-function flow-global flow-checks flow-check-cases eq-placed early
+ci: unit bench-all own-checks signoff-function flow-global flow-checks flow-check-cases eq-placed early \
+  kit-update banned-check-fails
 
 # The project's own tests of what the sign-off command does not measure, each
 # with a run on a bad input that must fail.
@@ -55,17 +60,44 @@ eq-placed: flow-global
 early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DEF) --out build/signoff-early
 
-# The whole run, after the own checks of the routed layout: cell count,
-# SLVT share and outline of the final layout, and the scan shift through
-# every chain with its bad input.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-signoff: flow-route own-checks checks flow-final-checks scan-shift scan-shift-fails
+# The whole run of both databases, one after the other. The frozen layout's
+# own checks come first (cell count, SLVT share and outline of the final
+# layout, the scan shift through every chain with its bad input), then its
+# sign-off. The ECO then starts from that layout, and its own checks (no
+# banned instance, the same counts and the scan shift of its netlist) run
+# ahead of its sign-off with the updated extraction rules.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_ECO_CONFIG := signoff/$(DESIGN_NAME)_eco.toml
+
+.PHONY: signoff-frozen signoff-eco eco-final-checks eco-scan-shift release
+
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: flow-route own-checks checks flow-final-checks scan-shift scan-shift-fails \
+  kit-update banned-check-fails
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff $(SIGNOFF_ARGS)
 
+signoff-eco: signoff-frozen eco eco-final-checks eco-scan-shift
+	signoff run $(SIGNOFF_ECO_CONFIG) --out build/signoff-eco $(SIGNOFF_ARGS)
+
+eco-final-checks: $(ECO_FINAL_DEF)
+	python3 scripts/check_cell_count.py $(ECO_FINAL_DEF) --lef $(FLOW_LEFS) --limits $(LIMITS_FILE)
+	python3 scripts/check_slvt_share.py $(ECO_FINAL_DEF) --lef $(FLOW_LEFS)
+	python3 scripts/check_outline.py $(ECO_FINAL_DEF) --lef $(FLOW_LEFS) --final --die $(DIE_SIZE)
+
+eco-scan-shift: $(ECO)/$(DESIGN_NAME).v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO)/$(DESIGN_NAME).v SCAN_DIR=build/scan-eco
+
+# The release bars of both databases, after make signoff.
+release:
+	signoff run $(SIGNOFF_CONFIG) --release --out build/release
+	signoff run $(SIGNOFF_ECO_CONFIG) --release --out build/release-eco
+
 # HAND-OFF
-# GDS, abstract, timing models at SS and FF, netlist, parasitics, both
-# modes' constraints and the scan chains, in build/flow/views.
-handoff: flow-views
+# GDS, abstract, timing models and parasitics at SS and FF, netlist, both
+# modes' constraints and the scan chains of each database, in
+# build/flow/views and build/eco/views.
+handoff: flow-views eco-views
 
 clean:
 	rm -rf build/*

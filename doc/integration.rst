@@ -75,9 +75,22 @@ Physical
 Views
 -----
 
-``make handoff`` writes the block's views into ``build/flow/views``: GDS,
-an abstract LEF, a timing model at SS and at FF, the routed netlist, its
-parasitics, the constraints of both modes and the chains file.
+``make handoff`` writes the views of both databases: the frozen database
+into ``build/flow/views`` and the kit-update ECO database into
+``build/eco/views``. Each set holds the GDS, an abstract LEF, a timing model
+and parasitics at SS and at FF (each corner from a session of its own),
+the routed netlist, the constraints of both modes and the chains file. The
+ECO's parasitics and timing models come from the updated extraction rules,
+with 12% more wire capacitance on M2 and M3 and 8% more on M4 and M5. The
+chip takes the ECO set once it has the updated kit, and the frozen set
+before.
+
+The ECO changes nothing at the boundary: ports, pin shapes and their order,
+the outline and the clock tree are those of the frozen database, as the
+ECO's sign-off compares them (its ``frozen`` check). The abstracts of the
+two sets are therefore the same, and the chains file is shared, since the
+ECO moves no scan flop. The timing models differ by the ECO's cells and the
+updated wire capacitance.
 
 - The abstract blocks every layer over the whole die, M8 and M9 included.
   Its supply pins are the M9 straps (17 for VDD, 18 for VSS, 1.6 um wide),

@@ -45,7 +45,7 @@ $(FLOW)/6_repair.sum: flow/repair.tcl $(FLOW)/5_scan_stitch.odb $(SDC_FILE)
 $(FLOW)/7_detail_place.sum: flow/detail_place.tcl $(FLOW)/6_repair.odb $(SDC_FILE)
 $(FLOW)/8_cts.sum: flow/cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(FLOW)/7_detail_place.odb \
   $(FLOW)/wrappers.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
-$(FLOW)/9_global_route.sum: flow/global_route.tcl $(FLOW)/8_cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(FLOW)/9_global_route.sum: flow/global_route.tcl flow/macro_pins.tcl $(FLOW)/8_cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
 $(FLOW)/10_detail_route.sum: flow/detail_route.tcl $(FLOW)/9_global_route.odb $(SDC_FILE)
 $(FLOW)/11_finish.sum: flow/finish.tcl $(FLOW)/10_detail_route.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
 
@@ -163,53 +163,58 @@ flow-clean:
 	rm -rf $(FLOW)
 
 # HAND-OFF VIEWS
-# The routed block as chip integration takes it.
-VIEWS := $(FLOW)/views
+# The routed block as chip integration takes it, for the frozen database
+# here and for the ECO's in flow/eco.mk:
+# $(call view_rules,FOLDER,DATABASE,RULES,CHAINS,TARGET) writes FOLDER/views
+# from DATABASE, extracted with RULES, and makes TARGET build them all.
 VIEW_CORNERS := slow fast
-VIEW_FILES := $(VIEWS)/$(DESIGN_NAME).lef $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN_NAME)_%.lib) \
-  $(VIEWS)/$(DESIGN_NAME)_func.sdc $(VIEWS)/$(DESIGN_NAME)_shift.sdc \
-  $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).spef $(VIEWS)/$(DESIGN_NAME).gds \
-  $(VIEWS)/scan_chains.txt
 
-.PHONY: flow-views
-
-flow-views: $(VIEW_FILES)
-
-$(FLOW)/$(DESIGN_NAME).spef: $(FLOW)/11_finish.odb
-	@test -f $@
+define view_rules
+$(5): $(1)/views/$(DESIGN_NAME).lef $(VIEW_CORNERS:%=$(1)/views/$(DESIGN_NAME)_%.lib) \
+  $(VIEW_CORNERS:%=$(1)/views/$(DESIGN_NAME)_%.spef) \
+  $(1)/views/$(DESIGN_NAME)_func.sdc $(1)/views/$(DESIGN_NAME)_shift.sdc \
+  $(1)/views/$(DESIGN_NAME).v $(1)/views/$(DESIGN_NAME).gds $(1)/views/scan_chains.txt
 
 # The view sessions read run-time copies of the SDCs with every
 # set_driving_cell line taken out. A call left in any other form stops here.
-$(FLOW)/views_func.sdc: $(SDC_FILE)
-$(FLOW)/views_shift.sdc: $(SHIFT_SDC_FILE)
-$(FLOW)/views_func.sdc $(FLOW)/views_shift.sdc:
-	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
-	@if grep -n '^[^#]*set_driving_cell' $@; then rm -f $@; exit 1; fi
+$(1)/views_func.sdc: $(SDC_FILE)
+$(1)/views_shift.sdc: $(SHIFT_SDC_FILE)
+$(1)/views_func.sdc $(1)/views_shift.sdc:
+	@mkdir -p $$(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
+	@if grep -n '^[^#]*set_driving_cell' $$@; then rm -f $$@; exit 1; fi
 
-$(FLOW)/12_views.sum: flow/views.tcl $(FLOW)/11_finish.odb $(FLOW)/$(DESIGN_NAME).spef \
-  $(FLOW)/views_func.sdc $(FLOW)/views_shift.sdc
+$(1)/12_views.sum: flow/views.tcl $(2) $(3) $(1)/views_func.sdc $(1)/views_shift.sdc
 
-# One session for each corner. The slow one also writes the abstract and
-# the SDCs.
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(FLOW)/12_views.sum
-	@mkdir -p $(@D)
-	@echo "flow: views $*"
-	@start=$$(date +%s); \
-	  VIEW_CORNER=$* SDC_FILE=$(FLOW)/views_func.sdc SHIFT_SDC_FILE=$(FLOW)/views_shift.sdc \
-	    $(ROUTER) flow/views.tcl > $(FLOW)/12_views_$*.log 2>&1; status=$$?; \
-	  echo "RUNTIME 12_views_$* $$(( $$(date +%s) - start )) s" | tee -a $(FLOW)/12_views_$*.log; \
-	  if [ $$status -ne 0 ] || [ ! -f $@ ]; then tail -20 $(FLOW)/12_views_$*.log; rm -f $@; exit 1; fi; \
-	  if [ -n "$(ROUTER_FAULTS)" ] && grep -E '$(ROUTER_FAULTS)' $(FLOW)/12_views_$*.log; then rm -f $@; exit 1; fi
-	@grep -hE '^TIMING' $(FLOW)/12_views_$*.log || true
+# One session for each corner, which extracts and writes its parasitics
+# and timing model. The slow one also writes the abstract and the SDCs.
+$(1)/views/$(DESIGN_NAME)_%.lib: $(1)/12_views.sum
+	@mkdir -p $$(@D)
+	@echo "views: $(1) $$*"
+	@start=$$$$(date +%s); \
+	  VIEW_CORNER=$$* VIEW_DATABASE=$(2) VIEW_DIR=$(1)/views RCX_RULES=$(3) \
+	  SDC_FILE=$(1)/views_func.sdc SHIFT_SDC_FILE=$(1)/views_shift.sdc \
+	    $$(ROUTER) flow/views.tcl > $(1)/12_views_$$*.log 2>&1; status=$$$$?; \
+	  echo "RUNTIME 12_views_$$* $$$$(( $$$$(date +%s) - start )) s" | tee -a $(1)/12_views_$$*.log; \
+	  if [ $$$$status -ne 0 ] || [ ! -f $$@ ]; then tail -20 $(1)/12_views_$$*.log; rm -f $$@; exit 1; fi; \
+	  if [ -n "$$(ROUTER_FAULTS)" ] && grep -E '$$(ROUTER_FAULTS)' $(1)/12_views_$$*.log; then rm -f $$@; exit 1; fi
+	@grep -hE '^TIMING' $(1)/12_views_$$*.log || true
 
-$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME)_func.sdc $(VIEWS)/$(DESIGN_NAME)_shift.sdc: $(VIEWS)/$(DESIGN_NAME)_slow.lib
-	@test -f $@
+$(1)/views/$(DESIGN_NAME)_%.spef: $(1)/views/$(DESIGN_NAME)_%.lib
+	@test -f $$@
 
-$(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).spef $(VIEWS)/$(DESIGN_NAME).gds: $(VIEWS)/%: $(FLOW)/%
-	@mkdir -p $(@D)
-	cp $< $@
+$(1)/views/$(DESIGN_NAME).lef $(1)/views/$(DESIGN_NAME)_func.sdc $(1)/views/$(DESIGN_NAME)_shift.sdc: $(1)/views/$(DESIGN_NAME)_slow.lib
+	@test -f $$@
 
-$(VIEWS)/scan_chains.txt: $(FLOW)/scan_chains_final.txt
-	@mkdir -p $(@D)
-	cp $< $@
+$(1)/views/$(DESIGN_NAME).v $(1)/views/$(DESIGN_NAME).gds: $(1)/views/%: $(1)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/views/scan_chains.txt: $(4)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+.PHONY: flow-views
+
+$(eval $(call view_rules,$(FLOW),$(FLOW)/11_finish.odb,$(RCX_RULES),$(FLOW)/scan_chains_final.txt,flow-views))

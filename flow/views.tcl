@@ -11,21 +11,23 @@ define_corners $corner
 foreach lib $libraries {
   read_liberty -corner $corner $lib
 }
-read_db [stage_file 11_finish.odb]
+read_db $::env(VIEW_DATABASE)
 set_mode func
+set views $::env(VIEW_DIR)
 
 # ROUTED TIMING
 # SDC_FILE and SHIFT_SDC_FILE name run-time copies of the SDCs that make
 # writes without their set_driving_cell lines. OpenROAD's write_timing_model
 # counts the port cell's delay into every arc of a port, and the clock
 # ports' into every latency. The extraction rules hold one process model, so
-# the finish stage's SPEF serves both corners.
+# both corners' parasitics are the same, each written in its own session.
 read_tree_constraints
-read_spef [stage_file $design.spef]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $views ${design}_$corner.spef]
+read_spef [file join $views ${design}_$corner.spef]
 report_corner_slack views
 
 # TIMING MODEL
-set views [stage_file views]
 write_timing_model -corner $corner -library_name ${design}_$corner \
   [file join $views ${design}_$corner.lib]
 
