@@ -88,3 +88,34 @@ commit that it was made from and its record.
      - 0 router, 0 deck markers outside the stock rules
      - 37,995 cells, 65.0%
      - `Routed depth-24 layout and whole sign-off runs <signoff_depth24.rst>`_
+   * - kit-preview-1
+     - ab5ad1e scripts on the flow-d24b layout
+     - timing preview with the updated rules (not a sign-off)
+     - +50.0 (func, SS)
+     - 0
+     - +3.1 (shift removal, FF)
+     - --
+     - --
+     - 7,290 banned instances
+     - `Kit update: banned cells and timing preview <kit_preview.rst>`_
+   * - flow-hold and signoff-hold
+     - 1901d1d
+     - GDS; sign-off of logic, timing, layout and decks
+     - +39.2 (sign-off, SS)
+     - 0
+     - +7.4 (FF, both modes)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 32,100 cells, 61.8%
+     - `Hold repair at its cause <hold_repair.rst>`_
+   * - kit-preview-2
+     - e862d84, flow-hold layout
+     - timing preview with the updated rules (not a sign-off)
+     - +34.5 (func, SS)
+     - 0
+     - +7.7 (FF)
+     - --
+     - --
+     - 7,575 banned instances
+     - `Kit update: banned cells and timing preview <kit_preview.rst>`_
+

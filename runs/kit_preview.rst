@@ -17,6 +17,55 @@ and ``llb_bridge.def`` of routed run flow-d24b, the layout of commit
 Each timing session loads one corner and took under 25 s on 4 threads.
 ``banned-check`` fails on the frozen netlist, as it must until the ECO.
 
+Frozen database
+---------------
+
+The hold change of commit 1901d1d (scan chains ordered by clock leaf) gave
+a new layout, and with it the frozen database. We timed that layout in the
+same way (run kit-preview-2, ``make kit-preview`` on the flow of commit
+e862d84, whose layout equals run flow-hold byte for byte). With the updated
+rules every check still passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS, old / new
+     - Hold WNS, old / new
+     - Hold ends within 20 ps, new
+   * - func
+     - SS
+     - +40.9 / +34.5
+     - +29.5 / +29.4
+     - 0
+   * - func
+     - FF
+     - +162.8 / +161.5
+     - +7.6 / +7.7
+     - 7,871
+   * - shift
+     - SS
+     - +617.6 / +613.4
+     - +29.5 / +29.4
+     - 0
+   * - shift
+     - FF
+     - +760.8 / +758.8
+     - +7.6 / +7.7
+     - 7,877
+
+The 30 worst setup ends at SS are now all CRC cones (``u_rx_path.u_frame``
+and ``u_tx_path.u_tx_frame``), which lose 5.9 to 8.3 ps each; the best of
+them keeps 34.5 ps. As on flow-d24b, the cost of the update lies in the
+replaced cells, not in the wire. The ECO trial on this layout (run
+eco-try3, ``make eco`` at commit e862d84) measured it: after the banned
+cells were swapped and replaced, setup at SS stood at -58.7 ps on 32 CRC
+ends, and timing repair on the updated extraction took it to +21.3 ps. So
+sizing and buffering in the ECO close every path that the update reaches,
+and the frozen flow needed no change of placement, layers or drive for it.
+The sections below are the first preview, on the layout of run flow-d24b.
+
 Updated kit
 -----------
 
