@@ -25,10 +25,16 @@ $(ECO)/replacements.tcl: $(KIT_UPDATE)/replacements.json scripts/replacement_tab
 # STAGE INPUTS
 $(ECO)/1_eco_swap.sum: flow/eco_swap.tcl flow/macro_pins.tcl $(ECO_START) $(ECO)/replacements.tcl \
   $(KIT_UPDATE)/banned_cells.tsv $(KIT_UPDATE)/setRC.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
-$(ECO)/2_eco_repair.sum: flow/eco_repair.tcl flow/eco.mk tools/eco_hooks.tcl $(ECO)/1_eco_swap.odb $(KIT_UPDATE)/banned_cells.tsv \
+$(ECO)/2_eco_repair.sum: flow/eco_repair.tcl $(ECO)/settings.txt tools/eco_hooks.tcl $(ECO)/1_eco_swap.odb $(KIT_UPDATE)/banned_cells.tsv \
   $(KIT_UPDATE)/setRC.tcl $(KIT_UPDATE)/rcx_patterns.rules $(SDC_FILE) $(SHIFT_SDC_FILE)
 $(ECO)/3_eco_finish.sum: flow/eco_finish.tcl $(ECO)/2_eco_repair.odb $(KIT_UPDATE)/setRC.tcl \
   $(KIT_UPDATE)/rcx_patterns.rules $(SDC_FILE) $(SHIFT_SDC_FILE)
+
+# The repair's margins, rewritten only when a value changes.
+$(ECO)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO)/%.sum: $(FLOW_COMMON) FORCE
 	@mkdir -p $(@D)
@@ -79,3 +85,12 @@ eco-banned-check: $(ECO)/$(DESIGN_NAME).v $(ECO_FINAL_DEF)
 .PHONY: eco-views
 
 $(eval $(call view_rules,$(ECO),$(ECO)/3_eco_finish.odb,$(KIT_UPDATE)/rcx_patterns.rules,$(FLOW)/scan_chains_final.txt,eco-views))
+
+# The documents' picture of the ECO layout, at the resolution of the frozen
+# layout's and committed.
+.PHONY: eco-doc-picture
+
+eco-doc-picture: $(ECO_FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_FILE=doc/images/eco_routed.png PICTURE_RESOLUTION=0.16 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(ECO)/doc_picture.log 2>&1 \
+	  || { tail -5 $(ECO)/doc_picture.log; exit 1; }
