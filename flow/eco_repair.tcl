@@ -12,8 +12,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 set banned {}
 set file [open $::env(BANNED_CELLS)]
+if {![string match "cell\t*" [gets $file]]} {
+  error "$::env(BANNED_CELLS) does not start with its column names"
+}
 while {[gets $file line] >= 0} {
-  if {![string match #* $line] && [string trim $line] ne ""} {
+  if {[string trim $line] ne ""} {
     lappend banned [lindex [split $line \t] 0]
   }
 }

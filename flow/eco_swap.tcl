@@ -16,13 +16,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The list's first line names its columns.
 set banned [dict create]
 set file [open $::env(BANNED_CELLS)]
+if {![string match "cell\t*" [gets $file]]} {
+  error "$::env(BANNED_CELLS) does not start with its column names"
+}
 while {[gets $file line] >= 0} {
-  if {[string match #* $line] || [string trim $line] eq ""} {
-    continue
+  if {[string trim $line] ne ""} {
+    dict set banned [lindex [split $line \t] 0] 1
   }
-  dict set banned [lindex [split $line \t] 0] 1
 }
 close $file
 set_dont_use [dict keys $banned]
