@@ -531,6 +531,15 @@ track grid (``CORE_SIZE`` and ``DIE_SIZE`` in the flow settings), and it no
 longer follows the netlist. A later RTL change needs a reason from a report,
 a review or a failing test, and is listed here with that reason.
 
+The frozen database is the routed layout that ``make`` builds from commit
+2fed2bd and from the later commits, which leave its flow unchanged (run
+flow-rec): 32,100 placed cells, 61.8% utilization with the
+macros, setup +39.2 ps at SS and hold +7.4 ps at FF at sign-off, 190.8 mW
+on the workload and 2.42% static drop (run signoff-frozen-rec). Its
+chains are ordered by clock leaf after the tree, which left 2,656 hold
+cells. The kit-update ECO starts from it and leaves it as it is. Nothing
+is open on it.
+
 Power
 -----
 
@@ -548,3 +557,14 @@ Flops are LVT from the start, so the ban on SLVT sequentials touches none of
 them. The long routes (replay address and data, lane buses) are steered to
 M6 and M7 where timing allows, and the frozen design keeps setup margin on
 them.
+
+The update is applied by script from the installed kit: the banned cells
+come from each cell's Liberty function (135 cells, 7,575 instances in the
+frozen netlist), and the extraction rules and layer values are scaled
+copies of the kit's. The ECO resizes each banned instance to the next
+drive of its function, or replaces it by allowed cells of the same logic,
+legalizes only the changed cells, routes their nets again and repairs
+timing on the updated extraction, with the pins, outline and clock tree
+kept. A timing preview of the frozen layout with the updated rules
+found no path that the ECO could not close, so the frozen flow was not
+changed for the update.

@@ -118,4 +118,24 @@ commit that it was made from and its record.
      - --
      - 7,575 banned instances
      - `Kit update: banned cells and timing preview <kit_preview.rst>`_
+   * - eco-try3
+     - e862d84, flow-hold layout
+     - ECO to GDS; sign-off of logic, timing, layout and decks (signoff-eco-try)
+     - -58.7 after the swaps, +29.2 (sign-off, SS, updated rules)
+     - 0
+     - +7.5 (FF)
+     - 4 (global route, cleared)
+     - 0 router, 0 deck markers outside the stock rules
+     - 34,348 cells, 63.5%; 11,234 changed
+     - `Kit-update ECO on the frozen database <eco.rst>`_
+   * - flow-rec, eco-rec, signoff-frozen-rec, signoff-eco-rec
+     - 2fed2bd, clean clone
+     - GDS of both databases, whole sign-off of both (recorded)
+     - +39.2 frozen, +29.2 ECO (sign-off, SS)
+     - 0
+     - +7.4 frozen, +7.5 ECO (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 32,100 and 34,348 cells
+     - `Sign-off of the frozen and ECO databases <signoff_release.rst>`_
 
