@@ -558,10 +558,21 @@ them. The long routes (replay address and data, lane buses) are steered to
 M6 and M7 where timing allows, and the frozen design keeps setup margin on
 them.
 
-The update is applied by script from the installed kit: the banned cells
-come from each cell's Liberty function (135 cells, 7,575 instances in the
-frozen netlist), and the extraction rules and layer values are scaled
-copies of the kit's. The ECO resizes each banned instance to the next
+The update is applied by script from the installed kit
+(``scripts/kit_update.py``), and the extraction rules and layer values are
+scaled copies of the kit's. The banned cells follow two rules:
+
+- Weakest AOI and OAI drive: every cell whose Liberty function is the
+  negation of a read-once AND-OR formula of its inputs, grouped by function
+  and threshold flavour, loses the variant of least drive, also where the
+  group has one cell. This takes the compounds ``A2O1A1Ixp33``,
+  ``A2O1A1O1Ixp25`` and ``O2A1O1Ixp33`` too. 31 functions in each of R, L
+  and SL: 93 cells.
+- SLVT sequential: every cell of the SLVT sequential Liberty and the SLVT
+  multi-bit flops: 42 cells.
+
+That is 135 cells, with 7,575 instances in the frozen netlist, all of the
+first rule. The banned-instance check reads the same list. The ECO resizes each banned instance to the next
 drive of its function, or replaces it by allowed cells of the same logic,
 legalizes only the changed cells, routes their nets again and repairs
 timing on the updated extraction, with the pins, outline and clock tree
