@@ -138,4 +138,14 @@ commit that it was made from and its record.
      - 0 router, 0 deck markers outside the stock rules
      - 32,100 and 34,348 cells
      - `Sign-off of the frozen and ECO databases <signoff_release.rst>`_
+   * - flow-1.0, eco-1.0, signoff-frozen-1.0, signoff-eco-1.0, release-frozen-1.0, release-eco-1.0
+     - 2e12573, clean clone (release 1.0)
+     - GDS of both databases, whole sign-off and release bars of both
+     - +39.2 frozen, +29.2 ECO (sign-off, SS)
+     - 0
+     - +7.4 frozen, +7.5 ECO (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 32,100 and 34,348 cells
+     - `Sign-off of the frozen and ECO databases <signoff_release.rst>`_
 

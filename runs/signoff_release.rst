@@ -79,3 +79,26 @@ The worst setup end of the frozen database is ``isp_ready`` to the ISP skid
 register; in the ECO database it is the transmit CRC, whose cone took
 replaced cells. Not judged by either run: antennas (the kit has no antenna
 rules), rebuilt views, levels and faults (none listed).
+
+Release 1.0
+-----------
+
+The same ``make signoff`` then ran in a clean clone of commit 2e12573
+(runs flow-1.0, signoff-frozen-1.0, eco-1.0, signoff-eco-1.0), this time
+comparing the record, followed by ``make release``, which runs the sign-off
+command with ``--release`` on both configurations (runs release-frozen-1.0
+and release-eco-1.0). The frozen and ECO DEFs equal those of the recorded
+runs byte for byte. The sign-off took 35 min 47 s with CI running beside
+it, and the two release runs 26 min 10 s.
+
+.. code-block:: text
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS llb_bridge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS llb_bridge_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    signoff run signoff/llb_bridge.toml --release
+    SIGNOFF PASS llb_bridge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/llb_bridge_eco.toml --release
+    SIGNOFF PASS llb_bridge_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
