@@ -483,6 +483,8 @@ Link states
      - to INIT on a good INIT word with partner seen clear
 
 Loss of lock, a PHY reset or link enable at 0 returns any state to DOWN.
+Within 64 rows of the core taking link enable at 0, the transmit lanes
+start no new header, marker, control or INIT word.
 A frame that has started leaving when the link leaves UP is finished, whole
 and with its CRC, before the filler rows, since a frame is never cut. This
 holds across a PHY reset alone too: the frame continues into the transmit

@@ -10,6 +10,7 @@ BENCH_TOP     := llb_tb
 BENCH_SOURCES := $(shell cat tb/bench.f)
 BENCH_RTL     ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/models/*.sv))
 BENCH_MODEL   := tb/selftest/llb_bridge.sv
+BENCH_CHECKS  := tb/llb_config_bound.sv
 BENCH_RUNS    ?= workload stalls replay skew backpressure resets reset_sweep restart ring burst
 BENCH_TEST    ?= workload
 BENCH_SEED    ?= 1
@@ -23,13 +24,13 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 .PHONY: bench-verilator bench-all bench-selftest bench-selftest-faults
 
 # BUILDS
-$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.f
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) tb/bench.f
 	@mkdir -p $(BENCH_DIR)/verilator
-	$(BENCH_VERILATOR) -Mdir $(BENCH_DIR)/verilator $(BENCH_RTL) -f tb/bench.f
+	$(BENCH_VERILATOR) -Mdir $(BENCH_DIR)/verilator $(BENCH_RTL) -f tb/bench.f $(BENCH_CHECKS)
 
-$(BENCH_DIR)/selftest/V$(BENCH_TOP): $(BENCH_MODEL) $(BENCH_SOURCES) tb/bench.f
+$(BENCH_DIR)/selftest/V$(BENCH_TOP): $(BENCH_MODEL) $(BENCH_SOURCES) $(BENCH_CHECKS) tb/bench.f
 	@mkdir -p $(BENCH_DIR)/selftest
-	$(BENCH_VERILATOR) -Mdir $(BENCH_DIR)/selftest -f tb/bench.f $(BENCH_MODEL)
+	$(BENCH_VERILATOR) -Mdir $(BENCH_DIR)/selftest -f tb/bench.f $(BENCH_MODEL) $(BENCH_CHECKS)
 
 # ONE RUN
 bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
@@ -71,7 +72,8 @@ BENCH_FAULTS := \
   ring_leave_cycles=9,resets,ID.read.in.the.first.cycle.allowed \
   answer_gap_rows=0,restart,INIT.answers.*rows.apart \
   ack_latency_rows=80,burst,last.acknowledgement.left \
-  ack_latency_rows=80,burst,credits.left
+  ack_latency_rows=80,burst,credits.left \
+  config_delay_cycles=65,ring,configuration.write.*over.the.bound.of.64
 
 bench-selftest-faults: $(BENCH_DIR)/selftest/V$(BENCH_TOP)
 	@mkdir -p $(BENCH_DIR)/selftest/faults

@@ -54,6 +54,8 @@ module llb_bridge #(
   logic [15:0]  core_timeout;
   bit           config_sent;              // the core holds the ring's configuration
   bit           config_reload;            // ring copy to be loaded from the core
+  longint       ring_cycle;
+  longint       config_release_cycle;     // ring cycle from which the core may take a write
   logic [15:0]  status[16];
   logic         ring_after_header;
   logic         ring_mine;
@@ -71,13 +73,29 @@ module llb_bridge #(
   int           isp_class;
   int           isp_turn;
 
+  // The core takes a written configuration 63 ring cycles after the write,
+  // and shows it one core cycle later, so the default sits just inside the
+  // bound of 64 ring cycles.
+  localparam int CONFIG_DELAY_CYCLES = 63;
+
+  // CORE COPY OF THE CONFIGURATION
+  // Named as in the RTL so that the configuration bound check binds to
+  // either design.
+  if (1) begin : u_regs
+    logic        config_load;
+    logic [16:0] config_word;
+    logic        cfg_link_enable;
+    logic [15:0] cfg_replay_timeout;
+  end
+
   // RESET TIMING
   // By default outputs reach their reset values on the last edge that the
   // specification allows, and the ring logic leaves reset as late as it
   // may. Plusargs move either past its limit, and can slow the control
   // words or space the INIT answers less, to show that the bench fails.
-  int           reset_edges       = RESET_EDGES;
-  int           ring_leave_cycles = RESET_LEAVE_CYCLES;
+  int           reset_edges         = RESET_EDGES;
+  int           ring_leave_cycles   = RESET_LEAVE_CYCLES;
+  int           config_delay_cycles = CONFIG_DELAY_CYCLES;
   int           core_low_edges;
   int           phy_low_edges;
   int           phy_core_low_edges;
@@ -92,6 +110,7 @@ module llb_bridge #(
     core_period = 0.909;
     void'($value$plusargs("reset_edges=%d", reset_edges));
     void'($value$plusargs("ring_leave_cycles=%d", ring_leave_cycles));
+    void'($value$plusargs("config_delay_cycles=%d", config_delay_cycles));
     if ($value$plusargs("answer_gap_rows=%d", value))
       link.answer_gap_rows = value;
     if ($value$plusargs("ack_latency_rows=%d", value))
@@ -146,6 +165,9 @@ module llb_bridge #(
       core_control  = 16'h0001;
       core_timeout  = 16'h0100;
       config_sent   = 0;
+      u_regs.config_load        <= 0;
+      u_regs.cfg_link_enable    <= 1;
+      u_regs.cfg_replay_timeout <= 16'h0100;
       isp_valid    <= 0;
       cam_ready    <= 0;
       cam_open      = 0;
@@ -154,11 +176,16 @@ module llb_bridge #(
       isp_open      = 0;
       isp_turn      = 0;
     end else begin
-      if (ring_rst_n && !config_sent && !config_reload) begin
+      u_regs.config_load <= 0;
+      if (ring_rst_n && !config_sent && !config_reload && ring_cycle >= config_release_cycle) begin
         core_control = ring_control;
         core_timeout = ring_timeout;
         config_sent  = 1;
+        u_regs.config_load <= 1;
+        u_regs.config_word <= {core_control[0], core_timeout};
       end
+      u_regs.cfg_link_enable    <= core_control[0];
+      u_regs.cfg_replay_timeout <= core_timeout;
       link.link_enable = core_control[0];
       link.replay_timeout_rows = core_timeout == 0 ? 0 : int'($ceil(core_timeout * 16 * core_period / 3.430));
 
@@ -225,6 +252,7 @@ module llb_bridge #(
   endfunction
 
   always @(posedge ring_clk) begin
+    ring_cycle++;
     ring_low_edges  = ring_rst_n ? 0 : ring_low_edges + 1;
     ring_high_edges = ring_rst_n ? ring_high_edges + 1 : 0;
     ring_in_reset   = ring_low_edges >= reset_edges || ring_rst_n && ring_high_edges <= ring_leave_cycles;
@@ -248,6 +276,8 @@ module llb_bridge #(
             if (ring_address == REG_REPLAY_TIMEOUT)
               ring_timeout = ring_in_data;
             if (ring_address == REG_CONTROL || ring_address == REG_REPLAY_TIMEOUT) begin
+              if (config_sent || config_reload)
+                config_release_cycle = ring_cycle + config_delay_cycles;
               config_reload = 0;
               config_sent   = 0;
             end
