@@ -12,7 +12,7 @@ BENCH_POPPY_LOG = $(BENCH_DIR)/poppy/$(BENCH_TEST)-$(BENCH_SEED).log
 
 bench-poppy:
 	@mkdir -p $(BENCH_DIR)/poppy
-	$(CHECK_SIM) --timescale 1ns/1ps $(BENCH_RTL) -f tb/bench.f --top $(BENCH_TOP) --seed $(BENCH_SEED) $(BENCH_ARGS) \
+	$(CHECK_SIM) --timescale 1ns/1ps $(BENCH_RTL) -f tb/bench.f $(BENCH_CHECKS) --top $(BENCH_TOP) --seed $(BENCH_SEED) $(BENCH_ARGS) \
 	  > $(BENCH_POPPY_LOG) 2>&1; \
 	status=$$?; grep -v '^- ' $(BENCH_POPPY_LOG) | tail -n 3; \
 	test $$status -eq 0 && [ "$$(grep -v '^- ' $(BENCH_POPPY_LOG) | tail -n 1)" = "BENCH PASS" ]
