@@ -84,7 +84,7 @@ eco-banned-check: $(ECO)/$(DESIGN_NAME).v $(ECO_FINAL_DEF)
 # HAND-OFF VIEWS
 .PHONY: eco-views
 
-$(eval $(call view_rules,$(ECO),$(ECO)/3_eco_finish.odb,$(KIT_UPDATE)/rcx_patterns.rules,$(FLOW)/scan_chains_final.txt,eco-views))
+$(eval $(call view_rules,$(ECO),$(ECO)/3_eco_finish.odb,$(KIT_UPDATE)/rcx_patterns.rules,$(FLOW)/scan_chains_final.txt,eco-views,eco-model-check))
 
 # The documents' picture of the ECO layout, at the resolution of the frozen
 # layout's and committed.

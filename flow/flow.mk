@@ -165,13 +165,17 @@ flow-clean:
 # HAND-OFF VIEWS
 # The routed block as chip integration takes it, for the frozen database
 # here and for the ECO's in flow/eco.mk:
-# $(call view_rules,FOLDER,DATABASE,RULES,CHAINS,TARGET) writes FOLDER/views
-# from DATABASE, extracted with RULES, and makes TARGET build them all.
+# $(call view_rules,FOLDER,DATABASE,RULES,CHAINS,TARGET,CHECK) writes
+# FOLDER/views from DATABASE, extracted with RULES, makes TARGET build them
+# all and CHECK time each timing model against the block.
 VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
 
 define view_rules
 $(5): $(1)/views/$(DESIGN_NAME).lef $(VIEW_CORNERS:%=$(1)/views/$(DESIGN_NAME)_%.lib) \
-  $(VIEW_CORNERS:%=$(1)/views/$(DESIGN_NAME)_%.spef) \
+  $(VIEW_CORNERS:%=$(1)/views/$(DESIGN_NAME)_%.spef) $(VIEW_CORNERS:%=$(1)/views/$(DESIGN_NAME)_shift_%.lib) \
+  $(VIEW_CHECKS:%=$(1)/views/$(DESIGN_NAME)_%_top.sdc) $(VIEW_CORNERS:%=$(1)/views/$(DESIGN_NAME)_resets_%.sdc) \
   $(1)/views/$(DESIGN_NAME)_func.sdc $(1)/views/$(DESIGN_NAME)_shift.sdc \
   $(1)/views/$(DESIGN_NAME).v $(1)/views/$(DESIGN_NAME).gds $(1)/views/scan_chains.txt
 
@@ -193,6 +197,7 @@ $(1)/views/$(DESIGN_NAME)_%.lib: $(1)/12_views.sum
 	@echo "views: $(1) $$*"
 	@start=$$$$(date +%s); \
 	  VIEW_CORNER=$$* VIEW_DATABASE=$(2) VIEW_DIR=$(1)/views RCX_RULES=$(3) \
+	  VIEW_REPORTS=$(1)/model_check VIEW_PARASITICS=1 \
 	  SDC_FILE=$(1)/views_func.sdc SHIFT_SDC_FILE=$(1)/views_shift.sdc \
 	    $$(ROUTER) flow/views.tcl > $(1)/12_views_$$*.log 2>&1; status=$$$$?; \
 	  echo "RUNTIME 12_views_$$* $$$$(( $$$$(date +%s) - start )) s" | tee -a $(1)/12_views_$$*.log; \
@@ -200,7 +205,12 @@ $(1)/views/$(DESIGN_NAME)_%.lib: $(1)/12_views.sum
 	  if [ -n "$$(ROUTER_FAULTS)" ] && grep -E '$$(ROUTER_FAULTS)' $(1)/12_views_$$*.log; then rm -f $$@; exit 1; fi
 	@grep -hE '^TIMING' $(1)/12_views_$$*.log || true
 
-$(1)/views/$(DESIGN_NAME)_%.spef: $(1)/views/$(DESIGN_NAME)_%.lib
+$(1)/views/$(DESIGN_NAME)_%.spef $(1)/views/$(DESIGN_NAME)_shift_%.lib $(1)/views/$(DESIGN_NAME)_func_%_top.sdc \
+  $(1)/views/$(DESIGN_NAME)_shift_%_top.sdc $(1)/views/$(DESIGN_NAME)_resets_%.sdc: $(1)/views/$(DESIGN_NAME)_%.lib
+	@test -f $$@
+
+$(1)/model_check/block_func_%.txt $(1)/model_check/bounds_func_%.txt \
+  $(1)/model_check/block_shift_%.txt $(1)/model_check/bounds_shift_%.txt: $(1)/views/$(DESIGN_NAME)_%.lib
 	@test -f $$@
 
 $(1)/views/$(DESIGN_NAME).lef $(1)/views/$(DESIGN_NAME)_func.sdc $(1)/views/$(DESIGN_NAME)_shift.sdc: $(1)/views/$(DESIGN_NAME)_slow.lib
@@ -213,8 +223,57 @@ $(1)/views/$(DESIGN_NAME).v $(1)/views/$(DESIGN_NAME).gds: $(1)/views/%: $(1)/%
 $(1)/views/scan_chains.txt: $(4)
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+# MODEL CHECK
+# A top that holds only the model, under the top constraints of the views,
+# is timed in a session for each mode and corner, and each port group's
+# worst setup and hold slack is held against the block's own from the view
+# session. The functional model of a corner is the .lib without a mode.
+$(1)/model_check/model_%.txt: flow/model_check.tcl flow/model_common.tcl $(1)/views/$(DESIGN_NAME).v \
+  $(VIEW_CORNERS:%=$(1)/views/$(DESIGN_NAME)_%.lib)
+	@mkdir -p $$(@D)
+	@mode=$$(firstword $$(subst _, ,$$*)); corner=$$(lastword $$(subst _, ,$$*)); \
+	  lib=$(1)/views/$(DESIGN_NAME)_$$$$corner.lib; [ $$$$mode = func ] || lib=$(1)/views/$(DESIGN_NAME)_$$$${mode}_$$$$corner.lib; \
+	  MODEL_MODE=$$$$mode MODEL_CORNER=$$$$corner MODEL_LIB=$$$$lib MODEL_NETLIST=$(1)/views/$(DESIGN_NAME).v \
+	  MODEL_TOP_SDC=$(1)/views/$(DESIGN_NAME)_$$*_top.sdc MODEL_RESETS=$(1)/views/$(DESIGN_NAME)_resets_$$$$corner.sdc \
+	  MODEL_REPORT=$$@.new $$(ROUTER) flow/model_check.tcl > $(1)/model_check/model_$$*.log 2>&1 \
+	  || { tail -20 $(1)/model_check/model_$$*.log; exit 1; }
+	@if [ -n "$$(ROUTER_FAULTS)" ] && grep -E '$$(ROUTER_FAULTS)' $(1)/model_check/model_$$*.log; then exit 1; fi
+	@mv $$@.new $$@
+
+.PHONY: $(6)
+$(6): $(VIEW_CHECKS:%=$(1)/model_check/model_%.txt) $(VIEW_CHECKS:%=$(1)/model_check/block_%.txt) \
+  $(VIEW_CHECKS:%=$(1)/model_check/bounds_%.txt) scripts/compare_models.py
+	@status=0; for check in $(VIEW_CHECKS); do \
+	  python3 scripts/compare_models.py --label $(notdir $(1))_$$$$check --block $(1)/model_check/block_$$$$check.txt \
+	    --model $(1)/model_check/model_$$$$check.txt --bounds $(1)/model_check/bounds_$$$$check.txt || status=1; \
+	done; exit $$$$status
+
+# A functional model at SS written without the parasitics, which the same
+# comparison must refuse.
+$(1)/model_check/bare/views/$(DESIGN_NAME)_slow.lib: flow/views.tcl $(2) $(1)/views_func.sdc $(1)/views_shift.sdc
+	@mkdir -p $$(@D)
+	VIEW_CORNER=slow VIEW_DATABASE=$(2) VIEW_DIR=$$(@D) VIEW_REPORTS=$(1)/model_check/bare VIEW_PARASITICS=0 \
+	  SDC_FILE=$(1)/views_func.sdc SHIFT_SDC_FILE=$(1)/views_shift.sdc \
+	  $$(ROUTER) flow/views.tcl > $(1)/model_check/bare/views.log 2>&1 || { tail -20 $(1)/model_check/bare/views.log; exit 1; }
+
+.PHONY: $(6)-fails
+$(6)-fails: $(1)/model_check/bare/views/$(DESIGN_NAME)_slow.lib $(1)/model_check/block_func_slow.txt \
+  $(1)/views/$(DESIGN_NAME)_func_slow_top.sdc $(1)/views/$(DESIGN_NAME)_resets_slow.sdc $(1)/views/$(DESIGN_NAME).v
+	MODEL_MODE=func MODEL_CORNER=slow MODEL_LIB=$(1)/model_check/bare/views/$(DESIGN_NAME)_slow.lib \
+	  MODEL_NETLIST=$(1)/views/$(DESIGN_NAME).v MODEL_TOP_SDC=$(1)/views/$(DESIGN_NAME)_func_slow_top.sdc \
+	  MODEL_RESETS=$(1)/views/$(DESIGN_NAME)_resets_slow.sdc MODEL_REPORT=$(1)/model_check/bare/model_func_slow.txt \
+	  $$(ROUTER) flow/model_check.tcl > $(1)/model_check/bare/model.log 2>&1 || { tail -20 $(1)/model_check/bare/model.log; exit 1; }
+	@$$(call expect_failure,python3 scripts/compare_models.py --label $(notdir $(1))_bare_func_slow \
+	  --block $(1)/model_check/block_func_slow.txt --model $(1)/model_check/bare/model_func_slow.txt \
+	  --bounds $(1)/model_check/bounds_func_slow.txt)
+	@echo "$(6)-fails: the model without parasitics was refused"
 endef
 
 .PHONY: flow-views
 
-$(eval $(call view_rules,$(FLOW),$(FLOW)/11_finish.odb,$(RCX_RULES),$(FLOW)/scan_chains_final.txt,flow-views))
+$(eval $(call view_rules,$(FLOW),$(FLOW)/11_finish.odb,$(RCX_RULES),$(FLOW)/scan_chains_final.txt,flow-views,flow-model-check))
+
+# The hand-off also times every model against its block, and shows the
+# comparison refusing a model without parasitics.
+handoff: flow-model-check flow-model-check-fails eco-model-check
