@@ -77,9 +77,10 @@ Views
 
 ``make handoff`` writes the views of both databases: the frozen database
 into ``build/flow/views`` and the kit-update ECO database into
-``build/eco/views``. Each set holds the GDS, an abstract LEF, a timing model
-and parasitics at SS and at FF (each corner from a session of its own),
-the routed netlist, the constraints of both modes and the chains file. The
+``build/eco/views``. Each set holds the GDS, an abstract LEF, timing models of
+both modes and parasitics at SS and at FF (each corner from a session of
+its own), the top constraints and reset budgets of each corner, the routed
+netlist, the block's constraints of both modes and the chains file. The
 ECO's parasitics and timing models come from the updated extraction rules,
 with 12% more wire capacitance on M2 and M3 and 8% more on M4 and M5. The
 chip takes the ECO set once it has the updated kit, and the frozen set
@@ -95,10 +96,38 @@ updated wire capacitance.
 - The abstract blocks every layer over the whole die, M8 and M9 included.
   Its supply pins are the M9 straps (17 for VDD, 18 for VSS, 1.6 um wide),
   which the chip grid must join from above.
-- The timing models assume propagated clocks and carry nominal delays, so
-  the chip applies its own derates. With ideal clocks the model's minimum
-  clock-to-output exceeds its maximum.
-- The models leave out the block's exceptions at the reset pins. The chip
-  constrains the three resets as asynchronous inputs of the block.
+- Each corner has a functional model (``llb_bridge_slow.lib``,
+  ``llb_bridge_fast.lib``) and a shift model (``llb_bridge_shift_slow.lib``,
+  ``llb_bridge_shift_fast.lib``), because scan enable and test mode open
+  arcs that the functional model lacks. Each was written in a session with
+  its corner alone.
+- The models hold nominal delay arcs and setup and hold checks that already
+  carry the block's derates. The chip applies the block's delay derates
+  (0.95 early, 1.05 late) to the models and no check derate.
+- The models must be timed with propagated clocks. With ideal clocks the
+  timer subtracts the latency of the block's earliest and latest register
+  over the whole clock, and the minimum clock-to-output of a port can come
+  out above its maximum (``isp_valid`` at SS: 129.8 ps against 126.4 ps).
+- The block's port budgets count from a register clock pin inside the block,
+  which a top cannot name. ``llb_bridge_<mode>_<corner>_top.sdc`` gives them
+  at the block's clock pins for that mode and corner, together with the
+  block's clocks, uncertainties, load and derates. The chip's own port
+  budgets towards the ISP, the fabric and the PHY are taken from these
+  files, not from ``llb_bridge_func.sdc``.
+- The models leave out the functional bound from each reset pin to its
+  release chains. ``llb_bridge_resets_<corner>.sdc``, read after
+  ``block_instance`` is set to the block's instance name, bounds the chip's
+  path to each reset pin by 909 ps less the block's own path from the pin,
+  and sets removal at the pin false. The timer also takes the model's setup
+  figure at the pin off that bound, so the budget is conservative by up to
+  80 ps at SS. In shift the reset pins are timed inputs of the shift model.
 - The models were written without the SDC's port driver, which the chip's
   own drivers replace.
+
+``make handoff`` times a top that holds only each model under its top
+constraints, in both modes at SS and FF, and compares every port group's
+worst setup and hold slack with the routed block's own. Inputs agree within
+0.5 ps. Outputs may read worse at the top by up to the early-to-late spread
+at the reference pins (31 ps at SS, 17 ps at FF), because the top cannot
+credit the clock path that they share with the launching registers.
+The comparison and its figures are recorded in ``runs/timing_models.rst``.
