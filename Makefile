@@ -24,13 +24,13 @@ include model/model.mk
 
 # CONTINUOUS INTEGRATION
 # The checks that run on every landing: the sign-off command's function
-# groups, the unit tests, the flow through global placement with its own
+# groups, the bench against its stand-in with each bad input, the unit tests, the flow through global placement with its own
 # checks, equivalence of that netlist with the RTL, the early sign-off of
 # the placed design, and the kit update with the banned-instance check's
 # bad input.
 test: ci
 
-ci: unit bench-all own-checks signoff-function flow-global flow-checks flow-check-cases eq-placed early \
+ci: unit bench-all bench-selftest bench-selftest-faults own-checks signoff-function flow-global flow-checks flow-check-cases eq-placed early \
   kit-update banned-check-fails
 
 # The project's own tests of what the sign-off command does not measure, each

@@ -73,7 +73,8 @@ BENCH_FAULTS := \
   answer_gap_rows=0,restart,INIT.answers.*rows.apart \
   ack_latency_rows=80,burst,last.acknowledgement.left \
   ack_latency_rows=80,burst,credits.left \
-  config_delay_cycles=65,ring,configuration.write.*over.the.bound.of.64
+  config_delay_cycles=65,ring,configuration.write.*over.the.bound.of.64 \
+  config_delay_cycles=400,ring,link.enable.write.*not.in.effect.at.the.lanes
 
 bench-selftest-faults: $(BENCH_DIR)/selftest/V$(BENCH_TOP)
 	@mkdir -p $(BENCH_DIR)/selftest/faults

@@ -206,6 +206,81 @@ module llb_tb;
     end
   end
 
+  // LINK ENABLE AT THE LANES
+  // A write of 0 to link enable reaches the core within 64 ring cycles, and
+  // the lanes then start no new header, marker, control or INIT word after
+  // 64 more rows. The partner sees a row one edge after it leaves, so the
+  // check begins one row later still.
+  localparam int CONFIG_BOUND_CYCLES = 64;
+  localparam int DISABLE_ROWS        = 64;
+
+  bit         ring_after_header;
+  bit         ring_header_ours;
+  bit         ring_header_write;
+  logic [7:0] ring_header_address;
+  int         disable_writes;
+  bit         disable_armed;
+  bit         disable_counted;
+  realtime    disable_write_time;
+  int         disable_counts[4];
+
+  function automatic void far_counts(output int counts[4]);
+    counts[0] = u_partner.far_frames;
+    counts[1] = u_partner.far_markers;
+    counts[2] = u_partner.controls_seen;
+    counts[3] = u_partner.inits_seen;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1)
+      ring_after_header = 0;
+    else if (ring_in_valid === 1'b1 && ring_after_header) begin
+      ring_after_header = 0;
+      if (ring_header_ours && ring_header_write && ring_header_address == REG_CONTROL) begin
+        disable_armed = ring_in_data[0] === 1'b0;
+        if (disable_armed) begin
+          disable_writes++;
+          disable_counted    = 0;
+          disable_write_time = $realtime;
+        end
+      end
+    end
+    else if (ring_in_valid === 1'b1) begin
+      ring_after_header   = 1;
+      ring_header_ours    = !ring_in_data[14] && ring_in_data[13:8] == 6'd0;
+      ring_header_write   = ring_in_data[15];
+      ring_header_address = ring_in_data[7:0];
+    end
+    else
+      ring_after_header = 0;
+  end
+
+  // A ring reset may cancel the write, and a core reset brings link enable
+  // back to 1 until the ring copy is sent again.
+  always @(negedge ring_rst_n or negedge core_rst_n)
+    disable_armed = 0;
+
+  always @(posedge phy_clk) begin
+    int    counts[4];
+    string word;
+    if (disable_armed && $realtime > disable_write_time + CONFIG_BOUND_CYCLES * RING_PERIOD
+                                     + (DISABLE_ROWS + 1) * PHY_PERIOD) begin
+      far_counts(counts);
+      if (!disable_counted) begin
+        disable_counts  = counts;
+        disable_counted = 1;
+      end
+      else if (counts != disable_counts) begin
+        word = counts[0] != disable_counts[0] ? "frame header"
+             : counts[1] != disable_counts[1] ? "marker row"
+             : counts[2] != disable_counts[2] ? "control word" : "INIT word";
+        fail($sformatf("link enable write %0d (CONTROL 0 at %0.3f ns) not in effect at the lanes: %s %0.1f ring_clk cycles after it",
+                       disable_writes, disable_write_time, word, ($realtime - disable_write_time) / RING_PERIOD));
+        disable_armed = 0;
+      end
+    end
+  end
+
   // COMMON STEPS
   task automatic phy_rows(int count);
     repeat (count) @(posedge phy_clk);
