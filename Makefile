@@ -21,16 +21,18 @@ include tools/checks.mk
 include tools/units.mk
 include tb/bench.mk
 include model/model.mk
+include proofs/proofs.mk
 
 # CONTINUOUS INTEGRATION
 # The checks that run on every landing: the sign-off command's function
-# groups, the bench against its stand-in with each bad input, the unit tests, the flow through global placement with its own
+# groups, the bench against its stand-in with each bad input, the short
+# proofs of surviving mutants, the unit tests, the flow through global placement with its own
 # checks, equivalence of that netlist with the RTL, the early sign-off of
 # the placed design, and the kit update with the banned-instance check's
 # bad input.
 test: ci
 
-ci: unit bench-all bench-selftest bench-selftest-faults own-checks signoff-function flow-global flow-checks flow-check-cases eq-placed early \
+ci: unit bench-all bench-selftest bench-selftest-faults proofs-ci own-checks signoff-function flow-global flow-checks flow-check-cases eq-placed early \
   kit-update banned-check-fails
 
 # The project's own tests of what the sign-off command does not measure, each
