@@ -149,3 +149,23 @@ commit that it was made from and its record.
      - 32,100 and 34,348 cells
      - `Sign-off of the frozen and ECO databases <signoff_release.rst>`_
 
+   * - models-frozen, models-eco
+     - working tree on 1fe2d5a, release 1.0 layouts; again as handoff-1.0.1 from 49230a9
+     - timing models of both modes against the routed block, SS and FF
+     - model less block: inputs within 0.5 ps, outputs down to -18.1 (func, SS)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Timing models against the routed block <timing_models.rst>`_
+   * - flow-1.0.1, eco-1.0.1, signoff-frozen-1.0.1, signoff-eco-1.0.1, release-frozen-1.0.1, release-eco-1.0.1, handoff-1.0.1
+     - 49230a9, clean clone (release 1.0.1)
+     - GDS of both databases, whole sign-off, release bars and views with their model check
+     - +39.2 frozen, +29.2 ECO (sign-off, SS)
+     - 0
+     - +7.4 frozen, +7.5 ECO (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 32,100 and 34,348 cells, DEFs equal to release 1.0's
+     - `Release 1.0.1 <release_1_0_1.rst>`_

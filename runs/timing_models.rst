@@ -7,9 +7,12 @@ budgets, for both databases, at SS and FF and in both modes, and held each
 port group's worst setup and hold slack against the routed block's timing
 from the same session and the same SPEF. The runs are models-frozen (the
 frozen database) and models-eco (the ECO database with the updated
-extraction rules), both made from the working tree on top of 1fe2d5a, by
-``make flow-model-check``, ``make eco-model-check`` and
-``make flow-model-check-fails``.
+extraction rules), made by ``make flow-model-check``, ``make
+eco-model-check`` and ``make flow-model-check-fails`` from the working tree
+on top of 1fe2d5a, on the release 1.0 layouts. ``make handoff`` in the clean
+clone of commit 49230a9 (run handoff-1.0.1, 8 min) gave the same figure in
+every row of the tables below, and refused the model without parasitics in
+the same 19 groups.
 
 What the views now hold
 -----------------------
