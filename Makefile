@@ -22,6 +22,7 @@ include tools/units.mk
 include tb/bench.mk
 include model/model.mk
 include proofs/proofs.mk
+include eco/gating.mk
 
 # CONTINUOUS INTEGRATION
 # The checks that run on every landing: the sign-off command's function
