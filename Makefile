@@ -23,6 +23,8 @@ include tb/bench.mk
 include model/model.mk
 include proofs/proofs.mk
 include eco/gating.mk
+include tools/gated.mk
+include flow/gated.mk
 
 # CONTINUOUS INTEGRATION
 # The checks that run on every landing: the sign-off command's function
