@@ -1,9 +1,10 @@
-# PROOFS OF THE SURVIVING MUTANTS
+# PROOFS OF THE SURVIVING MUTANTS AND OF THE CLOCK GATING
 # A job is one task of a proof file and its expected status. A failing
 # variant must end FAIL, and a timeout, an error or an unknown result fails
 # the target like a wrong verdict does.
 PROOFS_DIR := build/proofs
 PROOFS_MUTANTS := $(PROOFS_DIR)/mutants
+PROOFS_GATED := build/gated/proofs
 
 PROOFS_CI_JOBS := \
   tx_mux_bank_order:prove:PASS \
@@ -15,10 +16,20 @@ PROOFS_CI_JOBS := \
   isp_out_skid:skid_45_59:PASS \
   isp_out_skid:skid_60_74:PASS \
   isp_out_skid:output:FAIL \
-  replay_slot_hold:cover:PASS
+  replay_slot_hold:cover:PASS \
+  gating_containment:replay:PASS \
+  gating_containment:replay_read_late:FAIL \
+  gating_containment:rx_buffer:PASS \
+  gating_containment:rx_next_bank:FAIL \
+  gating_containment:tx_path:PASS \
+  gating_containment:tx_write_late:FAIL \
+  gating_sram:cover:PASS \
+  gating_sram:unconstrained:FAIL \
+  gating_sram:write_gate_inverted:FAIL
 PROOFS_JOBS := $(PROOFS_CI_JOBS) \
   replay_slot_hold:bounded:PASS \
-  replay_slot_hold:held_at_start:FAIL
+  replay_slot_hold:held_at_start:FAIL \
+  gating_sram:prove:PASS
 
 proof_file = $(word 1,$(subst :, ,$(1)))
 proof_task = $(word 2,$(subst :, ,$(1)))
@@ -42,6 +53,13 @@ $(PROOFS_MUTANTS)/slot_held_at_start.sv: proofs/mutate.py rtl/llb_replay.sv
 
 proofs-mutants: $(addprefix $(PROOFS_MUTANTS)/,skid_gate_inverted.sv output_gate_inverted.sv slot_held_at_start.sv)
 
+# GATED COPIES
+# The gating proofs read the patched RTL and the copies made from it here,
+# their failing variants among them.
+.PHONY: proofs-gated-copies
+proofs-gated-copies: gated-rtl
+	python3 proofs/gating_variants.py --rtl build/gated/rtl --out $(PROOFS_GATED)
+
 # ONE JOB
 # Paths in the proof files are taken from proofs/. The solver's exit code is
 # not used, since a failing variant exits non-zero when it works, and the
@@ -61,5 +79,7 @@ proof-$(call proof_name,$(1)): proofs-mutants
 endef
 
 $(foreach job,$(PROOFS_JOBS),$(eval $(call proof_rule,$(job))))
+
+$(foreach job,$(filter gating_%,$(PROOFS_JOBS)),proof-$(call proof_name,$(job))): proofs-gated-copies
 
 include tools/proofs_eq.mk
