@@ -34,3 +34,38 @@ proofs-eq-$(1):
 endef
 
 $(foreach job,$(PROOFS_EQ_JOBS),$(eval $(call proofs_eq_rule,$(word 1,$(subst :, ,$(job))),$(word 2,$(subst :, ,$(job))),$(word 3,$(subst :, ,$(job))),$(word 4,$(subst :, ,$(job))),$(word 5,$(subst :, ,$(job))),$(word 6,$(subst :, ,$(job))))))
+
+# EQUIVALENCE TRY ON THE GATED WRAPPER
+# The golden is the frozen wrapper behind the gated one's ports. The
+# candidate is the gated wrapper with each clock enable ORed with its access
+# enable, which is the containment for every input, since the checker takes
+# no condition between inputs. It compares the macro at its pins, so the
+# gated clock pins differ (exit 1). The frozen wrapper passes the same job
+# against itself (exit 0). The wrapper has no reset, so the job leaves out
+# the reset lines of the template.
+PROOFS_EQ_GATING_GOLDEN := rtl/llb_sram_128x64.sv proofs/gating_sram_ports.sv
+
+# name, netlist top, sources, expected exit
+PROOFS_EQ_GATING_JOBS := \
+  gating_frozen:gating_sram_ports:rtl/llb_sram_128x64.sv+proofs/gating_sram_ports.sv:0 \
+  gating_sram:gating_sram_contained:build/gated/rtl/llb_sram_128x64.sv+build/gated/rtl/llb_clock_gate.sv+proofs/gating_sram_contained.sv:1
+
+proofs-eq: $(addprefix proofs-eq-,$(foreach job,$(PROOFS_EQ_GATING_JOBS),$(word 1,$(subst :, ,$(job)))))
+
+define proofs_eq_gating_rule
+proofs-eq-$(1): gated-rtl
+	rm -rf $(PROOFS_EQ_DIR)/$(1) && mkdir -p $(PROOFS_EQ_DIR)/$(1)/in
+	gatesyn ref --top gating_sram_ports $(addprefix --lib ,$(PROOFS_EQ_LIBS)) --ignore-assertions --threads $(THREADS) \
+	  --findings $(PROOFS_EQ_DIR)/$(1)/in/ref.findings -o $(PROOFS_EQ_DIR)/$(1)/in/ref.v $(PROOFS_EQ_GATING_GOLDEN) \
+	  > $(PROOFS_EQ_DIR)/$(1)/ref.log 2>&1
+	gatesyn --top $(2) $(addprefix --lib ,$(PROOFS_EQ_LIBS)) --threads $(THREADS) --same-polarity \
+	  --stages $(PROOFS_EQ_DIR)/$(1)/in/stages -o $(PROOFS_EQ_DIR)/$(1)/in/net.v $(subst +, ,$(3)) > $(PROOFS_EQ_DIR)/$(1)/synth.log 2>&1
+	sed -e 's|@TOP@|gating_sram_ports|' -e 's|@NETLIST_TOP@|$(2)|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e 's|@LIBS@|$(foreach lib,$(PROOFS_EQ_LIBS),"$(lib)",)|' -e 's|,\]|]|' \
+	  -e 's|^mode: reset|mode: settled|' -e '/^reset/d' tools/proofs_eq.yaml > $(PROOFS_EQ_DIR)/$(1)/job.yaml
+	cd $$$$(realpath $(PROOFS_EQ_DIR)/$(1)) && /usr/bin/time -f 'eqcheck %e s' eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$$$?; grep -E 'Found difference|diagnosis|Verdict|eqcheck [0-9.]+ s' eqcheck.out | cut -c1-300; \
+	  echo "$(1): exit $$$$status, expected $(4)"; test $$$$status -eq $(4)
+endef
+
+$(foreach job,$(PROOFS_EQ_GATING_JOBS),$(eval $(call proofs_eq_gating_rule,$(word 1,$(subst :, ,$(job))),$(word 2,$(subst :, ,$(job))),$(word 3,$(subst :, ,$(job))),$(word 4,$(subst :, ,$(job))))))
