@@ -31,12 +31,13 @@ include flow/gated.mk
 # groups, the bench against its stand-in with each bad input, the short
 # proofs of surviving mutants, the unit tests, the flow through global placement with its own
 # checks, equivalence of that netlist with the RTL, the early sign-off of
-# the placed design, and the kit update with the banned-instance check's
-# bad input.
+# the placed design, the kit update with the banned-instance check's bad
+# input, and the clock-gated copy's bench in the four-state simulator with
+# its containment check and that check's bad input on its netlist.
 test: ci
 
 ci: unit bench-all bench-selftest bench-selftest-faults proofs-ci own-checks signoff-function flow-global flow-checks flow-check-cases eq-placed early \
-  kit-update banned-check-fails
+  kit-update banned-check-fails gated-bench-poppy gated-check-fails-netlist
 
 # The project's own tests of what the sign-off command does not measure, each
 # with a run on a bad input that must fail.
@@ -76,7 +77,7 @@ SIGNOFF_ECO_CONFIG := signoff/$(DESIGN_NAME)_eco.toml
 
 .PHONY: signoff-frozen signoff-eco eco-final-checks eco-scan-shift release
 
-signoff: signoff-frozen signoff-eco
+signoff: signoff-frozen signoff-eco signoff-gated
 
 signoff-frozen: flow-route own-checks checks flow-final-checks scan-shift scan-shift-fails \
   kit-update banned-check-fails
@@ -93,16 +94,40 @@ eco-final-checks: $(ECO_FINAL_DEF)
 eco-scan-shift: $(ECO)/$(DESIGN_NAME).v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO)/$(DESIGN_NAME).v SCAN_DIR=build/scan-eco
 
-# The release bars of both databases, after make signoff.
+# The clock-gating ECO starts from the kit-update ECO's layout. Its own
+# checks are those of that database, the scan shift and the locked bench on
+# its netlist with the containment check bound in, and the bench of the
+# patched RTL with that check and its bad input.
+SIGNOFF_GATED_CONFIG := signoff/$(DESIGN_NAME)_gated.toml
+
+.PHONY: signoff-gated gated-final-checks gated-scan-shift gated-bench-layout
+
+signoff-gated: signoff-eco gated gated-final-checks gated-scan-shift gated-bench gated-check-fails gated-bench-layout
+	signoff run $(SIGNOFF_GATED_CONFIG) --out build/signoff-gated $(SIGNOFF_ARGS)
+
+gated-final-checks: $(GATED_DEF)
+	python3 scripts/check_cell_count.py $(GATED_DEF) --lef $(FLOW_LEFS) --limits $(LIMITS_FILE)
+	python3 scripts/check_slvt_share.py $(GATED_DEF) --lef $(FLOW_LEFS)
+	python3 scripts/check_outline.py $(GATED_DEF) --lef $(FLOW_LEFS) --final --die $(DIE_SIZE)
+
+gated-scan-shift: $(GATED_LAYOUT_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(GATED_LAYOUT_NETLIST) SCAN_DIR=build/scan-gated \
+	  GATE_SIM_ARGS="$(GATE_SIM_ARGS) $(GATED_MODELS)"
+
+gated-bench-layout: $(GATED_LAYOUT_NETLIST)
+	$(MAKE) --no-print-directory gated-bench-netlist GATED_NETLIST=$(GATED_LAYOUT_NETLIST) GATED_NETLIST_DIR=$(GATED)/bench-layout
+
+# The release bars of the three databases, after make signoff.
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out build/release
 	signoff run $(SIGNOFF_ECO_CONFIG) --release --out build/release-eco
+	signoff run $(SIGNOFF_GATED_CONFIG) --release --out build/release-gated
 
 # HAND-OFF
 # GDS, abstract, timing models and parasitics at SS and FF, netlist, both
 # modes' constraints and the scan chains of each database, in
 # build/flow/views and build/eco/views.
-handoff: flow-views eco-views
+handoff: flow-views eco-views gated-views
 
 clean:
 	rm -rf build/*

@@ -90,7 +90,7 @@
    input  logic        wr_en,
    input  logic [6:0]  wr_addr,
    input  logic [63:0] wr_data,
-@@ -9,13 +12,34 @@
+@@ -9,13 +12,42 @@
    output logic [63:0] rd_data     // registered in the macro, held until the next read
  );
  
@@ -113,6 +113,14 @@
 +    .test_enable (scan_en),
 +    .gclk        (rd_clk)
 +  );
++
++  // CONTAINMENT
++  // An access in a cycle whose port clock is gated off would be lost. An
++  // unknown access enable before reset is no access.
++  always_ff @(posedge clk) begin
++    assert (wr_en !== 1'b1 || wr_clock_en === 1'b1) else $error("write access with the write clock gated off");
++    assert (rd_en !== 1'b1 || rd_clock_en === 1'b1) else $error("read access with the read clock gated off");
++  end
 +
 +  // MACRO
    fakeregfile_128x64 u_macro (

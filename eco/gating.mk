@@ -40,10 +40,14 @@ gated-bench: $(GATED_DESIGN)
 
 # BAD INPUT
 # The patch with the receive-buffer read gate enabled by the next bank, on a
-# copy of its own. The workload must fail on the containment check at a
-# receive-buffer read port, and on nothing before it.
+# copy of its own. The workload must fail on the wrapper's containment
+# assertion, or where the simulator leaves assertions out on the bound
+# check, at a receive-buffer read port, and on nothing before it. The
+# netlist's bad input in tools/gated.mk holds the bound check to the same.
 GATED_FAIL_DIR := $(GATED)/checks
 GATED_FAIL_RUN := workload
+GATED_FAIL_PORT := u_rx_path\.g_buffer\[[01]\]\.u_buffer\.g_bank\[[0-3]\]\.u_sram
+GATED_FAIL_MESSAGE := Assertion failed in .*$(GATED_FAIL_PORT): read access with the read clock gated off|clock gate: .*$(GATED_FAIL_PORT)\.u_macro\.u_gate_check ren_in is 1 at the core clock edge of .*, and rclk did not rise
 
 gated-check-fails: $(GATED_PATCH) $(GATED_CHECK)
 	rm -rf $(GATED_FAIL_DIR)/rtl && mkdir -p $(GATED_FAIL_DIR)
@@ -55,6 +59,6 @@ gated-check-fails: $(GATED_PATCH) $(GATED_CHECK)
 	  BENCH_RTL="$$(echo $(GATED_FAIL_DIR)/rtl/*.sv $(GATED_FAIL_DIR)/rtl/models/*.sv)" BENCH_CHECKS="$(GATED_BENCH_CHECKS)"; \
 	log=$(GATED_FAIL_DIR)/logs/$(GATED_FAIL_RUN).log; \
 	first=$$(grep -m 1 -E ' ERROR |ERROR:|%Error' $$log); echo "$$first"; \
-	echo "$$first" | grep -qE "clock gate: .*u_rx_path\.g_buffer\[[01]\]\.u_buffer\.g_bank\[[0-3]\]\.u_sram\.u_macro\.u_gate_check ren_in is 1 at the core clock edge of .*, and rclk did not rise" \
+	echo "$$first" | grep -qE "$(GATED_FAIL_MESSAGE)" \
 	  && ! grep -q '^BENCH PASS$$' $$log \
 	  && echo "gated-check-fails: the containment check failed on the receive-buffer read gate of the next bank, as it must"

@@ -103,3 +103,19 @@ gated-changes: $(ECO_FINAL_DEF) $(GATED_DEF) $(KIT_UPDATE)/banned_cells.tsv scri
 
 gated-banned-check: $(GATED_LAYOUT_NETLIST) $(GATED_DEF)
 	$(MAKE) --no-print-directory banned-check BANNED_NETLISTS="$^" BANNED=$(GATED)/banned
+
+# HAND-OFF VIEWS
+# The scan chains are those of the frozen layout, which neither ECO touches.
+.PHONY: gated-views
+
+$(eval $(call view_rules,$(GATED),$(GATED)/3_gate_finish.odb,$(KIT_UPDATE)/rcx_patterns.rules,$(FLOW)/scan_chains_final.txt,gated-views,gated-model-check))
+
+handoff: gated-model-check
+
+# The documents' picture of the gated layout.
+.PHONY: gated-doc-picture
+
+gated-doc-picture: $(GATED_DEF) flow/picture.tcl
+	PICTURE_DEF=$(GATED_DEF) PICTURE_FILE=doc/images/gated_routed.png PICTURE_RESOLUTION=0.16 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(GATED)/doc_picture.log 2>&1 \
+	  || { tail -5 $(GATED)/doc_picture.log; exit 1; }
