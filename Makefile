@@ -95,14 +95,16 @@ eco-scan-shift: $(ECO)/$(DESIGN_NAME).v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO)/$(DESIGN_NAME).v SCAN_DIR=build/scan-eco
 
 # The clock-gating ECO starts from the kit-update ECO's layout. Its own
-# checks are those of that database, the scan shift and the locked bench on
-# its netlist with the containment check bound in, and the bench of the
-# patched RTL with that check and its bad input.
+# checks are those of that database, the slew at the macro clock pins, the
+# scan shift and the locked bench on its netlist with the containment check
+# bound in, and the bench of the patched RTL with that check and its bad
+# input.
 SIGNOFF_GATED_CONFIG := signoff/$(DESIGN_NAME)_gated.toml
 
 .PHONY: signoff-gated gated-final-checks gated-scan-shift gated-bench-layout
 
-signoff-gated: signoff-eco gated gated-final-checks gated-scan-shift gated-bench gated-check-fails gated-bench-layout
+signoff-gated: signoff-eco gated gated-final-checks gated-clock-slew gated-clock-slew-fails gated-scan-shift gated-bench gated-check-fails \
+  gated-bench-layout
 	signoff run $(SIGNOFF_GATED_CONFIG) --out build/signoff-gated $(SIGNOFF_ARGS)
 
 gated-final-checks: $(GATED_DEF)

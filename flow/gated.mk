@@ -119,3 +119,24 @@ gated-doc-picture: $(GATED_DEF) flow/picture.tcl
 	PICTURE_DEF=$(GATED_DEF) PICTURE_FILE=doc/images/gated_routed.png PICTURE_RESOLUTION=0.16 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(GATED)/doc_picture.log 2>&1 \
 	  || { tail -5 $(GATED)/doc_picture.log; exit 1; }
+
+# MACRO CLOCK SLEW
+# The sign-off's clock slew check reads register clock pins only. The macro
+# clock pins and the gates' clock inputs are held here to the same 60 ps at
+# TT, read in both modes. The bad input holds them to 40 ps, which the
+# layout must fail.
+GATE_SLEW_LIMIT ?= 60
+
+.PHONY: gated-clock-slew gated-clock-slew-fails
+
+gated-clock-slew: $(GATED)/3_gate_finish.odb $(GATED)/$(DESIGN_NAME).spef flow/gate_slew.tcl
+	GATE_CORNER=typical GATE_SLEW_LIMIT=$(GATE_SLEW_LIMIT) GATE_SLEW_ODB=$(GATED)/3_gate_finish.odb \
+	  GATE_SLEW_SPEF=$(GATED)/$(DESIGN_NAME).spef \
+	  $(ROUTER) flow/gate_slew.tcl > $(GATED)/clock_slew.log 2>&1; status=$$?; \
+	  grep -h '^SLEW' $(GATED)/clock_slew.log; \
+	  [ $$status -eq 0 ] && grep -q '^SLEW typical: .* 0 over$$' $(GATED)/clock_slew.log
+
+gated-clock-slew-fails: $(GATED)/3_gate_finish.odb $(GATED)/$(DESIGN_NAME).spef flow/gate_slew.tcl
+	@$(call expect_failure,$(MAKE) --no-print-directory gated-clock-slew GATE_SLEW_LIMIT=40)
+	@grep -q '^SLEW typical: .* [1-9][0-9]* over$$' $(GATED)/clock_slew.log
+	@echo "gated-clock-slew-fails: the layout failed a 40 ps limit, as it must"
