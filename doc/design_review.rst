@@ -5,9 +5,13 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, its
 severity, what was changed (or why nothing was) and the test or run that
 covers it. Rows R1 to R10 come from the first review of the plan, rows C1 to
-C6 from a second reading of the plan against the requirements, and rows E1
-to E5 from the review of the closure and kit-update ECO plan after the RTL
-freeze. Bench runs are named by their ``+test=`` argument.
+C6 from a second reading of the plan against the requirements, rows E1 to
+E5 from the review of the closure and kit-update ECO plan after the RTL
+freeze, and rows G1 to G3 from the review of the clock-gating power ECO
+plan. That review read the plan once against the requirements, the
+implemented RTL and flow and the kit's Liberty and LEF, taking the budgets
+first and then limits and mode changes. Bench runs are named by their
+``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +191,48 @@ freeze. Bench runs are named by their ``+test=`` argument.
      - Chains are ordered leaf by leaf after the tree, and the hold margin
        is set from the measured gap between the flow and sign-off.
      - hold repair run record (hold cells by class before and after)
+   * - G1
+     - The wrapper's ``ICGx1`` on a 25 fF macro clock pin gives about 190 ps
+       of slew at TT against the 60 ps clock-slew limit, and much more
+       latency than the ``BUFx12f`` that it replaces. At FF the added
+       latency falls on the hold of every macro data input, whose margin the
+       plan put at single picoseconds.
+     - high
+     - Each macro clock buffer is replaced by an ``ICGx5`` at its site,
+       chosen over ``ICGx4`` by the timing preview. The gate taps the input
+       net of the stage ahead, which is removed where it drove only macro
+       clock buffers. No hold buffer is placed at a macro input.
+     - ``make gate-preview`` (``runs/gate_preview.rst``); gated sign-off
+       clocks, electrical and hold at FF in both modes
+       (``runs/gated_eco.rst``)
+   * - G2
+     - The plan put each gate within a few micrometres of its pins. The pair
+       and edge channels keep no rows, so at nine macros the nearest site is
+       at the channel end, 19 to 36 um away. A gate placed nearer is
+       moved by legalization, and the wire puts an ``ICGx4`` near the slew
+       limit at TT.
+     - medium
+     - Each gate takes the site of the buffer that it replaces, at the
+       channel end, and is sized for its net there, wire included.
+     - per-gate report of the ECO stage (``build/gated/gate_report.txt``,
+       ``runs/gated_eco.rst``); ``make gated-clock-slew`` at TT
+   * - G3
+     - The plan named an own clock-slew check, which the project does not
+       have, because its SDC sets no clock-path slew limit.
+     - low
+     - The sign-off's clock slew figure counts register clock pins only, so
+       the slew at every macro clock pin and gate clock input is read by an
+       own check at TT in both modes against the same 60 ps, in ``make
+       signoff``, with a bad input at 40 ps that must fail. The sign-off's
+       electrical check holds the cells' own slew limits.
+     - ``make gated-clock-slew``: 55.3 ps worst at TT (replay 0, bank 4,
+       ``rclk``); gated sign-off clocks and electrical at every corner and
+       mode (``runs/gated_eco.rst``)
+
+The timing preview measured 28.1 to 43.6 ps of hold at the macro inputs at
+FF on the kit-update ECO database, not single picoseconds, because the
+frozen closure had padded those inputs. The premise of G1's hold argument
+therefore did not hold on this database. The macro clock latency was still
+kept as close to its old value as the tree allows, and moves by -7.1 to
++10.4 ps at FF and -7.3 to +24.6 ps at SS (gate report, run
+signoff-gated-1.1).

@@ -14,7 +14,9 @@ Clocks
   time them separately, with every crossing bounded inside the block.
 - In scan shift all three clocks come from the tester at 100 MHz.
 - The macros' clock pins are on the core clock tree, balanced with the
-  registers.
+  registers. In the clock-gated database each macro clock pin is driven by
+  a clock gate of its own, which opens in cycles in which its port can be
+  used.
 
 Resets
 ------
@@ -60,6 +62,8 @@ Scan
   invert its data; the chain list of the layout gives the polarity of each.
 - ``test_mode`` bypasses the reset synchronizers, so every reset comes from
   its pin in test.
+- In the clock-gated database ``scan_en`` opens every macro clock gate, and
+  the chains are those of the other two databases.
 
 Physical
 --------
@@ -75,16 +79,18 @@ Physical
 Views
 -----
 
-``make handoff`` writes the views of both databases: the frozen database
-into ``build/flow/views`` and the kit-update ECO database into
-``build/eco/views``. Each set holds the GDS, an abstract LEF, timing models of
+``make handoff`` writes the views of the three databases: the frozen
+database into ``build/flow/views``, the kit-update ECO database into
+``build/eco/views`` and the clock-gated database (``llb_bridge_gated``) into
+``build/gated/views``. Each set holds the GDS, an abstract LEF, timing models of
 both modes and parasitics at SS and at FF (each corner from a session of
 its own), the top constraints and reset budgets of each corner, the routed
 netlist, the block's constraints of both modes and the chains file. The
-ECO's parasitics and timing models come from the updated extraction rules,
-with 12% more wire capacitance on M2 and M3 and 8% more on M4 and M5. The
-chip takes the ECO set once it has the updated kit, and the frozen set
-before.
+parasitics and timing models of both ECO databases come from the updated
+extraction rules, with 12% more wire capacitance on M2 and M3 and 8% more on
+M4 and M5. The chip takes the gated set. The kit-update ECO set remains for
+a chip that does not take the clock-gating ECO, and the frozen set is for a
+chip without the updated kit.
 
 The ECO changes nothing at the boundary: ports, pin shapes and their order,
 the outline and the clock tree are those of the frozen database, as the
@@ -92,6 +98,23 @@ ECO's sign-off compares them (its ``frozen`` check). The abstracts of the
 two sets are therefore the same, and the chains file is shared, since the
 ECO moves no scan flop. The timing models differ by the ECO's cells and the
 updated wire capacitance.
+
+The clock-gating ECO changes nothing at the boundary either. Ports, pin
+shapes and their order and the outline are those of the kit-update ECO
+layout, as the gated sign-off's ``frozen`` check compares them. The clock
+tree changes only at the macro leaves, where two gates take the place of
+each macro's last clock buffers, and the scan chains are unchanged, so the
+gated set has the same abstract pins and chains file as the other two.
+
+On the workload at TT the gated database draws 91.7 mW against 191.1 mW for
+the kit-update ECO database (runs gated-dev2 and signoff-eco-1.0.1), so four
+ports draw about 367 mW instead of 764 mW. Its static drop is 1.28%. Both
+figures rest on the register file's typical-only Liberty and are estimates.
+
+The latency at the macro clock pins moves by -7.3 to +24.6 ps at SS and by
+-7.1 to +10.4 ps at FF against the kit-update ECO database (run gated-dev2).
+The change is internal to the block, and the chip takes the port timing
+from the gated set's timing models as before.
 
 - The abstract blocks every layer over the whole die, M8 and M9 included.
   Its supply pins are the M9 straps (17 for VDD, 18 for VSS, 1.6 um wide),
@@ -131,3 +154,6 @@ worst setup and hold slack with the routed block's own. Inputs agree within
 at the reference pins (31 ps at SS, 17 ps at FF), because the top cannot
 credit the clock path that they share with the launching registers.
 The comparison and its figures are recorded in ``runs/timing_models.rst``.
+The gated set's timing models pass the same check as those of release
+1.0.1 (``make handoff``, target ``gated-model-check``). See
+``runs/release_1_1.rst`` for the figures.

@@ -579,3 +579,249 @@ timing on the updated extraction, with the pins, outline and clock tree
 kept. A timing preview of the frozen layout with the updated rules
 found no path that the ECO could not close, so the frozen flow was not
 changed for the update.
+
+Clock-gating power ECO (release 1.1)
+------------------------------------
+
+The register file's Liberty charges 1.345 pJ on every rising and every
+falling edge of ``wclk`` and ``rclk``, whether or not the port is used, and
+sets no condition on the enables. The 36 clock pins of the 18 macros
+therefore draw 36 x 2 x 1.345 pJ x 1.1 GHz = 106.5 mW of the 191.1 mW that
+the kit-update ECO database draws on the workload at TT (run
+signoff-eco-1.0.1). Release 1.1 puts a clock gate on each macro clock pin,
+so that a pin toggles only in cycles in which its port can be used. The
+gated database is built on the kit-update ECO database and signed off as
+``llb_bridge_gated``. Every power figure here rests on the register file's
+typical-only Liberty and is an estimate.
+
+Power budget
+~~~~~~~~~~~~
+
+A macro clock pin that runs in every cycle costs 2 x 1.345 pJ x 1.1 GHz =
+2.96 mW. On the workload each direction moves about 0.5 words per core
+cycle, so each access stream clocks about one pin in two cycles. The
+receive-buffer read is gated by bank (below), so one read pin of each class
+runs in every cycle, busy or not. The sign-off adds 4 mW for each macro,
+which no change of ours moves. The rest of the 191.1 mW, 12.6 mW, is the
+logic (about 10 mW) and the macros' other pins and leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Basis
+     - mW
+   * - replay write
+     - 0.5 pin per cycle
+     - 1.5
+   * - replay read
+     - 0.5 pin per cycle
+     - 1.5
+   * - receive-buffer write
+     - 0.5 pin per cycle
+     - 1.5
+   * - receive-buffer read
+     - one pin per class in every cycle
+     - 5.9
+   * - 36 gates
+     - 
+     - under 0.1
+   * - macros, fixed by the sign-off
+     - 18 x 4 mW
+     - 72.0
+   * - logic, other macro pins, leakage
+     - 191.1 - 106.5 - 72.0
+     - 12.6
+   * - total
+     - 
+     - about 95
+
+The release target is at most 105 mW on the workload at TT, which leaves
+about 10 mW for a busier workload or a worse estimate.
+
+Clock enables
+~~~~~~~~~~~~~
+
+The RTL change is ``eco/clock_gating.patch``, which make applies to a copy
+of ``rtl/`` under ``build/gated/rtl``. The frozen RTL is not touched.
+``llb_sram_128x64`` takes ``scan_en``, ``wr_clock_en`` and ``rd_clock_en``
+and puts an ``llb_clock_gate`` on each macro clock pin (``u_wr_gate``,
+``u_rd_gate``). A clock enable must be settled well before the clock edge
+that it passes, so each one is a flop output or a short decode of flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Caller
+     - Port
+     - Clock enable
+   * - ``llb_replay``
+     - write
+     - ``wr_en[bank]``, the registered bank write enable of ``llb_tx_frame``
+   * - ``llb_replay``
+     - read
+     - ``relay_en[bank]``, registered
+   * - ``llb_rx_buffer``
+     - write
+     - ``bank_wr_en[b]``, registered
+   * - ``llb_rx_buffer``
+     - read
+     - ``read_pointer[8:7] == b``, the read pointer's bank
+
+Three clock enables are the access enables themselves. The receive-buffer
+read is ``rd_req`` and the bank decode, and ``rd_req`` comes too late in the
+cycle for a gate, so the read clock of a bank runs while the read pointer is
+in it. That is the 5.9 mW above. In reset the read pointer is 0, so bank 0's
+read clock of each class runs. The macro holds no reset state, so its gate
+enables need no reset term.
+
+An open gate with its access enable at 0 changes nothing in the macro (no
+write, read data held). The patched design therefore equals the frozen one
+at every port as long as each access enable implies its clock enable. We
+call this containment. ``make proofs`` proves it at each caller from any
+state, and proves the gated wrapper equal to the frozen wrapper under it,
+each proof with variants that must fail. Every bench run of the patched
+copy asserts it in the wrapper, and the project's runs on netlists bind a
+check of it into the macro. The equivalence checker cannot take the
+condition when it compares the gated wrapper with the frozen one, so these
+proofs stand in for it there.
+
+Gates in the layout
+~~~~~~~~~~~~~~~~~~~
+
+The layout ECO runs three stages on the kit-update ECO database, with its
+updated extraction rules and its banned cells on the don't-use list. There
+every macro clock pin has a last-stage ``BUFx12f`` of its own, 36 in all. At
+the nine near macros they are ``macro_clock_N`` and its clone beside the
+pins. At the nine far macros they are two leaf buffers at the channel end,
+19 to 36 um from the pins, below a dedicated ``macro_clock_N``. The pair and
+edge channels keep no rows, so no gate can stand nearer to those pins.
+
+Each of the 36 buffers is replaced by one ``ICGx5_ASAP7_75t_L`` at its site
+(``macro_gate_<macro>_write`` and ``_read``), and legalization leaves each
+gate within 1.46 um of the buffer's site. A gate's enable is the net on the
+macro's ``wen_in`` or ``ren_in`` pin. For the receive-buffer read ports it is
+a new bank decode beside the read pointer flops, two ``INVx1`` and four
+``AND2x2`` per class. Its test enable is the scan-enable net of the nearest
+scan flop.
+
+The gate drive follows from a timing preview (``make gate-preview``,
+estimates with the lumped wire of each replaced net). The wrapper's
+``ICGx1`` would give about 190 ps of slew on a 25 fF pin against the 60 ps
+clock-slew limit at TT. ``ICGx4`` gave 62 to 92 ps of slew at SS, up to
+about 65 ps at TT on the far macros, and 3 to 4 ps more latency at SS than
+``ICGx5``. ``ICGx5`` stays at or under 58.2 ps at TT, the worst being
+receive buffer 0 bank 0 with 7.4 fF of wire. All 36 gates are ``ICGx5``.
+
+Even ``ICGx5`` is slower than the buffer on the same net, by 15 to 18 ps at
+SS, 8 to 11 ps at TT and 2 to 7 ps at FF (preview). Each gate therefore taps
+the input net of the stage ahead, which advances it by one stage. The stage
+ahead is removed where it drove only macro clock buffers, which removes
+seven ``macro_clock_N`` buffers (receive buffer 0 banks 0 to 2, receive
+buffer 1 banks 1 and 2, replay 0 banks 1 and 2). Banks 3 and 4 of both
+replay classes keep the replaced buffer's own input net. Their advance point
+is the net of a ``BUFx6f`` leaf (``clkbuf_leaf_18``), which the extra gates
+load enough that the preview put their latency up by 20 to 30 ps at SS,
+against 17 ps without advancing. No hold buffer is placed at a macro input.
+
+The preview also measured the margins that the latency change must fit,
+and the layout's change is taken from the gate report
+(``build/gated/gate_report.txt``) of run gated-dev2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin (preview)
+     - Measured
+     - Latency change that uses it (layout)
+   * - hold at the macro inputs, FF
+     - 28.1 to 43.6 ps
+     - later macro clock, at most +10.4 ps
+   * - setup into the macro inputs, SS
+     - at least 41 ps (receive buffer 0 bank 0)
+     - earlier macro clock, at most -7.3 ps
+   * - macro read data setup, SS
+     - at least 374 ps
+     - later macro clock, at most +24.6 ps
+   * - gate enable setup, SS
+     - at least 300 ps
+     - --
+   * - gate enable hold, FF
+     - at least 54 ps
+     - --
+
+At SS the far macros that were advanced moved by +11 to +15 ps, the near
+ones by -7 to +6 ps and the four that kept their net by +20 to +25 ps, more
+than the preview's 17 ps. At FF the change is -7.1 to +10.4 ps. The gated
+nets hold 25.3 to 31.3 fF (0.29 to 6.32 fF of wire), with each gate 2.4 to
+36.0 um from its pin, and the slew at the macro pins is 52.0 to 74.5 ps at
+SS.
+
+Scan
+~~~~
+
+In shift mode ``scan_en`` opens every gate, so every macro is clocked as
+before. The chains are those of the frozen layout, unchanged.
+
+Result
+~~~~~~
+
+The gated database draws 91.7 mW on the workload at TT, 3.3 mW under the
+estimate and 13.3 mW under the target. The macros' own power falls from 108.8
+to 10.2 mW, of which the clock pins' share falls from 106.4 to 7.8 mW, and
+the 36 gates draw 0.06 mW. Run signoff-eco-1.0.1 is the kit-update ECO
+database and run gated-dev2 the gated one, with the updated extraction
+rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Kit-update ECO
+     - Gated
+   * - power on the workload, TT (estimate)
+     - 191.09 mW
+     - 91.73 mW
+   * - macros, with the sign-off's 72 mW
+     - 180.77 mW
+     - 82.18 mW
+   * - clock network
+     - 3.35 mW
+     - 2.59 mW
+   * - sequential
+     - 5.34 mW
+     - 5.34 mW
+   * - combinational
+     - 1.63 mW
+     - 1.63 mW
+   * - setup at SS, func
+     - +29.2 ps
+     - +31.6 ps
+   * - hold at FF
+     - +7.5 ps
+     - +7.5 ps
+   * - clock skew
+     - 13.7 ps
+     - 16.7 ps
+   * - clock slew at the registers, TT
+     - 42.5 ps
+     - 42.5 ps
+   * - static IR drop (estimate)
+     - 2.42%
+     - 1.28%
+   * - placed cells
+     - 34,348
+     - 34,360
+
+Against the kit-update ECO layout the ECO added 55 cells (36 gates, 12
+decode cells and 7 hold buffers) and removed 43 (36 buffers and 7 stages
+ahead), resized none, moved 150 and rerouted 741 nets, with no router
+violation. The hold buffers feed a reset synchronizer, two rebuffers and a
+flop, none of them a macro input. No banned cell is placed, and SLVT is
+2.9% of cells. Every check of run gated-dev2 passed except ``record``,
+whose row the clean release run writes.
+
+The sign-off's clock-slew limit is checked at the register clock pins
+only, so ``make gated-clock-slew`` reads the slew at every macro clock pin
+and gate clock input at TT in both modes and fails above 60 ps. The worst
+is 55.3 ps, at the read pin of replay 0 bank 4.
