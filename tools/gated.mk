@@ -97,3 +97,13 @@ gated-check-fails-netlist: $(GATED_NETLIST) $(GATED_CELL_MODELS) $(GATED_CHECK)
 	  && echo "$$first" | grep -q 'and rclk did not rise' \
 	  && [ $$status -ne 0 ] \
 	  && echo "gated-check-fails-netlist: the containment check failed on the read gate moved to bank 1's enable, as it must"
+
+# EQUIVALENCE
+# The patched copy's synthesized netlist against the patched RTL, as the
+# frozen netlist is checked, because its synthesis self-check only
+# simulates one step.
+.PHONY: gated-eq
+
+gated-eq: $(GATED_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(GATED_SYNTH_NETLIST) EQ_STAGES=$(GATED_SYNTH_DIR)/stages EQ_DIR=build/eq-gated \
+	  RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GATED_DESIGN))"
