@@ -11,6 +11,17 @@ import sys
 MACRO_WRITE_UNKNOWN = "$isunknown(wen_in) || (wen_in && $isunknown(waddr_in))"
 MACRO_READ_UNKNOWN = "$isunknown(ren_in) || (ren_in && $isunknown(raddr_in))"
 GATED_MODULE = ("module llb_sram_128x64 (\n", "module llb_sram_128x64_gated (\n")
+# The wrapper's own containment assertion is the wrapper proof's assumption,
+# so its copies leave it out.
+WRAPPER_ASSERTION = (
+    "  // CONTAINMENT\n"
+    "  // An access in a cycle whose port clock is gated off would be lost. An\n"
+    "  // unknown access enable before reset is no access.\n"
+    "  always_ff @(posedge clk) begin\n"
+    "    assert (wr_en !== 1'b1 || wr_clock_en === 1'b1) else $error(\"write access with the write clock gated off\");\n"
+    "    assert (rd_en !== 1'b1 || rd_clock_en === 1'b1) else $error(\"read access with the read clock gated off\");\n"
+    "  end\n"
+    "\n", "")
 REPLAY_MACROS = "  // MACROS\n  for (genvar bank = 0; bank < 5; bank++) begin : g_bank\n"
 REPLAY_READ_GATE = "      .rd_clock_en (relay_en[bank]),\n"
 REPLAY_WRITE_GATE = "      .wr_clock_en (wr_en[bank]),\n"
@@ -35,11 +46,12 @@ COPIES = {
         (MACRO_WRITE_UNKNOWN, "1'b0"),
         (MACRO_READ_UNKNOWN, "1'b0"),
     ]),
-    "llb_sram_128x64_gated": ("llb_sram_128x64.sv", [GATED_MODULE]),
+    "llb_sram_128x64_gated": ("llb_sram_128x64.sv", [GATED_MODULE, WRAPPER_ASSERTION]),
 
     # Failing variants
     "write_gate_inverted": ("llb_sram_128x64.sv", [
         GATED_MODULE,
+        WRAPPER_ASSERTION,
         ("    .enable      (wr_clock_en),\n", "    .enable      (~wr_clock_en),\n"),
     ]),
     "replay_read_late": ("llb_replay.sv", [
