@@ -103,7 +103,7 @@ SIGNOFF_GATED_CONFIG := signoff/$(DESIGN_NAME)_gated.toml
 
 .PHONY: signoff-gated gated-final-checks gated-scan-shift gated-bench-layout
 
-signoff-gated: signoff-eco gated gated-final-checks gated-clock-slew gated-clock-slew-fails gated-scan-shift gated-bench gated-check-fails \
+signoff-gated: signoff-eco gated $(GATED_SYNTH_NETLIST) gated-final-checks gated-clock-slew gated-clock-slew-fails gated-scan-shift gated-bench gated-check-fails \
   gated-bench-layout
 	signoff run $(SIGNOFF_GATED_CONFIG) --out build/signoff-gated $(SIGNOFF_ARGS)
 
