@@ -169,3 +169,33 @@ commit that it was made from and its record.
      - 0 router, 0 deck markers outside the stock rules
      - 32,100 and 34,348 cells, DEFs equal to release 1.0's
      - `Release 1.0.1 <release_1_0_1.rst>`_
+   * - gate-preview-same, gate-preview-advance, gate-preview-mixed, gate-preview
+     - f1ae445, kit-update ECO database of release 1.0.1
+     - timing preview with the clock gates in place (not a sign-off)
+     - enable setup at least +300, macro read data at least +359 (SS)
+     - 0
+     - macro inputs at FF: 28.1 to 43.6 before, at least 25.4 after
+     - --
+     - --
+     - 36 gates, macro pin slew at most 58.2 ps at TT (estimate)
+     - `Clock-gate timing preview <gate_preview.rst>`_
+   * - gated-dev1, gated-dev2
+     - f1ae445, main build folder
+     - gated database to GDS, whole sign-off (dev1 stopped on a name clash)
+     - +31.6 (sign-off, SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 34,360 cells, 63.5%; 248 changed, 91.7 mW
+     - `Clock-gating ECO and its sign-off <gated_eco.rst>`_
+   * - flow-1.1, eco-1.1, gated-1.1, signoff-frozen-1.1, signoff-eco-1.1, signoff-gated-1.1, release-1.1, handoff-1.1
+     - ac4e4d7, clean clone (release 1.1)
+     - GDS of three databases, whole sign-off, release bars and views with their model check
+     - +39.2 frozen, +29.2 ECO, +31.6 gated (sign-off, SS)
+     - 0
+     - +7.4 frozen, +7.5 ECO and gated (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 32,100, 34,348 and 34,360 cells; frozen and ECO DEFs equal to release 1.0's
+     - `Release 1.1 <release_1_1.rst>`_
