@@ -29,3 +29,18 @@ llb_bridge_eco,setup_slack_ns,0.029233
 llb_bridge_eco,synth_cells,25591
 llb_bridge_eco,timed_endpoints,40786
 llb_bridge_eco,wire_length_um,256444
+llb_bridge_gated,bench_rx_payload_mbps,33761
+llb_bridge_gated,bench_tx_payload_mbps,34075
+llb_bridge_gated,cell_area_um2,5701.42
+llb_bridge_gated,core_area_um2,17008.9
+llb_bridge_gated,die_area_um2,18229.4
+llb_bridge_gated,excepted_endpoints,2098
+llb_bridge_gated,exceptions,55
+llb_bridge_gated,hold_slack_ns,0.007464
+llb_bridge_gated,max_delays_ns,0.909
+llb_bridge_gated,period_ns,0.909
+llb_bridge_gated,power_mw,91.7329
+llb_bridge_gated,setup_slack_ns,0.031581
+llb_bridge_gated,synth_cells,25754
+llb_bridge_gated,timed_endpoints,40858
+llb_bridge_gated,wire_length_um,257264
