@@ -1,7 +1,7 @@
 # The Makefile includes this file after eco/gating.mk, whose variables it
 # reads.
 
-.PHONY: gated-synth gated-bench-poppy gated-bench-netlist gated-bench-netlist-verilator
+.PHONY: gated-synth gated-bench-sim gated-bench-netlist gated-bench-netlist-verilator
 
 # SYNTHESIS
 # The patched copy goes through the frozen design's synthesis script. Its
@@ -48,9 +48,9 @@ gated_poppy_runs = mkdir -p $2/logs; status=0; for run in $3; do \
 	done; \
 	grep -h '^FIGURE' $2/logs/workload.log 2>/dev/null
 
-# make gated-bench-poppy [BENCH_RUNS=workload]
+# make gated-bench-sim [BENCH_RUNS=workload]
 # The patched RTL, with the configuration check as in the Verilator runs.
-gated-bench-poppy: $(GATED_DESIGN)
+gated-bench-sim: $(GATED_DESIGN)
 	@$(call gated_poppy_runs,$(GATED_RTL)/*.sv $(GATED_RTL)/models/*.sv tb/llb_config_bound.sv,$(GATED)/bench-poppy,$(BENCH_RUNS)); exit $$status
 
 # NETLIST
