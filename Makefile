@@ -37,7 +37,7 @@ include flow/gated.mk
 test: ci
 
 ci: unit bench-all bench-selftest bench-selftest-faults proofs-ci own-checks signoff-function flow-global flow-checks flow-check-cases eq-placed early \
-  kit-update banned-check-fails gated-bench-poppy gated-check-fails-netlist
+  kit-update banned-check-fails gated-bench-sim gated-check-fails-netlist
 
 # The project's own tests of what the sign-off command does not measure, each
 # with a run on a bad input that must fail.
