@@ -30,7 +30,23 @@ flow_source $platform/setRC.tcl
 # CELL CHOICE
 # DFFHQx4 has no scan twin, so plain flops map to DFFHQN, which the layout
 # swaps for SDFH. Scan flops, latches and negative-edge flops are left out.
-set_dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQ* SDF* DHL* DLL* ICGx*DC_*}
+set dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQ* SDF* DHL* DLL* ICGx*DC_*}
+
+# A derivative on the updated kit names its banned cells in a table whose
+# first column is the cell.
+if {[info exists ::env(SYNTH_BANNED_CELLS)] && $::env(SYNTH_BANNED_CELLS) ne ""} {
+    set channel [open $::env(SYNTH_BANNED_CELLS)]
+    set rows [lrange [split [string trim [read $channel]] "\n"] 1 end]
+    close $channel
+    if {[llength $rows] == 0} {
+        error "$::env(SYNTH_BANNED_CELLS) lists no cell"
+    }
+    foreach row $rows {
+        lappend dont_use [lindex [split $row "\t"] 0]
+    }
+    puts "banned cells: [llength $rows] set don't-use"
+}
+set_dont_use $dont_use
 
 # Port budgets count from the registers' mean clock arrival, not from the
 # clock pin, so the estimate takes the tree as having no depth.
