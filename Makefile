@@ -25,6 +25,8 @@ include proofs/proofs.mk
 include eco/gating.mk
 include tools/gated.mk
 include flow/gated.mk
+include flow/compact.mk
+include tools/compact.mk
 
 # CONTINUOUS INTEGRATION
 # The checks that run on every landing: the sign-off command's function
