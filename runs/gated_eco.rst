@@ -103,12 +103,19 @@ kit-update ECO DEF):
     rerouted                                                           643
     Banned cells left in the final layout: 0.
 
-The sign-off's own count of nets rerouted is 741. The two scripts count
-differently, and the cause of the gap was not looked into. No banned cell
-is placed (``gated-banned-check``), placed cells are 34,360, SLVT is 2.9%,
-and the outline check, the scan shift through all 32 chains and the locked
-testbench on the routed netlist with the containment check bound in all
-passed (``make signoff``, own checks of the gated database).
+The sign-off's frozen check reports 741 nets rerouted. That is the 643
+above plus the 55 nets added and the 43 removed, which the script lists on
+lines of their own. The sign-off counts every net whose wiring differs
+between the two layouts, and a net that exists in only one of them differs.
+The added nets are the 36 gated clock nets, the 12 outputs of the read-bank
+decode and the 7 hold buffers' outputs. The removed ones are the 36 nets of
+the replaced macro clock buffers and the 7 of the buffers taken out of the
+stage ahead. The supply wiring is the same in both layouts and adds nothing.
+
+No banned cell is placed (``gated-banned-check``), placed cells are 34,360,
+SLVT is 2.9%, and the outline check, the scan shift through all 32 chains
+and the locked testbench on the routed netlist with the containment check
+bound in all passed (``make signoff``, own checks of the gated database).
 
 Sign-off
 --------

@@ -25,9 +25,9 @@ role = "fast"
 rcx = "build/kit_update/rcx_patterns.rules"
 
 # FROZEN DATABASE
-# Each macro's clock buffer gives way to two clock gates at its site, and
-# the stage ahead of them is advanced. Ports, pin shapes and order and the
-# outline stay.
+# The buffer at each of the 36 macro clock pins gives way to one clock gate
+# (ICGx5) at its site, and the stage ahead of them is advanced. Ports, pin
+# shapes and order and the outline stay.
 [frozen]
 start = "build/eco/llb_bridge.def"
 keep = ["ports", "pins", "pin_order", "outline"]
