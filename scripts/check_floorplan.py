@@ -27,13 +27,15 @@ PIN_SIDES = [
 ORIENT_PINS = {"N": "west", "FN": "east"}   # the macros' pins lie on their west edge in R0
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Plain and target-specific assignments, a later file overriding an earlier one."""
     settings = {}
-    with open(path) as file:
-        for line in file:
-            match = re.match(r"^(?:export\s+)?(\w+)\s*\??=\s*([^$\\]*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as file:
+            for line in file:
+                match = re.match(r"^(?:\S+:\s+(?:private\s+)?)?(?:export\s+)?(\w+)\s*\??=\s*([^$\\]*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -60,12 +62,21 @@ class Report:
             print(f"PASS {name}: {figure}")
 
 
-def check_settings(report, settings):
+def check_settings(report, settings, min_utilization=None, aspect_range=None):
     problems = []
     expected = {"CORE_UTILIZATION": UTILIZATION, "CORE_ASPECT_RATIO": ASPECT,
                 "SCAN_CHAIN_PORTS": SCAN_PORTS}
     for name, value in expected.items():
-        if float(settings.get(name, "nan")) != value:
+        setting = float(settings.get(name, "nan"))
+        if name == "CORE_UTILIZATION" and min_utilization is not None:
+            if not setting >= min_utilization:
+                problems.append(f"{name} is {settings.get(name)}, under {min_utilization:g}")
+        elif name == "CORE_ASPECT_RATIO" and aspect_range is not None:
+            # The setting is height over width, the range width over height.
+            if not (setting > 0 and aspect_range[0] <= 1.0 / setting <= aspect_range[1]):
+                problems.append(f"{name} is {settings.get(name)}, not a width over height "
+                                f"of {aspect_range[0]:g} to {aspect_range[1]:g}")
+        elif setting != value:
             problems.append(f"{name} is {settings.get(name)}, not {value:g}")
     if float(settings.get("SCAN_MAX_LENGTH", "inf")) > CHAIN_LENGTH:
         problems.append(f"SCAN_MAX_LENGTH is {settings.get('SCAN_MAX_LENGTH')}, over {CHAIN_LENGTH}")
@@ -139,9 +150,10 @@ def check_keepouts(report, design, masters, macros, halo_x, halo_y):
                 f"no cell within {halo_x} um (x) and {halo_y} um (y) of {len(macros)} macros")
 
 
-def check_macros(report, design, masters, macros, channel, reach):
+def check_macros(report, design, masters, macros, channel, reach, receive_west_of_replay=False):
     left, bottom, right, top = core_box(design)
     middle = (design.die[0] + design.die[2]) / 2
+    replay_left = min([box[0] for name, box in macros.items() if name.startswith("u_tx_path.")] + [right])
     problems = []
     for name, (x0, y0, x1, y1, component) in macros.items():
         side = ORIENT_PINS.get(component.orient)
@@ -160,7 +172,10 @@ def check_macros(report, design, masters, macros, channel, reach):
         if back_gap > 0.001 and back_gap < channel - 0.001:
             problems.append(f"{name}: its back leaves a sliver of {back_gap:.2f} um")
         centre = (x0 + x1) / 2
-        if name.startswith("u_rx_path.") and (centre > middle or abs(y1 - top) > 0.001):
+        if name.startswith("u_rx_path.") and receive_west_of_replay:
+            if x1 > replay_left or abs(y1 - top) > 0.001:
+                problems.append(f"{name}: a receive buffer away from the north edge west of the replay banks")
+        elif name.startswith("u_rx_path.") and (centre > middle or abs(y1 - top) > 0.001):
             problems.append(f"{name}: a receive buffer away from the north edge of the west half")
         if name.startswith("u_tx_path.") and centre < middle:
             problems.append(f"{name}: a replay bank in the west half")
@@ -346,8 +361,14 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--wrappers", required=True)
-    parser.add_argument("--config", required=True, help="the flow's settings")
+    parser.add_argument("--config", required=True, nargs="+", help="the flow's settings, later files overriding")
     parser.add_argument("--max-utilization", type=float, default=70.0)
+    parser.add_argument("--min-utilization", type=float, metavar="PCT",
+                        help=f"lowest CORE_UTILIZATION setting, in place of exactly {UTILIZATION:g}")
+    parser.add_argument("--aspect-range", type=float, nargs=2, metavar=("MIN", "MAX"),
+                        help=f"core width over height that CORE_ASPECT_RATIO gives, in place of exactly {ASPECT:g}")
+    parser.add_argument("--receive-west-of-replay", action="store_true",
+                        help="receive buffers may pass the middle of the die, up to the replay banks")
     args = parser.parse_args()
 
     report = Report()
@@ -364,14 +385,14 @@ def main():
         if missing:
             raise LayoutError(f"no LEF for {missing[:5]}")
 
-        check_settings(report, settings)
+        check_settings(report, settings, args.min_utilization, args.aspect_range)
         check_layers(report, design, nets_text)
         check_utilization(report, design, masters, args.max_utilization)
         macros = macro_boxes(design, masters)
         check_keepouts(report, design, masters, macros,
                        float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"]))
         check_macros(report, design, masters, macros, float(settings["MACRO_CHANNEL"]),
-                     float(settings["MUX_REACH"]))
+                     float(settings["MUX_REACH"]), args.receive_west_of_replay)
         check_pins(report, design)
         check_chains(report, design, masters, chains, settings, wrappers)
     except (OSError, KeyError, ValueError, LayoutError) as error:

@@ -19,7 +19,13 @@ def main():
                         help="the frozen die in um, which must match exactly")
     parser.add_argument("--final", action="store_true",
                         help="a final layout: report its utilization, hold only the outline")
+    parser.add_argument("--min-utilization", type=float, metavar="PCT",
+                        help="lowest starting utilization in percent, in place of the target and tolerance")
+    parser.add_argument("--aspect-range", type=float, nargs=2, metavar=("MIN", "MAX"),
+                        help="die width over height, in place of the aspect and its tolerance")
     args = parser.parse_args()
+    if args.final and args.min_utilization is not None:
+        parser.error("--min-utilization holds a floorplan, and a final layout holds no starting utilization")
 
     try:
         masters = read_lef(args.lef)
@@ -42,11 +48,17 @@ def main():
     utilization = 100.0 * area / ((right - left) * (top - bottom))
 
     failures = []
-    if abs(aspect - args.aspect) > args.aspect_tolerance:
+    if args.aspect_range:
+        if not args.aspect_range[0] <= aspect <= args.aspect_range[1]:
+            failures.append(f"aspect {aspect:.3f}, outside {args.aspect_range[0]} to {args.aspect_range[1]}")
+    elif abs(aspect - args.aspect) > args.aspect_tolerance:
         failures.append(f"aspect {aspect:.3f}, not {args.aspect} +- {args.aspect_tolerance}")
     if args.die and (abs(die_width - args.die[0]) > 0.0005 or abs(die_height - args.die[1]) > 0.0005):
         failures.append(f"die {die_width:.3f} x {die_height:.3f} um, not the frozen {args.die[0]:.3f} x {args.die[1]:.3f}")
-    if not args.final and abs(utilization - args.utilization) > args.tolerance:
+    if args.min_utilization is not None:
+        if utilization < args.min_utilization:
+            failures.append(f"utilization {utilization:.2f} %, under {args.min_utilization} %")
+    elif not args.final and abs(utilization - args.utilization) > args.tolerance:
         failures.append(f"utilization {utilization:.2f} %, not {args.utilization} +- {args.tolerance}")
 
     figure = (f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.3f}, "
