@@ -36,10 +36,27 @@ include tools/compact.mk
 # the placed design, the kit update with the banned-instance check's bad
 # input, and the clock-gated copy's bench in the four-state simulator with
 # its containment check and that check's bad input on its netlist.
-test: ci
+# The compact derivative's flow runs through placement with its own checks,
+# their bad inputs, and its early sign-off. The checks run in three groups
+# side by side, each in order, which share no build folder.
+CI_GROUPS := ci-rtl ci-proofs ci-layout
 
-ci: unit bench-all bench-selftest bench-selftest-faults proofs-ci own-checks signoff-function flow-global flow-checks flow-check-cases eq-placed early \
-  kit-update banned-check-fails gated-bench-sim gated-check-fails-netlist
+.PHONY: $(CI_GROUPS)
+
+test:
+	$(MAKE) -j3 --output-sync=recurse ci
+
+ci: $(CI_GROUPS)
+
+ci-rtl:
+	$(MAKE) -j1 unit bench-all bench-selftest bench-selftest-faults own-checks
+
+ci-proofs:
+	$(MAKE) -j1 proofs-ci signoff-function
+
+ci-layout:
+	$(MAKE) -j1 flow-global flow-checks flow-check-cases eq-placed early kit-update banned-check-fails \
+	  gated-bench-sim gated-check-fails-netlist compact-place compact-checks compact-check-cases compact-early
 
 # The project's own tests of what the sign-off command does not measure, each
 # with a run on a bad input that must fail.
@@ -68,18 +85,20 @@ eq-placed: flow-global
 early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DEF) --out build/signoff-early
 
-# The whole run of both databases, one after the other. The frozen layout's
-# own checks come first (cell count, SLVT share and outline of the final
-# layout, the scan shift through every chain with its bad input), then its
-# sign-off. The ECO then starts from that layout, and its own checks (no
-# banned instance, the same counts and the scan shift of its netlist) run
-# ahead of its sign-off with the updated extraction rules.
+# The whole run of the four databases, their sign-offs one after the other.
+# The frozen layout's own checks come first (cell count, SLVT share and
+# outline of the final layout, the scan shift through every chain with its
+# bad input), then its sign-off. The ECO then starts from that layout, and
+# its own checks (no banned instance, the same counts and the scan shift of
+# its netlist) run ahead of its sign-off with the updated extraction rules.
+# The clock-gating ECO follows on the ECO's layout. The compact derivative's
+# flow does not wait for them (make -j), only its sign-off does.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ECO_CONFIG := signoff/$(DESIGN_NAME)_eco.toml
 
 .PHONY: signoff-frozen signoff-eco eco-final-checks eco-scan-shift release
 
-signoff: signoff-frozen signoff-eco signoff-gated
+signoff: signoff-frozen signoff-eco signoff-gated signoff-compact
 
 signoff-frozen: flow-route own-checks checks flow-final-checks scan-shift scan-shift-fails \
   kit-update banned-check-fails
@@ -121,17 +140,18 @@ gated-scan-shift: $(GATED_LAYOUT_NETLIST)
 gated-bench-layout: $(GATED_LAYOUT_NETLIST)
 	$(MAKE) --no-print-directory gated-bench-netlist GATED_NETLIST=$(GATED_LAYOUT_NETLIST) GATED_NETLIST_DIR=$(GATED)/bench-layout
 
-# The release bars of the three databases, after make signoff.
+# The release bars of the four databases, after make signoff.
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out build/release
 	signoff run $(SIGNOFF_ECO_CONFIG) --release --out build/release-eco
 	signoff run $(SIGNOFF_GATED_CONFIG) --release --out build/release-gated
+	signoff run $(SIGNOFF_COMPACT_CONFIG) --release --out build/release-compact
 
 # HAND-OFF
 # GDS, abstract, timing models and parasitics at SS and FF, netlist, both
-# modes' constraints and the scan chains of each database, in
-# build/flow/views and build/eco/views.
-handoff: flow-views eco-views gated-views
+# modes' constraints and the scan chains of each database, in the views
+# folder of its build folder.
+handoff: flow-views eco-views gated-views compact-views
 
 clean:
 	rm -rf build/*

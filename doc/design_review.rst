@@ -7,11 +7,14 @@ severity, what was changed (or why nothing was) and the test or run that
 covers it. Rows R1 to R10 come from the first review of the plan, rows C1 to
 C6 from a second reading of the plan against the requirements, rows E1 to
 E5 from the review of the closure and kit-update ECO plan after the RTL
-freeze, and rows G1 to G3 from the review of the clock-gating power ECO
-plan. That review read the plan once against the requirements, the
+freeze, rows G1 to G3 from the review of the clock-gating power ECO plan
+and rows D1 to D3 from the review of the compact derivative plan. The last
+two reviews each read the plan once against the requirements, the
 implemented RTL and flow and the kit's Liberty and LEF, taking the budgets
-first and then limits and mode changes. Bench runs are named by their
-``+test=`` argument.
+first and then limits and mode changes. The compact review also recomputed
+the outline, the routed utilization, the pin counts per edge and the static
+drop, and found them sound. Bench runs are named by their ``+test=``
+argument.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +231,58 @@ first and then limits and mode changes. Bench runs are named by their
      - ``make gated-clock-slew``: 55.3 ps worst at TT (replay 0, bank 4,
        ``rclk``); gated sign-off clocks and electrical at every corner and
        mode (``runs/gated_eco.rst``)
+   * - D1
+     - The compact plan counted the two replay tiers as 67.2 um and left 15
+       um of rows below them. The read-mux channel of 10.8 um lies between
+       the tiers, so the block is 79.1 um tall with its halo, and a core of
+       84.24 to 86.4 um keeps 5.2 to 7.3 um of rows below it, about 272 um2
+       against about 975 um2 for the transmit gearbox and lane FIFOs.
+       Dropping the channel instead puts the upper tier's clock pins 38 to
+       42 um from a row, with 58 to 61 ps of slew at TT against 60 ps.
+     - high
+     - The replay block keeps its channel and is budgeted at 79.1 um. The
+       transmit gearbox and lane FIFOs sit west of it over the south edge,
+       and the east-half row budget is taken from the chosen outline.
+     - row report of the floorplan stage, run compact-dev2 (259.4 um2 of
+       rows under the block, farthest macro clock pin 33.1 um from a row);
+       east-half density from ``make compact-place-preview`` (68.1% of
+       3,012 um2 of rows)
+   * - D2
+     - One row of receive banks was justified by an ``isp_ready`` fan-out
+       into the receive-buffer read. ``isp_ready`` reaches only the valid
+       and skid flops of ``llb_isp_out``, and its +45.7 ps at SS comes from
+       the port buffer and the hold padding for its 0 ps minimum input
+       delay. The receive side's tight path is setup into the macro inputs
+       (29 to 41 ps at SS), which the plan did not budget, and one row
+       leaves 21 to 26 um for the 76 ``cam_*`` pins and the transmit
+       framing against 38 um in the released floorplan.
+     - medium
+     - Reason restated. The bank arrangement is chosen at global placement
+       on the setup into the macro inputs and the row budget, and the ISP
+       input budget rests on the valid and skid flops staying in the ISP
+       channel. Both arrangements met the macro inputs with over 160 ps at
+       placement, and one row of eight was kept for the ``isp_in`` group,
+       the west-edge pins and the rows.
+     - ``make compact-place-preview`` of both candidates, runs compact-dev2
+       and compact-b (``runs/compact_floorplan.rst``)
+   * - D3
+     - The compact plan balanced each macro clock gate with the register
+       leaves. Input hold and read data both favour an early macro clock
+       (50 ps of macro hold, 55 ps derated, and over 350 ps of read-data
+       slack), and the bound on the early side is setup into the macro
+       inputs at SS. Balancing puts the macro pins one gate delay late (15
+       to 18 ps at SS, 2 to 7 ps at FF), which cost the frozen database
+       1,241 hold cells at macro inputs.
+     - medium
+     - Each macro clock pin has a latency window. Its early edge keeps 20 ps
+       of setup into the macro inputs at SS and its late edge is unpadded
+       hold at FF, and the clock tree stage reaches it by the tree net that
+       each gate taps. Hold cells at macro inputs are counted and held at
+       or below 1,241, with their cause stated.
+     - timing preview after the clock tree, at SS and FF in both modes (the
+       ``GATES`` lines of ``build/compact/8_cts.log``); hold cells at macro
+       inputs in the area table of the clock tree and routing record
+       (``runs/compact_route.rst``)
 
 The timing preview measured 28.1 to 43.6 ps of hold at the macro inputs at
 FF on the kit-update ECO database, not single picoseconds, because the

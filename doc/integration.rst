@@ -157,3 +157,125 @@ The comparison and its figures are recorded in ``runs/timing_models.rst``.
 The gated set's timing models pass the same check as those of release
 1.0.1 (``make handoff``, target ``gated-model-check``). See
 ``runs/release_1_1.rst`` for the figures.
+
+Compact database (release 1.2)
+------------------------------
+
+``llb_bridge_compact`` is the clock-gated design laid out anew on a smaller
+outline with the updated kit. A chip that takes it uses its views in place
+of the gated set. At the boundary it behaves as the gated database does:
+the ports, the pin sides and the order of the pins along every edge are
+those of the released databases, and so are the block's constraints with
+their port budgets and the assumptions on clocks, resets, packet ports,
+ring and scan given above.
+
+For the chip three things change:
+
+- The die is 173.232 x 88.560 um (15,341 um2) instead of 191.808 x 95.040
+  um (18,229 um2), which saves 2,888 um2 for each port.
+- The pins move along their edges. Each run of pins keeps its released
+  spacing and order and is shifted as a whole, and the west edge keeps its
+  released positions. A chip floorplan built around the released abstract
+  must be redone around the new one, while the order and pitch of each bus
+  stay the same.
+- The layout, clock tree and scan chains are new, so the abstract,
+  parasitics, timing models, top constraints and chains file of the
+  compact set are its own. The top constraints restate the same port
+  budgets at the block's clock pins, whose latency is that of the new
+  tree.
+
+The table gives each run of pins with the positions of its pin centres, in
+um from the die's southwest corner (x on the south and north edges, y on
+the west edge). The compact positions come from the floorplan stage of run compact-dev2 and the
+released ones from the released floorplan DEF, whose pins the routed
+databases keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Run
+     - Pins
+     - From
+     - To
+     - Released from
+     - Released to
+   * - south
+     - ``phy_rx_*``
+     - 148
+     - 15.852
+     - 72.876
+     - 28.812
+     - 85.836
+   * - south
+     - ``phy_rst_n``, ``phy_clk``
+     - 2
+     - 80.652
+     - 82.620
+     - 89.916
+     - 91.884
+   * - south
+     - ``phy_tx_*``
+     - 148
+     - 99.084
+     - 158.604
+     - 99.948
+     - 159.468
+   * - north
+     - ``isp_*``
+     - 77
+     - 47.052
+     - 54.348
+     - 46.188
+     - 53.484
+   * - north
+     - ``core_rst_n``, ``core_clk``
+     - 2
+     - 80.652
+     - 82.620
+     - 89.916
+     - 91.884
+   * - north
+     - ``cam_*``
+     - 76
+     - 101.100
+     - 114.444
+     - 121.836
+     - 135.180
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in*``
+     - 34
+     - 4.236
+     - 23.532
+     - 4.236
+     - 23.532
+   * - west
+     - ``ring_*``
+     - 36
+     - 30.012
+     - 37.356
+     - 30.012
+     - 37.356
+   * - west
+     - ``scan_out*``
+     - 32
+     - 38.412
+     - 41.580
+     - 38.412
+     - 41.580
+
+No pin is on the east edge. The clock and reset pins keep their distance
+from the middle of their edge (5.96 um to the reset pin on the compact die,
+5.99 um on the released one).
+
+``make handoff`` writes the compact views into ``build/compact/views``,
+the same kinds of view as for the other databases: the GDS, an abstract
+LEF, timing models of both modes at SS and FF, parasitics at SS and FF
+(each corner from a session of its own), the top constraints and reset
+budgets of each corner, the routed netlist, the block's constraints of both
+modes and the chains file. Parasitics and timing models come from the
+updated extraction rules. The abstract again blocks every layer over the
+whole die and takes its supply pins from the M9 straps. ``make handoff``
+also times each compact model against the routed block (target
+``compact-model-check``), in both modes at SS and FF, with the same
+comparison as for the other sets.

@@ -825,3 +825,208 @@ The sign-off's clock-slew limit is checked at the register clock pins
 only, so ``make gated-clock-slew`` reads the slew at every macro clock pin
 and gate clock input at TT in both modes and fails above 60 ps. The worst
 is 55.3 ps, at the read pin of replay 0 bank 4.
+
+Compact derivative (release 1.2)
+--------------------------------
+
+The chip places four bridges, so the block's area counts four times.
+Release 1.2 adds ``llb_bridge_compact``, the clock-gated product (the
+frozen RTL with ``eco/clock_gating.patch``, as the chip takes it since
+release 1.1) laid out anew on a smaller outline. The kit update has
+arrived, so the derivative is built on the updated kit from synthesis on.
+Nothing changes at the ports, in the RTL or in the testbench, and the three
+released databases are rebuilt as they were.
+
+The derivative runs the released stages with the settings in
+``flow/compact_config.mk``, and has a floorplan stage and a clock tree stage
+of its own. Power grid, scan, constraints and repair are those of the
+released flow.
+
+Outline
+~~~~~~~
+
+The floorplan stage sizes the core from the derivative's own netlist at 65%
+starting utilization, macros counted. In run compact-dev2 the netlist holds
+4,195.7 um2 of cells and the macros 5,056.1 um2, so the core needs 14,234
+um2. The stage takes the height of a 2:1 die with the released 2.16 um
+margin, rounds the core height to whole steps of 2.16 um and rounds the
+width down to whole steps of 0.432 um, so that the utilization cannot fall
+below 65%. That gives a core of 168.912 x 84.240 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen outline
+     - Compact outline (run compact-dev2)
+   * - starting utilization, macros counted
+     - 53.91%
+     - 65.02%
+   * - cells and macros
+     - 4,114 and 5,056 um2
+     - 4,196 and 5,056 um2
+   * - core
+     - 187.488 x 90.720 um
+     - 168.912 x 84.240 um
+   * - die
+     - 191.808 x 95.040 um
+     - 173.232 x 88.560 um
+   * - aspect of the die
+     - 2.02
+     - 1.96
+   * - die area
+     - 18,229 um2
+     - 15,341 um2
+
+The compact die is 2,888 um2 (15.8%) smaller, 11,552 um2 over the four
+ports, and is under its locked limit of 15,400 um2. ``make compact-checks``
+holds the floorplan to at least 65% and an aspect of 1.8 to 2.2, and the
+final checks hold the routed layout to this die.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is that of the frozen floorplan, with receive data moving
+south to north in the west half and transmit data north to south in the
+east half.
+
+- The replay block stands in the northeast corner, class 0 above class 1,
+  and keeps the 10.8 um read-mux channel between its tiers. With the 1.08 um
+  row halo it is 79.1 um tall, so its lower tier stands 6.24 um above the
+  core's south edge and leaves 259.4 um2 of rows under it. No replay pin is
+  more than 33.5 um from the read-mux region.
+- The transmit gearbox and lane FIFOs need about 975 um2 of rows after
+  growth, far more than fits under the replay block. They therefore sit west
+  of it over the south edge, beside the west end of the ``phy_tx_*`` pins.
+  The floorplan sets no region for them and the placer puts them there. In
+  the placed layout of run compact-dev2, 1,020 of the 1,316 lane FIFO flops
+  lie west of the block and 296 under it, most of them lane 3's.
+- The eight receive banks stand in one row along the north edge of the west
+  half, two pairs per class with the 12.96 um ISP channel between the
+  classes, from 6.5 to 95.1 um. That leaves 25.4 um between the row and the
+  replay block for the ``cam_*`` pins, the camera input and the transmit
+  framing. We chose the row over two tiers of four at global placement, as
+  the run record *Compact floorplan: receive banks in one row or two tiers*
+  (``runs/compact_floorplan.rst``) explains.
+- The pair and edge channels keep no rows, so a macro clock gate can stand
+  up to 33.1 um from its pin.
+
+Rows and placed cells of run compact-dev2, split at the middle of the die
+(86.6 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows (um2)
+     - Placed cells (um2)
+     - Density
+   * - whole core
+     - 7,484.0
+     - 5,091.7
+     - 68.0%
+   * - west half
+     - 4,472.0
+     - 3,041.7
+     - 68.0%
+   * - east half
+     - 3,012.0
+     - 2,050.0
+     - 68.1%
+   * - under the replay block
+     - 259.4
+     - 172.9
+     - 66.6%
+
+East of the middle the core holds 7,115 um2. The ten replay banks take
+2,809 um2 and the easternmost receive bank 281 um2, and the pair channels,
+the mux channel and the halos take the rest, which leaves 3,012 um2 of
+rows. The placed cells fill them at the placer's target density of 0.68.
+The released flow places at 0.62 on a core that started at 54%. On this
+outline the placed cells cover 68% of the rows, and the target follows
+them.
+
+Pins
+~~~~
+
+The pin sides are those of the released databases, and so is the order
+along every edge, so that the chip's buses keep their order. The floorplan
+stage reads the released floorplan DEF and places each pin from it:
+
+- A run of pins of one interface keeps its released spacing and is shifted
+  by whole steps of 0.048 um, the M4 and M5 pin step, so that its middle
+  lands at the middle of its place on the new outline. ``phy_rx_*`` is
+  centred on the west half of the core and ``phy_tx_*`` on the east half,
+  ``isp_*`` over the ISP channel and ``cam_*`` between the east end of the
+  receive row and the replay block.
+- The clock and reset pins keep their released distance from the middle of
+  their edge.
+- The west edge keeps the released positions (4.2 to 41.6 um), which lie
+  within the smaller core.
+
+The stage prints each run as a ``FLOORPLAN pins`` line and stops if a run
+would reach the one before it or leave the core's span. ``make
+compact-checks`` compares the order along every edge with the released
+floorplan DEF (``scripts/pin_order.py``), the final checks compare the
+routed layout with the released routed DEF, and ``make
+compact-check-cases`` holds a case with one swapped pair, which must fail.
+The new span of each run is listed in the integration notes.
+
+Synthesis and kit
+~~~~~~~~~~~~~~~~~
+
+The patched copy goes through the frozen design's synthesis script with
+the kit update's 135 banned cells don't-use from the start. Run
+compact-dev2 gave 26,887 cells, 9,283 of them registers, with none of the
+banned cells. Every layout stage keeps the banned cells on its don't-use
+list and takes its layer values and extraction from the updated rules, and
+so does every corner of the sign-off.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The synthesized netlist holds one ``llb_clock_gate`` for each of the 36
+macro clock pins. Read data and hold at the macro inputs both favour an
+early macro clock, because the macro needs 50 ps of hold (55 ps with the
+derate of its typical-only view) and its read data has over 350 ps of
+slack. The early side is bounded by setup into the macro inputs at SS.
+Balancing the gates with the register leaves would put each pin one gate
+delay late (15 to 18 ps at SS, 2 to 7 ps at FF) and bring back the 1,241
+hold cells at macro inputs of the frozen database. Each macro clock pin
+therefore gets a latency window instead of a balance target. Its early
+edge keeps 20 ps of setup into the macro inputs at SS, and its late edge is
+unpadded hold at those inputs at FF.
+
+The clock tree stage (``flow/compact_cts.tcl``) reaches the window by
+choosing the tree net that each gate taps:
+
+- Before the tree, each gate is sized to ``ICGx5_ASAP7_75t_L`` by query,
+  moved to its pin and legalized, which puts it at the row end nearest the
+  pin. Its clock input is left open, so that the tree is built for the
+  registers alone.
+- After the tree, each gate taps the input of the leaf buffer nearest to
+  it (level 1, where level 0 is that buffer's output). Higher levels follow
+  that buffer's path up towards the root. Those nets run far from the gate,
+  so from level 2 on the gate is driven by a ``BUFx12f_ASAP7_75t_L`` of its
+  own beside it (``macro_tap_N``), whose input taps the net.
+- In each of up to eight rounds, on placement parasitics, a gate moves one
+  level later where setup into its macro inputs at SS keeps less than 20
+  ps, or where the slew at its clock input passes 60 ps at SS. It moves one
+  level earlier where its inputs miss hold at FF, in either mode, and setup
+  at SS would still keep at least 20 ps after one more level, taken as 20
+  ps.
+- A gate that has moved later never moves earlier again.
+
+Tapping a trunk directly was tried first. On run compact-dev1 gates three
+and four levels up drew 61 to 112 ps of slew at their clock inputs at TT,
+and with the slew bound alone (run compact-dev2) every gate stayed on level
+1 and 1,598 hold cells were left at macro inputs.
+
+The stage reports each macro pin after every round and after repair, with
+its level, latency, input setup and hold at SS and FF, hold in shift at
+FF, the slew at the gate and at the pin, and for a read pin the read-data
+slack. The hold cells left at macro inputs are counted against the frozen
+database's 1,241, and the macro clock pins are held to 60 ps of slew at TT
+by ``make compact-clock-slew``, as on the gated database. The level on which each
+gate ended and the hold cells at macro inputs are in the clock tree run
+record (``runs/compact_route.rst``).

@@ -1,8 +1,8 @@
 # COMPACT DERIVATIVE
 # The clock-gated product laid out anew on a smaller outline and the updated
 # kit, from its own synthesis on, by the released stages with the settings in
-# flow/compact_config.mk. The floorplan and the clock tree have stages of
-# their own.
+# flow/compact_config.mk. The floorplan, the clock tree and the detailed
+# route have stages of their own.
 COMPACT := build/compact
 COMPACT_NETLIST := $(COMPACT)/synth/$(DESIGN_NAME).v
 COMPACT_DEF := $(COMPACT)/$(DESIGN_NAME).placed.def
@@ -37,7 +37,7 @@ $(COMPACT)/7_detail_place.sum: flow/detail_place.tcl $(COMPACT)/6_repair.odb $(S
 $(COMPACT)/8_cts.sum: flow/compact_cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(COMPACT)/7_detail_place.odb \
   $(COMPACT)/wrappers.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
 $(COMPACT)/9_global_route.sum: flow/global_route.tcl flow/macro_pins.tcl $(COMPACT)/8_cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
-$(COMPACT)/10_detail_route.sum: flow/detail_route.tcl $(COMPACT)/9_global_route.odb $(SDC_FILE)
+$(COMPACT)/10_detail_route.sum: flow/compact_detail_route.tcl flow/detail_route.tcl $(COMPACT)/9_global_route.odb $(SDC_FILE)
 $(COMPACT)/11_finish.sum: flow/finish.tcl $(COMPACT)/10_detail_route.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 $(COMPACT)/9_global_route.odb $(COMPACT)/10_detail_route.odb $(COMPACT)/11_finish.odb: private override NUM_CORES = $(ROUTE_THREADS)
@@ -106,3 +106,121 @@ compact-place-preview: $(COMPACT)/place_preview.log
 $(COMPACT)/place_preview.log: flow/compact_place_preview.tcl flow/macro_pins.tcl $(COMPACT)/7_detail_place.odb $(SDC_FILE)
 	FLOW_BUILD_DIR=$(COMPACT) $(ROUTER) flow/compact_place_preview.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@mv $@.new $@
+
+# CHECKS
+# The placed layout against its outline, floorplan and scan targets, and
+# its pins against the released order.
+COMPACT_CONFIG := flow/config.mk flow/compact_config.mk
+COMPACT_LIMITS := signoff/$(DESIGN_NAME)_compact.limits.toml
+COMPACT_OUTLINE_TARGETS := --min-utilization 65 --aspect-range 1.8 2.2
+
+.PHONY: compact-checks compact-check-cases compact-final-checks compact-pin-order compact-scan-shift \
+  compact-bench-layout compact-reset-check compact-banned-check compact-clock-slew compact-clock-slew-fails
+
+compact-checks: $(COMPACT_DEF) $(COMPACT)/1_floorplan.def $(COMPACT)/scan_chains.txt $(COMPACT)/wrappers.txt $(FLOW)/1_floorplan.def
+	python3 scripts/check_cell_count.py $(COMPACT_DEF) --lef $(FLOW_LEFS) --limits $(COMPACT_LIMITS)
+	python3 scripts/check_slvt_share.py $(COMPACT_DEF) --lef $(FLOW_LEFS)
+	python3 scripts/check_outline.py $(COMPACT)/1_floorplan.def --lef $(FLOW_LEFS) $(COMPACT_OUTLINE_TARGETS) \
+	  --die $(COMPACT_DIE_SIZE)
+	python3 scripts/check_floorplan.py $(COMPACT_DEF) --lef $(FLOW_LEFS) --config $(COMPACT_CONFIG) \
+	  --chains $(COMPACT)/scan_chains.txt --wrappers $(COMPACT)/wrappers.txt $(COMPACT_OUTLINE_TARGETS) \
+	  --max-utilization $(COMPACT_MAX_PLACED_UTILIZATION) --receive-west-of-replay
+	python3 scripts/pin_order.py check $(COMPACT)/1_floorplan.def --reference $(FLOW)/1_floorplan.def
+
+# The last receive buffer moved over the replay banks must fail the
+# macro item of the floorplan check.
+COMPACT_MOVED_MACRO := u_rx_path.g_buffer\\[1\\].u_buffer.g_bank\\[3\\].u_sram.u_macro
+
+compact-check-cases: $(COMPACT_DEF) $(COMPACT)/scan_chains.txt $(COMPACT)/wrappers.txt
+	@mkdir -p $(COMPACT)/cases
+	awk -v macro='$(COMPACT_MOVED_MACRO)' '$$2 == macro && $$3 == "fakeregfile_128x64" { $$7 = 150000; moved++ } { print } \
+	  END { if (moved != 1) exit 1 }' $(COMPACT_DEF) > $(COMPACT)/cases/receive_moved.def
+	python3 scripts/check_floorplan.py $(COMPACT)/cases/receive_moved.def --lef $(FLOW_LEFS) --config $(COMPACT_CONFIG) \
+	  --chains $(COMPACT)/scan_chains.txt --wrappers $(COMPACT)/wrappers.txt $(COMPACT_OUTLINE_TARGETS) \
+	  --max-utilization $(COMPACT_MAX_PLACED_UTILIZATION) --receive-west-of-replay > $(COMPACT)/cases/receive_moved.txt; \
+	status=$$?; grep -E '^(FAIL|  )' $(COMPACT)/cases/receive_moved.txt; \
+	[ $$status -ne 0 ] && grep -q 'a receive buffer away from the north edge west of the replay banks' $(COMPACT)/cases/receive_moved.txt
+	@$(call expect_failure,python3 scripts/pin_order.py check $(CASES)/compact_pin_order/swapped.def \
+	  --reference $(CASES)/compact_pin_order/reference.def)
+	python3 scripts/pin_order.py check $(CASES)/compact_pin_order/moved.def --reference $(CASES)/compact_pin_order/reference.def
+	@$(call expect_failure,python3 scripts/check_outline.py $(CASES)/flow_outline_compact/floorplan_utilization.def \
+	  --lef $(FLOW_LEFS) $(COMPACT_OUTLINE_TARGETS))
+	@$(call expect_failure,python3 scripts/check_outline.py $(CASES)/flow_outline_compact/floorplan_aspect.def \
+	  --lef $(FLOW_LEFS) $(COMPACT_OUTLINE_TARGETS))
+	@for config in utilization aspect; do \
+	  $(call expect_failure,python3 scripts/check_floorplan.py $(CASES)/flow_outline_compact/placed.def --lef $(FLOW_LEFS) \
+	    --config $(CASES)/flow_outline_compact/config_$$config.mk --chains $(CASES)/flow_outline_compact/scan_chains.txt \
+	    --wrappers $(CASES)/flow_outline_compact/wrappers.txt $(COMPACT_OUTLINE_TARGETS) --max-utilization 78); \
+	done
+	@echo "compact-check-cases: the pin order, outline and floorplan checks failed on their bad inputs"
+
+# The routed layout: counts, outline, pins, banned cells, scan shift, macro
+# clock slew, the locked testbench on its netlist with the containment check
+# bound in, and the four-state reset check of the patched RTL.
+compact-final-checks: $(COMPACT_FINAL_DEF) compact-pin-order compact-banned-check
+	python3 scripts/check_cell_count.py $(COMPACT_FINAL_DEF) --lef $(FLOW_LEFS) --limits $(COMPACT_LIMITS)
+	python3 scripts/check_slvt_share.py $(COMPACT_FINAL_DEF) --lef $(FLOW_LEFS)
+	python3 scripts/check_outline.py $(COMPACT_FINAL_DEF) --lef $(FLOW_LEFS) --final --die $(COMPACT_DIE_SIZE) \
+	  --aspect-range 1.8 2.2
+	python3 scripts/cell_classes.py $(COMPACT_FINAL_DEF) --lef $(FLOW_LEFS)
+
+compact-pin-order: $(COMPACT_FINAL_DEF) $(FLOW_FINAL_DEF)
+	python3 scripts/pin_order.py check $(COMPACT_FINAL_DEF) --reference $(FLOW_FINAL_DEF)
+
+compact-banned-check: $(COMPACT_LAYOUT_NETLIST) $(COMPACT_FINAL_DEF)
+	$(MAKE) --no-print-directory banned-check BANNED_NETLISTS="$^" BANNED=$(COMPACT)/banned
+
+compact-scan-shift: $(COMPACT_LAYOUT_NETLIST) $(COMPACT)/scan_chains_final.txt
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(COMPACT_LAYOUT_NETLIST) SCAN_CHAINS=$(COMPACT)/scan_chains_final.txt \
+	  SCAN_DIR=build/scan-compact GATE_SIM_ARGS="$(GATE_SIM_ARGS) $(GATED_MODELS)"
+
+compact-bench-layout: $(COMPACT_LAYOUT_NETLIST)
+	$(MAKE) --no-print-directory gated-bench-netlist GATED_NETLIST=$(COMPACT_LAYOUT_NETLIST) GATED_NETLIST_DIR=$(COMPACT)/bench-layout
+
+compact-reset-check: $(GATED_DESIGN)
+	$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(COMPACT)/reset_check \
+	  CHECK_RTL="$$(echo $(GATED_RTL)/*.sv $(GATED_RTL)/models/*.sv $(GATED_MODELS))"
+
+# MACRO CLOCK SLEW
+# As on the gated database: macro clock pins and gate clock inputs at TT in
+# both modes against 60 ps, and a 40 ps limit that the layout must fail.
+compact-clock-slew: $(COMPACT)/11_finish.odb $(COMPACT)/$(DESIGN_NAME).spef flow/gate_slew.tcl
+	GATE_CORNER=typical GATE_SLEW_LIMIT=$(GATE_SLEW_LIMIT) GATE_SLEW_ODB=$(COMPACT)/11_finish.odb \
+	  GATE_SLEW_SPEF=$(COMPACT)/$(DESIGN_NAME).spef \
+	  $(ROUTER) flow/gate_slew.tcl > $(COMPACT)/clock_slew.log 2>&1; status=$$?; \
+	  grep -h '^SLEW' $(COMPACT)/clock_slew.log; \
+	  [ $$status -eq 0 ] && grep -q '^SLEW typical: .* 0 over$$' $(COMPACT)/clock_slew.log
+
+compact-clock-slew-fails: $(COMPACT)/11_finish.odb $(COMPACT)/$(DESIGN_NAME).spef flow/gate_slew.tcl
+	@$(call expect_failure,$(MAKE) --no-print-directory compact-clock-slew GATE_SLEW_LIMIT=40)
+	@grep -q '^SLEW typical: .* [1-9][0-9]* over$$' $(COMPACT)/clock_slew.log
+	@echo "compact-clock-slew-fails: the layout failed a 40 ps limit, as it must"
+
+# SIGN-OFF
+# After the gated database's, since one sign-off runs at a time.
+SIGNOFF_COMPACT_CONFIG := signoff/$(DESIGN_NAME)_compact.toml
+
+.PHONY: signoff-compact compact-early
+
+signoff-compact: signoff-gated compact-route compact-checks compact-final-checks compact-clock-slew compact-clock-slew-fails \
+  compact-scan-shift compact-bench-layout compact-reset-check $(COMPACT_NETLIST)
+	signoff run $(SIGNOFF_COMPACT_CONFIG) --out build/signoff-compact $(SIGNOFF_ARGS)
+
+compact-early: $(COMPACT_DEF)
+	signoff run $(SIGNOFF_COMPACT_CONFIG) --early $(COMPACT_DEF) --out build/signoff-compact-early
+
+# HAND-OFF VIEWS
+.PHONY: compact-views compact-doc-pictures
+
+$(eval $(call view_rules,$(COMPACT),$(COMPACT)/11_finish.odb,$(KIT_UPDATE)/rcx_patterns.rules,$(COMPACT)/scan_chains_final.txt,compact-views,compact-model-check))
+
+handoff: compact-model-check
+
+# The documents' pictures of the compact layout.
+compact-doc-pictures: $(COMPACT_DEF) $(COMPACT_FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(COMPACT_DEF) PICTURE_FILE=doc/images/compact_placed.png PICTURE_RESOLUTION=0.16 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(COMPACT)/doc_pictures.log 2>&1 \
+	  || { tail -5 $(COMPACT)/doc_pictures.log; exit 1; }
+	PICTURE_DEF=$(COMPACT_FINAL_DEF) PICTURE_FILE=doc/images/compact_routed.png PICTURE_RESOLUTION=0.16 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl >> $(COMPACT)/doc_pictures.log 2>&1 \
+	  || { tail -5 $(COMPACT)/doc_pictures.log; exit 1; }

@@ -30,11 +30,25 @@ $(COMPACT_STAGES): private export PLACE_DENSITY = 0.68
 # Each macro clock pin keeps its own gate, sized to ICGx5 and placed at the
 # row end nearest the pin. Its latency is set by the tree net it taps: the
 # input of the nearest leaf buffer to start with (level 1, level 0 being
-# that buffer's output), then moved a stage at a time within the window.
-# The early edge keeps 20 ps of setup into the macro inputs at SS. A stage
-# is taken as about 20 ps at SS.
+# that buffer's output), then the nets further up its path to the root, each
+# through a BUFx12f beside the gate, a level at a time within the window.
+# The early edge keeps 20 ps of setup into the macro inputs at SS. A level
+# is taken as about 20 ps at SS. The gate's clock input is held to the
+# tree's own 60 ps at SS.
 $(COMPACT_STAGES): private export GATE_CELL = ICGx5_ASAP7_75t_L
 $(COMPACT_STAGES): private export GATE_TAP_LEVEL = 1
-$(COMPACT_STAGES): private export GATE_TAP_ROUNDS = 3
+$(COMPACT_STAGES): private export GATE_TAP_ROUNDS = 8
 $(COMPACT_STAGES): private export GATE_SETUP_KEEP = 20
 $(COMPACT_STAGES): private export GATE_STAGE_PS = 20
+$(COMPACT_STAGES): private export GATE_CLOCK_SLEW = 60
+
+# DETAILED ROUTE
+# Violations left at the macro pins once the pin column blockages are gone
+# are routed again, at most three times.
+$(COMPACT_STAGES): private export DRT_REPAIR_ROUNDS = 3
+
+# CHECKS
+# The outline that 65% gives the synthesized netlist, and the placed
+# utilization (macros counted) that the repaired placement may reach.
+COMPACT_DIE_SIZE = 173.232 88.560
+COMPACT_MAX_PLACED_UTILIZATION = 78

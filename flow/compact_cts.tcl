@@ -86,11 +86,15 @@ foreach clock [all_clocks] {
 
 # MACRO CLOCK TAPS
 # A gate on the net of the leaf buffer nearest to it would put its pin one
-# gate delay after the registers. Each gate instead taps a net higher up the
-# tree, the input of that leaf buffer to start with. Each pin then moves one
-# stage at a time: later where the setup into its inputs at SS keeps less
-# than GATE_SETUP_KEEP, earlier where its inputs miss hold at FF and the
-# setup would keep enough after one more stage.
+# gate delay after the registers. Each gate instead taps the input of that
+# leaf buffer (level 1). Higher levels are the nets further up that
+# buffer's path to the root, which run far from the gate, so from level 2
+# on the gate is driven by a buffer of its own beside it (CTS_MACRO_BUFFER)
+# whose input taps the net. A gate moves a level earlier where its inputs
+# miss hold at FF and the setup at SS would keep GATE_SETUP_KEEP after one
+# more stage, and a level later where the setup keeps less or the slew at
+# its clock input passes GATE_CLOCK_SLEW. A gate moved later never moves
+# earlier again, and a buffer left without a level of its own is removed.
 lassign [clock_nets [get_clocks core_clk]] trunks leaves gated
 set leaf_buffers {}
 foreach net $leaves {
@@ -162,7 +166,7 @@ proc read_slack {macro scene} {
   return $worst
 }
 
-proc macro_figures {macro pin} {
+proc macro_figures {gate macro pin} {
   set inputs [gate_inputs $macro $pin]
   set clock_pin [get_pins [$macro getName]/$pin]
   return [dict create \
@@ -170,19 +174,20 @@ proc macro_figures {macro pin} {
     setup_slow [worst_slack $inputs max slow] setup_fast [worst_slack $inputs max fast] \
     hold_slow [worst_slack $inputs min slow] hold_fast [worst_slack $inputs min fast] \
     shift_hold_fast [worst_slack $inputs min shift_fast] \
-    slew [get_property $clock_pin slew_max]]
+    slew [get_property $clock_pin slew_max] \
+    gate_slew [get_property [get_pins [$gate getName]/CLK] slew_max]]
 }
 
 proc report_macro_clocks {stage} {
   foreach entry $::gates {
     lassign $entry gate macro pin
-    set figures [macro_figures $macro $pin]
-    set line [format "GATES %s %-50s %s level %d latency SS %6.1f FF %6.1f ps, inputs setup SS %6.1f FF %6.1f, hold SS %6.1f FF %6.1f shift FF %6.1f ps, slew %5.1f ps" \
+    set figures [macro_figures $gate $macro $pin]
+    set line [format "GATES %s %-50s %s level %d latency SS %6.1f FF %6.1f ps, inputs setup SS %6.1f FF %6.1f, hold SS %6.1f FF %6.1f shift FF %6.1f ps, slew SS gate %5.1f pin %5.1f ps" \
       $stage [$macro getName] $pin [dict get $::tap_level [$gate getName]] \
       [dict get $figures latency_slow] [dict get $figures latency_fast] \
       [dict get $figures setup_slow] [dict get $figures setup_fast] \
       [dict get $figures hold_slow] [dict get $figures hold_fast] [dict get $figures shift_hold_fast] \
-      [dict get $figures slew]]
+      [dict get $figures gate_slew] [dict get $figures slew]]
     if {$pin eq "rclk"} {
       append line [format ", read data SS %6.1f FF %6.1f ps" [read_slack $macro slow] [read_slack $macro fast]]
     }
@@ -190,41 +195,97 @@ proc report_macro_clocks {stage} {
   }
 }
 
+proc tap_buffer_remove {gate} {
+  set buffer [dict get $::tap_buffer [$gate getName]]
+  if {$buffer eq {}} {
+    return
+  }
+  set net [[$buffer findITerm Y] getNet]
+  [$gate findITerm CLK] disconnect
+  foreach pin {A Y} {
+    [$buffer findITerm $pin] disconnect
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  dict set ::tap_buffer [$gate getName] {}
+}
+
 proc tap_gate {gate level} {
   set chain [dict get $::tap_chain [$gate getName]]
   set level [expr {min($level, [llength $chain] - 1)}]
   set clock_pin [$gate findITerm CLK]
-  if {[$clock_pin getNet] ne "NULL"} {
-    $clock_pin disconnect
+  if {$level <= 1} {
+    tap_buffer_remove $gate
+    if {[$clock_pin getNet] ne "NULL"} {
+      $clock_pin disconnect
+    }
+    $clock_pin connect [lindex $chain $level]
+  } else {
+    set buffer [dict get $::tap_buffer [$gate getName]]
+    if {$buffer eq {}} {
+      set name "macro_tap_[dict get $::gate_index [$gate getName]]"
+      set buffer [odb::dbInst_create [ord::get_db_block] $::tap_master $name]
+      lassign [$gate getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create [ord::get_db_block] "${name}_clock"]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      if {[$clock_pin getNet] ne "NULL"} {
+        $clock_pin disconnect
+      }
+      $clock_pin connect $net
+      dict set ::tap_buffer [$gate getName] $buffer
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [lindex $chain $level]
   }
-  $clock_pin connect [lindex $chain $level]
   dict set ::tap_level [$gate getName] $level
+}
+
+set tap_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set tap_buffer [dict create]
+set gate_index [dict create]
+set index 0
+foreach entry $gates {
+  dict set tap_buffer [[lindex $entry 0] getName] {}
+  dict set gate_index [[lindex $entry 0] getName] [incr index]
 }
 
 set tap_chain [dict create]
 set tap_level [dict create]
+set tap_ceiling [dict create]
 foreach entry $gates {
   set gate [lindex $entry 0]
   dict set tap_chain [$gate getName] [gate_tap_chain $gate]
+  dict set tap_ceiling [$gate getName] [expr {[llength [dict get $tap_chain [$gate getName]]] - 1}]
   tap_gate $gate $::env(GATE_TAP_LEVEL)
 }
 
 read_tree_constraints
 read_shift_mode
+estimate_parasitics -placement
+
+puts "GATES levels on the path to the root: [lsort -integer [lmap chain [dict values $tap_chain] {expr {[llength $chain] - 1}}]]"
+
 for {set round 1} {$round <= $::env(GATE_TAP_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   report_macro_clocks tap$round
   set moves {}
   foreach entry $gates {
     lassign $entry gate macro pin
-    set figures [macro_figures $macro $pin]
+    set figures [macro_figures $gate $macro $pin]
     set level [dict get $tap_level [$gate getName]]
     set setup [dict get $figures setup_slow]
     set hold [expr {min([dict get $figures hold_fast], [dict get $figures shift_hold_fast])}]
-    if {$setup < $::env(GATE_SETUP_KEEP) && $level > 0} {
+    set ceiling [dict get $tap_ceiling [$gate getName]]
+    if {($setup < $::env(GATE_SETUP_KEEP) || [dict get $figures gate_slew] > $::env(GATE_CLOCK_SLEW)) && $level > 0} {
       lappend moves [list $gate [expr {$level - 1}]]
-    } elseif {$hold < 0 && $setup - $::env(GATE_STAGE_PS) >= $::env(GATE_SETUP_KEEP)
-              && $level + 1 < [llength [dict get $tap_chain [$gate getName]]]} {
+      dict set tap_ceiling [$gate getName] [expr {$level - 1}]
+    } elseif {$hold < 0 && $setup - $::env(GATE_STAGE_PS) >= $::env(GATE_SETUP_KEEP) && $level + 1 <= $ceiling} {
       lappend moves [list $gate [expr {$level + 1}]]
     }
   }
@@ -258,6 +319,44 @@ check_placement
 estimate_parasitics -placement
 report_clock_tree tree
 report_corner_slack tree
+
+# SCAN-OUT PATHS
+# The scan order reconnects the input of each chain's buffer path to
+# scan_out. Where repair has put a buffer on that path that also drives
+# logic, the path is joined to that buffer's input instead, so that the
+# logic stays on the flop it reads.
+source [file join [file dirname [info script]] scan_common.tcl]
+set bypassed 0
+for {set index 0} {$index < $::env(SCAN_CHAIN_PORTS)} {incr index} {
+  set net [port_net "scan_out\[$index\]"]
+  set pin {}
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      error "scan_out\[$index\] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set shared 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $pin} {
+        set shared 1
+      }
+    }
+    if {$pin ne {} && $shared} {
+      set net [[$inst findITerm A] getNet]
+      $pin disconnect
+      $pin connect $net
+      incr bypassed
+      continue
+    }
+    set pin [$inst findITerm A]
+    set net [$pin getNet]
+  }
+}
+puts "SCAN $bypassed scan-out paths taken off buffers that also drive logic"
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement

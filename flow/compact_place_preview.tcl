@@ -73,6 +73,54 @@ foreach pattern {isp_* cam_* phy_rx_* phy_tx_*} {
   puts [format "PREVIEW pins %-8s from %7.2f to %7.2f um (%.1f um)" $pattern $low $high [expr {$high - $low}]]
 }
 
+# EAST-HALF DENSITY
+# Placed cell area over row area in the east half and under the replay
+# block, whose lower tier is the lowest macro east of the middle.
+set die [$block getDieArea]
+set middle [um [expr {([$die xMin] + [$die xMax]) / 2}]]
+set replay_bottom {}
+set replay_left {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_tx_path.* [$inst getName]]} {
+    set box [$inst getBBox]
+    if {$replay_bottom eq {} || [um [$box yMin]] < $replay_bottom} { set replay_bottom [um [$box yMin]] }
+    if {$replay_left eq {} || [um [$box xMin]] < $replay_left} { set replay_left [um [$box xMin]] }
+  }
+}
+proc region_density {label left bottom right top} {
+  set cells 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  set rows 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set x0 [expr {max($left, [um [$box xMin]])}]
+    set x1 [expr {min($right, [um [$box xMax]])}]
+    set y0 [expr {max($bottom, [um [$box yMin]])}]
+    set y1 [expr {min($top, [um [$box yMax]])}]
+    if {$x1 > $x0 && $y1 > $y0} {
+      set rows [expr {$rows + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+  }
+  puts [format "PREVIEW density %-22s cells %7.1f um2 on rows of %7.1f um2, %5.1f %%" $label $cells $rows \
+    [expr {$rows > 0 ? 100.0 * $cells / $rows : 0.0}]]
+}
+set core [$block getCoreArea]
+region_density "west half" [um [$core xMin]] [um [$core yMin]] $middle [um [$core yMax]]
+region_density "east half" $middle [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]
+region_density "under the replay block" $replay_left [um [$core yMin]] [um [$core xMax]] $replay_bottom
+region_density "whole core" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]
+
 # TRIAL ROUTE
 source [file join [file dirname [info script]] macro_pins.tcl]
 global_route -congestion_report_file [stage_file preview_congestion.rpt] -allow_congestion -verbose

@@ -16,7 +16,7 @@ from layout_files import LayoutError, cell_kind, core_box, read_def, read_lef
 # prefix. Clock gates come from the RTL and count as logic.
 NAMED_ROLES = (
     ("hold", r"hold\d+"),
-    ("clock", r"clkbuf_\w+|macro_clock_\d+|clone_\d+_macro_clock_\d+|(core|phy|ring)_clk_root|macro_gate_\w+"),
+    ("clock", r"clkbuf_\w+|macro_clock_\d+|clone_\d+_macro_clock_\d+|(core|phy|ring)_clk_root|macro_gate_\w+|macro_tap_\d+"),
     ("port", r"input\d+|output\d+|scan_out(_\d+|\[\d+\])_driver"),
     ("scan_enable", r"scan_en_tree_\d+_\d+_buffer"),
     ("repair", r"rebuffer\d+|load_slew\d+|max_cap\d+|max_length\d+|split\d+|wire\d+|remap\d+|clone_\d+_\S+"),
