@@ -280,9 +280,10 @@ argument.
        each gate taps. Hold cells at macro inputs are counted and held at
        or below 1,241, with their cause stated.
      - timing preview after the clock tree, at SS and FF in both modes (the
-       ``GATES`` lines of ``build/compact/8_cts.log``); hold cells at macro
-       inputs in the area table of the clock tree and routing record
-       (``runs/compact_route.rst``)
+       ``GATES`` lines of ``build/compact/8_cts.log``, run compact-dev4):
+       every macro clock pin meets input hold at FF unpadded and keeps 97
+       ps or more of input setup at SS; 663 hold cells at macro inputs
+       against 1,241, with their cause, in ``runs/compact_route.rst``
 
 The timing preview measured 28.1 to 43.6 ps of hold at the macro inputs at
 FF on the kit-update ECO database, not single picoseconds, because the
