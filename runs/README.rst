@@ -199,3 +199,63 @@ commit that it was made from and its record.
      - 0 router, 0 deck markers outside the stock rules
      - 32,100, 34,348 and 34,360 cells; frozen and ECO DEFs equal to release 1.0's
      - `Release 1.1 <release_1_1.rst>`_
+   * - compact-dev2 and compact-b
+     - uncommitted states after dd4733b, main build folder
+     - detailed placement and trial global route of both receive-bank arrangements
+     - +73.7 one row, +87.1 two tiers (placed, ideal clocks)
+     - 0
+     - not timed
+     - 0 (trial global route, 18.17% and 18.25% used)
+     - --
+     - 29,418 and 29,496 cells; 68.0% and 69.6% of the rows
+     - `Compact floorplan <compact_floorplan.rst>`_
+   * - compact-dev1
+     - uncommitted state after dd4733b, main build folder
+     - compact derivative to GDS, whole sign-off
+     - +60.8 (sign-off, SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 6 router markers (M5 end of line at macro pins)
+     - 33,520 cells; equivalence failed (scan-out path), gate simulation failed
+     - `Compact clock tree and routing <compact_route.rst>`_
+   * - compact-dev2
+     - uncommitted state after dd4733b, main build folder
+     - compact derivative to GDS, whole sign-off
+     - +66.0 (sign-off, SS)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 router, 0 deck markers; 2 hold buffers over the slew limit
+     - 33,470 cells; 1,598 hold cells at macro inputs; 91.4 mW
+     - `Compact clock tree and routing <compact_route.rst>`_
+   * - compact-dev3
+     - uncommitted state before a32ba5e, main build folder
+     - compact derivative to GDS, whole sign-off
+     - +62.1 (sign-off, SS)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 1 router marker and 2 deck markers (M5 at one pin pair)
+     - 32,619 cells; 663 hold cells at macro inputs; 91.7 mW
+     - `Compact clock tree and routing <compact_route.rst>`_
+   * - compact-dev4
+     - a32ba5e, main build folder
+     - compact derivative to GDS, whole sign-off (all but the record passed)
+     - +62.1 (sign-off, SS)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 32,619 cells, 73.8%; 15,341 um2; 91.7 mW
+     - `Compact clock tree and routing <compact_route.rst>`_
+   * - flow-1.2, eco-1.2, gated-1.2, compact-1.2, signoff-frozen-1.2, signoff-eco-1.2, signoff-gated-1.2, signoff-compact-1.2, release-1.2, handoff-1.2
+     - b869b58, clean clone (release 1.2)
+     - GDS of four databases, whole sign-off, release bars and views with their model check
+     - +39.2 frozen, +29.2 ECO, +31.6 gated, +62.1 compact (sign-off, SS)
+     - 0
+     - +7.4 frozen, +7.5 ECO and gated, +8.0 compact (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 32,100, 34,348, 34,360 and 32,619 cells; compact 15,341 um2, 91.7 mW; released DEFs unchanged
+     - `Release 1.2 <release_1_2.rst>`_

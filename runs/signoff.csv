@@ -14,6 +14,21 @@ llb_bridge,setup_slack_ns,0.039213
 llb_bridge,synth_cells,25591
 llb_bridge,timed_endpoints,40786
 llb_bridge,wire_length_um,251291
+llb_bridge_compact,bench_rx_payload_mbps,33761
+llb_bridge_compact,bench_tx_payload_mbps,34075
+llb_bridge_compact,cell_area_um2,5408.58
+llb_bridge_compact,core_area_um2,14229.1
+llb_bridge_compact,die_area_um2,15341.4
+llb_bridge_compact,excepted_endpoints,2098
+llb_bridge_compact,exceptions,55
+llb_bridge_compact,hold_slack_ns,0.007979
+llb_bridge_compact,max_delays_ns,0.909
+llb_bridge_compact,period_ns,0.909
+llb_bridge_compact,power_mw,91.6742
+llb_bridge_compact,setup_slack_ns,0.062104
+llb_bridge_compact,synth_cells,26869
+llb_bridge_compact,timed_endpoints,40858
+llb_bridge_compact,wire_length_um,244436
 llb_bridge_eco,bench_rx_payload_mbps,33761
 llb_bridge_eco,bench_tx_payload_mbps,34075
 llb_bridge_eco,cell_area_um2,5699.88
