@@ -36,7 +36,10 @@ MODEL_PASSES := link_messages link_progress replay_pipeline replay_pipeline_wide
 MODEL_FAULTS := fault_stale_restart fault_reset_flush fault_abort_credit fault_slot_reuse fault_latency
 
 .PHONY: model model-tools
-.SECONDARY:
+# Only the verifiers' own files are kept. A bare .SECONDARY makes every file
+# of the project intermediate, and make then reruns each layout stage below a
+# target that does not exist yet, such as a first hand-off view.
+.SECONDARY: $(foreach name,$(MODEL_PASSES) $(MODEL_FAULTS),$(addprefix $(MODEL_BUILD)/$(name),.m .c .bin))
 .SECONDEXPANSION:
 
 model: $(MODEL_PASSES:%=$(MODEL_BUILD)/%.pass) $(MODEL_FAULTS:%=$(MODEL_BUILD)/%.fail)

@@ -279,6 +279,31 @@ of the 21 timed groups against models-frozen's block, for example:
   flow_bare_func_slow scan_out  setup    124.09    300.78   176.69      -31.4 to 0.5 FAIL
   flow_bare_func_slow: 19 groups beyond tolerance, missing or untimed on one side only
 
+One corner a session
+--------------------
+
+Each timing view is written by a router session of its own, in which only
+that corner's Liberty is read (``define_corners`` with the one corner), and
+the shift model of a corner takes a scene of the same libraries. This has
+been so since the views were first written, so no view changed and the
+tables above stand. In the release 1.2 clean clone (commit b869b58) the
+fast session of the frozen database read the eleven FF libraries and the
+register file's view, and its timing report lists the fast scene alone. The
+first row of the ``isp_valid`` rise table of each functional model, from
+that run:
+
+====== =========================== ================
+Corner Libraries in the session    isp_valid (ps)
+====== =========================== ================
+SS     SS only                     285.21 to 532.30
+FF     FF only                     168.70 to 286.82
+====== =========================== ================
+
+A fast view that took the slow clock-to-output would read about 285 ps
+here, and its hold slack at the top would come out larger than the block's
+by the difference, which the model check refuses (limit 0.5 ps above the
+block). We did not write such a view to show it.
+
 Clock-to-output with ideal clocks
 ---------------------------------
 
