@@ -4,15 +4,6 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

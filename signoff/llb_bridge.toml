@@ -1,4 +1,4 @@
-include = ["signoff/llb_bridge.limits.toml", "signoff/llb_bridge.common.toml"]
+include = ["signoff/llb_bridge.limits.toml", "signoff/llb_bridge.common.toml", "signoff/llb_bridge.modes.toml"]
 design = "design.json"
 
 # The layout's build folder; another one is judged with -D flow=NAME.

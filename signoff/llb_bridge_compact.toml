@@ -1,4 +1,4 @@
-include = ["signoff/llb_bridge_compact.limits.toml", "signoff/llb_bridge.common.toml"]
+include = ["signoff/llb_bridge_compact.limits.toml", "signoff/llb_bridge.common.toml", "signoff/llb_bridge.modes.toml"]
 design = "build/gated/design.json"
 
 [files]
