@@ -683,6 +683,75 @@ the first word of the replayed frame entering the transmit lane FIFOs. A new
 frame that starts on the transmit path before the replay is accepted delays
 it by that frame's length.
 
+Speed grade
+~~~~~~~~~~~
+
+The speed grade (``llb_bridge_fast``) runs ``core_clk`` at 0.800 ns
+(1.25 GHz). The other clocks, the ports and every rule and bound of this
+document are those of the product, except for the idle pacing below.
+
+A filler row every four core cycles takes 3.636 ns at 0.909 ns, slower than
+the 3.430 ns lane row, but 3.200 ns at 0.800 ns, which would fill the
+transmit lane FIFOs and hold a replayed frame behind filler. The speed grade
+therefore also holds a filler row back while any transmit lane FIFO has five
+or more words that its read side has not yet been seen to take. We chose this
+over a longer idle count because it leaves the product's behaviour at
+0.909 ns unchanged, where the lane FIFOs stay nearly empty while idle and the
+hold never acts. A filler every five cycles would give 4.0 ns and 4.5 ns a
+row and lengthen the quiet period by a quarter at 0.909 ns. With that count
+the locked testbench failed its skew run at 0.909 ns on the watchdog (link
+up 10.9 us after power-on) and its replay run at 0.800 ns.
+
+Rows are counted as in the product, as rows issued. A row leaves the lanes
+after every row issued before it, and the PHY side adds only its own filler
+rows, so between two issued rows the lanes never carry fewer rows than were
+issued. Every lower bound counted in issued rows therefore holds on the
+lanes at both periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, link idle
+     - 0.909 ns
+     - 0.800 ns
+   * - issued filler rows
+     - one every 3.636 ns
+     - one every 3.430 ns, held at the lane rate
+   * - words in each transmit lane FIFO
+     - under 5, so the hold never acts
+     - at most 5 from filler rows, by the hold
+   * - quiet period after a core reset (2,304 issued rows)
+     - 8.38 us, about 2,440 lane rows
+     - 7.90 us, 2,304 lane rows and a few PHY filler rows
+   * - quiet period beyond the partner's 2,048-row loss of lock
+     - about 390 rows
+     - 256 rows
+   * - marker spacing in UP (1,024 issued rows), on the lanes
+     - about 1,086 rows
+     - about 1,024 rows
+   * - keepalive control word (992 issued rows), on the lanes
+     - about 1,052 rows
+     - about 992 rows
+   * - acknowledgement to replay, into the lane FIFOs
+     - 9 cycles (limit 11)
+     - 9 cycles (limit 11)
+   * - acknowledgement to replay, onto the lanes
+     - 24 cycles
+     - 27 cycles
+
+The latency figures come from the latency test on the speed grade's RTL
+(``make latency-fast``). A longest frame that delays a due marker adds up to
+18 rows to the marker spacing at either period, which leaves more than 900
+rows below the partner's loss of lock.
+
+At 0.800 ns the 1,024 issued rows after an INIT answer in UP take at least
+1,024 lane rows (3.51 us), not 4,096 core cycles (3.28 us), because no idle
+row is issued faster than the lanes take it. An INIT word that a partner
+sends within that time after our last answer gets no answer, as in the
+product. A replayed frame enters the lane FIFOs within the 11-cycle bound.
+Its first word reaches the lanes 27 cycles (21.6 ns) after the control word
+at 0.800 ns, against 24 cycles (21.8 ns) at 0.909 ns.
+
 Register ring
 -------------
 

@@ -475,3 +475,30 @@ credits" of the interface specification:
 - A slot freed by an acknowledgement while its frame is being sent is not
   written until that frame's last row has been read.
 - The decisions listed above, stated as rules.
+
+Filler pacing of the speed grade
+--------------------------------
+
+The speed grade holds idle filler rows back while a transmit lane FIFO has a
+backlog (Penarth-LLB interface, section Speed grade). Neither model holds the
+pacing, so neither is rerun for it:
+
+- The message model has no rows, markers or row counts. A channel keeps
+  order and delivers, loses or corrupts words, and the quiet period is a core
+  reset that also takes lock from the partner and empties both channels. The
+  rows issued after a core reset still number 2,304 and the lanes still
+  carry at least that many, so the partner's loss of lock, on which that
+  abstraction rests, still comes inside the quiet period.
+- The replay path model ends when the first replayed row is written into
+  the lane FIFOs and leaves out lane FIFO backpressure. The hold acts only on
+  filler rows and keeps three FIFO entries free of them, so that row is written
+  without a stall and the path stays at 9 cycles. The latency test on the
+  speed grade's RTL measures 9 cycles at 0.800 ns and at 0.909 ns.
+
+The reference model used by the testbench holds the row constants (quiet
+period, marker and control spacing) but no relation between rows and core
+cycles. The only pacing assumption is in the testbench's restart run, which
+waits 4 core cycles for each of the 1,024 rows of the INIT answer spacing.
+At 0.800 ns no idle row is issued faster than the lanes take it, so that
+wait is too short and the run fails there, as it does with the product's
+pacing. It is listed in the testbench's open items.

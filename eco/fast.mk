@@ -1,0 +1,45 @@
+# SPEED GRADE
+# The speed grade's RTL is the clock-gated copy with the filler pacing patch
+# applied after the clock-gating patch, under build/fast/rtl with a design
+# file of its own. The frozen RTL and the gated copy stay as they are.
+FAST := build/fast
+FAST_RTL := $(FAST)/rtl
+FAST_PATCH := eco/filler_pacing.patch
+FAST_DESIGN := $(FAST)/design.json
+
+.PHONY: fast-rtl
+
+fast-rtl: $(FAST_DESIGN)
+
+$(FAST_RTL)/.patched: $(GATED_PATCH) $(FAST_PATCH) $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
+	rm -rf $(FAST_RTL) && mkdir -p $(FAST)
+	cp -r rtl $(FAST_RTL)
+	patch -d $(FAST) -p1 --no-backup-if-mismatch --forward --quiet < $(GATED_PATCH)
+	patch -d $(FAST) -p1 --no-backup-if-mismatch --forward --quiet < $(FAST_PATCH)
+	@touch $@
+
+# The design file carries the speed grade's core period and constraints, so
+# that the sign-off runs the bench at 0.800 ns.
+FAST_PERIOD := 0.800
+FAST_DESIGN_SDC := constraints/fast/func.sdc
+
+$(FAST_DESIGN): design.json scripts/gated_design.py $(FAST_RTL)/.patched $(GATED_MODELS) $(FAST_DESIGN_SDC)
+	python3 scripts/gated_design.py design.json --rtl $(FAST_RTL) --bench $(GATED_MODELS) \
+	  --period core_clk $(FAST_PERIOD) --sdc $(FAST_DESIGN_SDC) -o $@
+
+# BENCH OF THE SPEED GRADE
+# Every run of the locked testbench at the speed grade's core period and at
+# the product's, each in its own folder, with the configuration check and
+# the containment check bound in.
+FAST_BENCH_DIR := $(FAST)/bench
+FAST_BENCH_PERIODS := $(FAST_PERIOD) 0.909
+
+.PHONY: fast-bench
+
+fast-bench: $(FAST_DESIGN)
+	@status=0; for period in $(FAST_BENCH_PERIODS); do \
+	  echo "core period $$period ns"; \
+	  $(MAKE) --no-print-directory bench-all BENCH_DIR=$(FAST_BENCH_DIR)/$$period BENCH_JOBS=$(THREADS) BENCH_PERIOD=$$period \
+	    BENCH_RTL="$$(echo $(FAST_RTL)/*.sv $(FAST_RTL)/models/*.sv)" BENCH_CHECKS="$(GATED_BENCH_CHECKS)" || status=1; \
+	  grep -h '^FIGURE' $(FAST_BENCH_DIR)/$$period/logs/workload.log; \
+	done; exit $$status
