@@ -22,9 +22,13 @@ bench-poppy:
 # the deskew output and the transmit lane FIFO writes.
 CHECK_TB        := $(filter-out tb/llb_tb.sv,$(shell cat tb/bench.f))
 LATENCY_DIR     := build/latency
-LATENCY_SOURCES := $(CHECK_RTL) $(CHECK_TB) tests/latency/llb_latency_tb.sv
-LATENCY_RUN      = $(CHECK_SIM) --timescale 1ns/1ps $(LATENCY_SOURCES) --top llb_latency_tb \
-                   --seed $(CHECK_SEED) +seed=$(CHECK_SEED)
+LATENCY_RTL     ?= $(CHECK_RTL)
+LATENCY_PERIOD  ?= 0.909
+
+# $(call latency_run,RTL,PERIOD)
+latency_run      = $(CHECK_SIM) --timescale 1ns/1ps $1 $(CHECK_TB) tests/latency/llb_latency_tb.sv --top llb_latency_tb \
+                   --seed $(CHECK_SEED) +seed=$(CHECK_SEED) +period_ns=$2
+LATENCY_RUN      = $(call latency_run,$(LATENCY_RTL),$(LATENCY_PERIOD))
 
 latency:
 	@mkdir -p $(LATENCY_DIR)
@@ -40,6 +44,52 @@ latency-fails:
 	grep -q '^LATENCY FAIL$$' $(LATENCY_DIR)/latency-limit8.log \
 	  && grep -q 'over the limit of 8$$' $(LATENCY_DIR)/latency-limit8.log \
 	  && echo "latency-fails: the test failed on the limit of 8 cycles, as it must"
+
+# PATCHED COPIES
+# The RTL of a design file, with the models in the folder beside it.
+latency_design_rtl = python3 -c 'import glob, json, os, sys; files = json.load(open(sys.argv[1]))["files"]; \
+                       print(" ".join(files + sorted(glob.glob(os.path.join(os.path.dirname(files[0]), "models", "*.sv")))))' $1
+
+# $(call latency_check,RTL,PERIOD,LOG) runs the test at the limit of 11 cycles.
+latency_check = $(call latency_run,$1,$2) > $3 2>&1; \
+                status=$$?; echo "core period $2 ns: $$(grep -E '^FIGURE|^LATENCY' $3 | tr '\n' ' ')"; \
+                grep -E ' ERROR |worst ' $3; grep -q '^LATENCY' $3 || tail -n 5 $3; \
+                test $$status -eq 0 && grep -q '^LATENCY PASS$$' $3
+
+.PHONY: latency-gated-800 latency-pacing-fails latency-fast
+
+latency-gated-800:
+	@$(MAKE) --no-print-directory $(GATED_DESIGN)
+	@mkdir -p $(LATENCY_DIR)
+	@rtl="$$($(call latency_design_rtl,$(GATED_DESIGN)))" && \
+	$(call latency_check,$$rtl,0.800,$(LATENCY_DIR)/gated-800.log)
+
+# Idle filler fills the transmit lane FIFOs of the gated copy at 0.800 ns,
+# and the replayed header then waits one lane slot behind a filler row.
+# That copy must fail a limit of 9 cycles at 0.800 ns and meet it at 0.909 ns.
+latency-pacing-fails:
+	@$(MAKE) --no-print-directory $(GATED_DESIGN)
+	@mkdir -p $(LATENCY_DIR)
+	@rtl="$$($(call latency_design_rtl,$(GATED_DESIGN)))" && \
+	$(call latency_run,$$rtl,0.800) +limit=9 > $(LATENCY_DIR)/gated-800-limit9.log 2>&1; \
+	$(call latency_run,$$rtl,0.909) +limit=9 > $(LATENCY_DIR)/gated-909-limit9.log 2>&1; \
+	grep -E 'ERROR|^FIGURE|^LATENCY' $(LATENCY_DIR)/gated-800-limit9.log $(LATENCY_DIR)/gated-909-limit9.log; \
+	grep -q '^LATENCY FAIL$$' $(LATENCY_DIR)/gated-800-limit9.log \
+	  && grep -q 'over the limit of 9$$' $(LATENCY_DIR)/gated-800-limit9.log \
+	  && grep -q '^LATENCY PASS$$' $(LATENCY_DIR)/gated-909-limit9.log \
+	  && echo "latency-pacing-fails: the gated copy failed the limit of 9 cycles at 0.800 ns and met it at 0.909 ns, as it must"
+
+# The speed grade at both core periods. LATENCY_RTL given on the command
+# line stands in for the speed grade's design file.
+latency-fast:
+	@mkdir -p $(LATENCY_DIR)
+	@$(if $(filter command line,$(origin LATENCY_RTL)),rtl="$(LATENCY_RTL)", \
+	  test -n "$(FAST_DESIGN)" || { echo "latency-fast: FAST_DESIGN is not set"; exit 1; }; \
+	  $(MAKE) --no-print-directory $(FAST_DESIGN) && rtl="$$($(call latency_design_rtl,$(FAST_DESIGN)))") && \
+	start=$$(date +%s) && \
+	{ $(call latency_check,$$rtl,0.800,$(LATENCY_DIR)/fast-800.log); } && \
+	{ $(call latency_check,$$rtl,0.909,$(LATENCY_DIR)/fast-909.log); } && \
+	echo "latency-fast: passed at 0.800 and 0.909 ns in $$(( $$(date +%s) - start )) s"
 
 # FOUR-STATE RESET CHECK
 # The whole bridge from unknown state, with the link partner and traffic,
