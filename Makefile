@@ -23,10 +23,13 @@ include tb/bench.mk
 include model/model.mk
 include proofs/proofs.mk
 include eco/gating.mk
+include eco/fast.mk
 include tools/gated.mk
 include flow/gated.mk
 include flow/compact.mk
 include tools/compact.mk
+include flow/fast.mk
+include tools/fast.mk
 
 # CONTINUOUS INTEGRATION
 # The checks that run on every landing: the sign-off command's function
@@ -36,9 +39,10 @@ include tools/compact.mk
 # the placed design, the kit update with the banned-instance check's bad
 # input, and the clock-gated copy's bench in the four-state simulator with
 # its containment check and that check's bad input on its netlist.
-# The compact derivative's flow runs through placement with its own checks,
-# their bad inputs, and its early sign-off. The checks run in three groups
-# side by side, each in order, which share no build folder.
+# The compact derivative's flow and the speed grade's run through placement
+# with their own checks, their bad inputs, and their early sign-offs, and the
+# latency test runs on the speed grade's RTL at both periods. The checks run
+# in three groups side by side, each in order, which share no build folder.
 CI_GROUPS := ci-rtl ci-proofs ci-layout
 
 .PHONY: $(CI_GROUPS)
@@ -56,7 +60,8 @@ ci-proofs:
 
 ci-layout:
 	$(MAKE) -j1 flow-global flow-checks flow-check-cases eq-placed early kit-update banned-check-fails \
-	  gated-bench-sim gated-check-fails-netlist compact-place compact-checks compact-check-cases compact-early
+	  gated-bench-sim gated-check-fails-netlist compact-place compact-checks compact-check-cases compact-early \
+	  fast-place fast-checks fast-check-cases fast-early latency-fast latency-pacing-fails
 
 # The project's own tests of what the sign-off command does not measure, each
 # with a run on a bad input that must fail.
@@ -85,7 +90,7 @@ eq-placed: flow-global
 early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DEF) --out build/signoff-early
 
-# The whole run of the four databases, their sign-offs one after the other.
+# The whole run of the five databases, their sign-offs one after the other.
 # The frozen layout's own checks come first (cell count, SLVT share and
 # outline of the final layout, the scan shift through every chain with its
 # bad input), then its sign-off. The ECO then starts from that layout, and
@@ -98,7 +103,7 @@ SIGNOFF_ECO_CONFIG := signoff/$(DESIGN_NAME)_eco.toml
 
 .PHONY: signoff-frozen signoff-eco eco-final-checks eco-scan-shift release
 
-signoff: signoff-frozen signoff-eco signoff-gated signoff-compact
+signoff: signoff-frozen signoff-eco signoff-gated signoff-compact signoff-fast
 
 signoff-frozen: flow-route own-checks checks flow-final-checks scan-shift scan-shift-fails \
   kit-update banned-check-fails
@@ -140,18 +145,19 @@ gated-scan-shift: $(GATED_LAYOUT_NETLIST)
 gated-bench-layout: $(GATED_LAYOUT_NETLIST)
 	$(MAKE) --no-print-directory gated-bench-netlist GATED_NETLIST=$(GATED_LAYOUT_NETLIST) GATED_NETLIST_DIR=$(GATED)/bench-layout
 
-# The release bars of the four databases, after make signoff.
+# The release bars of the five databases, after make signoff.
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out build/release
 	signoff run $(SIGNOFF_ECO_CONFIG) --release --out build/release-eco
 	signoff run $(SIGNOFF_GATED_CONFIG) --release --out build/release-gated
 	signoff run $(SIGNOFF_COMPACT_CONFIG) --release --out build/release-compact
+	signoff run $(SIGNOFF_FAST_CONFIG) --release --out build/release-fast
 
 # HAND-OFF
 # GDS, abstract, timing models and parasitics at SS and FF, netlist, both
 # modes' constraints and the scan chains of each database, in the views
 # folder of its build folder.
-handoff: flow-views eco-views gated-views compact-views
+handoff: flow-views eco-views gated-views compact-views fast-views
 
 clean:
 	rm -rf build/*

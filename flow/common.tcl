@@ -154,12 +154,16 @@ proc repair_hold {} {
   if {$::env(HOLD_MARGIN_SHIFT) > $::env(HOLD_MARGIN_FUNC)} {
     error "HOLD_MARGIN_SHIFT is above HOLD_MARGIN_FUNC"
   }
+  set options {}
+  if {[info exists ::env(HOLD_TOOL_OPTIONS)]} {
+    set options $::env(HOLD_TOOL_OPTIONS)
+  }
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_FUNC)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_FUNC) {*}$options
   if {[lsearch [lmap scene [sta::scenes] {$scene name}] shift_fast] < 0} {
     read_shift_mode
   }
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_SHIFT)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_SHIFT) {*}$options
   set_dont_use $::env(HOLD_CELLS)
 }
 

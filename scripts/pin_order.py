@@ -222,12 +222,53 @@ def compare(report, order, names, reference, reference_names):
                     f"{len(order[edge])} pins, {moved} of {len(common)} shared pins out of place")
 
 
+def pin_shapes(pin):
+    """The absolute shape rectangles of one placed pin, in database units."""
+    if len(pin["placements"]) != 1:
+        return None
+    (origin_x, origin_y), orientation = pin["placements"][0]
+    transform = ORIENTATIONS[orientation]
+    shapes = []
+    for shape in pin["shapes"]:
+        points = [transform(x, y) for x, y in shape]
+        shapes.append((origin_x + min(x for x, _ in points), origin_y + min(y for _, y in points),
+                       origin_x + max(x for x, _ in points), origin_y + max(y for _, y in points)))
+    return sorted(shapes)
+
+
+def compare_positions(report, path, reference_path):
+    die, pins = read_pins(path)
+    reference_die, reference_pins = read_pins(reference_path)
+    report.item("die area", [] if die == reference_die else [f"{die} here, {reference_die} in the reference"],
+                f"{die[2] - die[0]} x {die[3] - die[1]} database units")
+
+    here = {pin["name"]: pin for pin in pins if not pin["supply"]}
+    there = {pin["name"]: pin for pin in reference_pins if not pin["supply"]}
+    problems = [f"{name} is missing" for name in sorted(set(there) - set(here))]
+    problems += [f"{name} is not in the reference" for name in sorted(set(here) - set(there))]
+    moved = 0
+    for name in sorted(set(here) & set(there)):
+        shapes = pin_shapes(here[name])
+        expected = pin_shapes(there[name])
+        if shapes is None or expected is None:
+            problems.append(f"{name} has no single placement here or in the reference")
+        elif not shapes or shapes != expected:
+            moved += 1
+            problems.append(f"{name} at {shapes}, the reference has {expected}")
+    report.item("pin positions", problems,
+                f"{len(here)} signal pins, {moved} of {len(set(here) & set(there))} shared pins away from "
+                f"their reference shapes")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     check = commands.add_parser("check", help="compare a layout's pin order with the reference")
     check.add_argument("def_file")
     check.add_argument("--reference", required=True, help="the released layout")
+    positions = commands.add_parser("positions", help="compare every pin's shapes with the reference")
+    positions.add_argument("def_file")
+    positions.add_argument("--reference", required=True, help="the layout whose slot is kept")
     write = commands.add_parser("order", help="write the reference order, one 'EDGE NAME' line a pin")
     write.add_argument("reference")
     write.add_argument("-o", "--output", required=True)
@@ -235,6 +276,14 @@ def main():
 
     report = Report()
     try:
+        if args.command == "positions":
+            compare_positions(report, args.def_file, args.reference)
+            if report.failures:
+                print(f"FAIL pin positions: {report.failures} items failed against {args.reference}")
+                sys.exit(1)
+            print(f"PASS pin positions: every pin as in {args.reference}")
+            return
+
         if args.command == "order":
             # An order file left from an earlier run must not outlive a failure.
             if os.path.exists(args.output):

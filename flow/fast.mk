@@ -1,0 +1,212 @@
+# SPEED GRADE
+# The compact derivative closed at a core period of 0.800 ns, in its slot:
+# the same die, pins and macro sites. Its RTL is the clock-gated copy with
+# the filler pacing patch, synthesized at that period (tools/fast.mk). The
+# stages are the compact derivative's, with the speed grade's constraints,
+# floorplan and clock tree.
+FAST := build/fast
+FAST_SDC := constraints/fast/func.sdc
+FAST_SHIFT_SDC := constraints/fast/shift.sdc
+FAST_NETLIST := $(FAST)/synth/$(DESIGN_NAME).v
+FAST_DEF := $(FAST)/$(DESIGN_NAME).placed.def
+FAST_FINAL_DEF := $(FAST)/$(DESIGN_NAME).def
+FAST_GDS := $(FAST)/$(DESIGN_NAME).gds
+FAST_LAYOUT_NETLIST := $(FAST)/$(DESIGN_NAME).v
+
+include flow/fast_config.mk
+
+.PHONY: fast fast-place fast-global fast-route
+
+fast: fast-route
+
+fast-global: $(FAST)/$(DESIGN_NAME).stitched.v
+
+fast-place: $(FAST_DEF) $(FAST)/placed.png
+
+fast-route: $(FAST_GDS) $(FAST)/routed.png
+
+# STAGE INPUTS
+FAST_COMMON := $(FLOW_COMMON) flow/fast_config.mk tools/fast.mk $(KIT_UPDATE)/banned_cells.tsv $(KIT_UPDATE)/setRC.tcl \
+  $(KIT_UPDATE)/rcx_patterns.rules
+
+$(FAST)/1_floorplan.sum: flow/fast_floorplan.tcl $(FAST_NETLIST) $(COMPACT)/1_floorplan.def
+$(FAST)/2_pdn.sum: flow/pdn.tcl $(FAST)/1_floorplan.odb
+$(FAST)/3_scan_swap.sum: flow/scan_swap.tcl $(FAST)/2_pdn.odb $(FAST)/wrappers.txt
+$(FAST)/4_global_place.sum: flow/global_place.tcl $(FAST)/3_scan_swap.odb $(FAST_SDC)
+$(FAST)/5_scan_stitch.sum: flow/scan_stitch.tcl flow/scan_common.tcl $(FAST)/4_global_place.odb $(FAST)/wrappers.txt \
+  $(FAST_SDC)
+$(FAST)/6_repair.sum: flow/repair.tcl $(FAST)/5_scan_stitch.odb $(FAST_SDC)
+$(FAST)/7_detail_place.sum: flow/detail_place.tcl $(FAST)/6_repair.odb $(FAST_SDC)
+$(FAST)/8_cts.sum: flow/fast_cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(FAST)/7_detail_place.odb \
+  $(FAST)/wrappers.txt $(FAST_SDC) $(FAST_SHIFT_SDC)
+$(FAST)/9_global_route.sum: flow/global_route.tcl flow/macro_pins.tcl $(FAST)/8_cts.odb $(FAST_SDC) $(FAST_SHIFT_SDC)
+$(FAST)/10_detail_route.sum: flow/compact_detail_route.tcl flow/detail_route.tcl $(FAST)/9_global_route.odb $(FAST_SDC)
+$(FAST)/11_finish.sum: flow/finish.tcl $(FAST)/10_detail_route.odb $(FAST_SDC) $(FAST_SHIFT_SDC)
+
+$(FAST)/9_global_route.odb $(FAST)/10_detail_route.odb $(FAST)/11_finish.odb: private override NUM_CORES = $(ROUTE_THREADS)
+
+$(FAST)/%.sum: $(FAST_COMMON) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "fast: $* inputs changed"; fi
+
+# STAGES
+fast_script = $(firstword $(wildcard $(foreach level,fast compact,flow/$(level)_$(subst $(firstword $(subst _, ,$1))_,,$1).tcl)) \
+  $(call flow_script,$1))
+
+$(FAST)/%.odb: $(FAST)/%.sum
+	@echo "fast: $* ($(call fast_script,$*))"
+	@start=$$(date +%s); \
+	  FLOW_BUILD_DIR=$(FAST) FLOW_NETLIST=$(FAST_NETLIST) \
+	    $(ROUTER) $(call fast_script,$*) > $(FAST)/$*.log 2>&1; status=$$?; \
+	  echo "RUNTIME $* $$(( $$(date +%s) - start )) s" | tee -a $(FAST)/$*.log; \
+	  if [ $$status -ne 0 ] || [ ! -f $@ ]; then tail -20 $(FAST)/$*.log; rm -f $@; exit 1; fi; \
+	  if [ -n "$(ROUTER_FAULTS)" ] && grep -E '$(ROUTER_FAULTS)' $(FAST)/$*.log; then rm -f $@; exit 1; fi
+	@grep -hE '^(FLOORPLAN|SCAN|TIMING|CELLS|CLOCK|GATES|ROUTE|Design area|Worstcase IR drop|Percentage drop|Total  |\[INFO GRT-9011\])' $(FAST)/$*.log || true
+
+$(FAST)/scan_chains.txt $(FAST)/$(DESIGN_NAME).stitched.v: $(FAST)/5_scan_stitch.odb
+	@test -f $@
+
+$(FAST)/scan_chains_final.txt: $(FAST)/8_cts.odb
+	@test -f $@
+
+$(FAST_DEF): $(FAST)/7_detail_place.odb
+	@test -f $@
+
+$(FAST)/1_floorplan.def: $(FAST)/1_floorplan.odb
+	@test -f $@
+
+$(FAST_FINAL_DEF) $(FAST_LAYOUT_NETLIST) $(FAST)/$(DESIGN_NAME).physical.v $(FAST)/$(DESIGN_NAME).spef: $(FAST)/11_finish.odb
+	@test -f $@
+
+$(FAST)/wrappers.txt: $(FAST)/hierarchy.v scripts/wrapper_instances.py
+	python3 scripts/wrapper_instances.py $< --top $(DESIGN_NAME) \
+	  --module llb_sync --module llb_reset_sync -o $@
+
+# GDS AND PICTURES
+$(FAST_GDS): $(FAST_FINAL_DEF) flow/stream.py
+	python3 flow/stream.py $< --tech $(KLAYOUT_TECH_FILE) --lef $(FLOW_LEFS) --gds $(GDS_FILES) \
+	  --allow-empty $(GDS_ALLOW_EMPTY) --top $(DESIGN_NAME) -o $@ > $(FAST)/stream.log 2>&1 \
+	  || { tail -5 $(FAST)/stream.log; rm -f $@; exit 1; }
+	@tail -1 $(FAST)/stream.log
+
+$(FAST)/placed.png: $(FAST_DEF) flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(FAST)/picture.log 2>&1 \
+	  || { tail -5 $(FAST)/picture.log; exit 1; }
+
+$(FAST)/routed.png: $(FAST_FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(FAST)/routed_picture.log 2>&1 \
+	  || { tail -5 $(FAST)/routed_picture.log; exit 1; }
+
+# PLACED TIMING
+# Placed timing at SS and a trial global route of the placed layout.
+.PHONY: fast-place-preview
+
+fast-place-preview: $(FAST)/place_preview.log
+	@grep -hE '^(PREVIEW|TIMING)|GRT-0096|Total  ' $<
+
+$(FAST)/place_preview.log: flow/compact_place_preview.tcl flow/macro_pins.tcl $(FAST)/7_detail_place.odb $(FAST_SDC)
+	FLOW_BUILD_DIR=$(FAST) $(ROUTER) flow/compact_place_preview.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+
+# CHECKS
+# The placed layout against its outline, floorplan and scan targets, and
+# every pin at its place in the compact derivative's slot.
+FAST_CONFIG := flow/config.mk flow/compact_config.mk flow/fast_config.mk
+FAST_LIMITS := signoff/$(DESIGN_NAME)_fast.limits.toml
+
+.PHONY: fast-checks fast-check-cases fast-final-checks fast-pin-position fast-scan-shift fast-bench-layout \
+  fast-reset-check fast-banned-check fast-clock-slew fast-clock-slew-fails
+
+fast-checks: $(FAST_DEF) $(FAST)/1_floorplan.def $(FAST)/scan_chains.txt $(FAST)/wrappers.txt $(COMPACT)/1_floorplan.def
+	python3 scripts/check_cell_count.py $(FAST_DEF) --lef $(FLOW_LEFS) --limits $(FAST_LIMITS)
+	python3 scripts/check_slvt_share.py $(FAST_DEF) --lef $(FLOW_LEFS)
+	python3 scripts/check_outline.py $(FAST)/1_floorplan.def --lef $(FLOW_LEFS) $(COMPACT_OUTLINE_TARGETS) \
+	  --die $(COMPACT_DIE_SIZE)
+	python3 scripts/check_floorplan.py $(FAST_DEF) --lef $(FLOW_LEFS) --config $(FAST_CONFIG) \
+	  --chains $(FAST)/scan_chains.txt --wrappers $(FAST)/wrappers.txt $(COMPACT_OUTLINE_TARGETS) \
+	  --max-utilization $(FAST_MAX_PLACED_UTILIZATION) --receive-west-of-replay
+	python3 scripts/pin_order.py positions $(FAST)/1_floorplan.def --reference $(COMPACT)/1_floorplan.def
+
+# A pin moved by one step along its edge keeps the order but must fail the
+# position check.
+fast-check-cases:
+	@$(call expect_failure,python3 scripts/pin_order.py positions $(CASES)/fast_pin_position/moved_pin.def \
+	  --reference $(CASES)/compact_pin_order/reference.def)
+	python3 scripts/pin_order.py check $(CASES)/fast_pin_position/moved_pin.def --reference $(CASES)/compact_pin_order/reference.def
+	@echo "fast-check-cases: the pin position check failed on a moved pin, as it must"
+
+# The routed layout: counts, outline, pin positions, banned cells, scan
+# shift, macro clock slew, the locked testbench on its netlist at 0.800 ns
+# with the containment check bound in, the latency test of the patched RTL
+# at both periods and its four-state reset check.
+fast-final-checks: $(FAST_FINAL_DEF) fast-pin-position fast-banned-check
+	python3 scripts/check_cell_count.py $(FAST_FINAL_DEF) --lef $(FLOW_LEFS) --limits $(FAST_LIMITS)
+	python3 scripts/check_slvt_share.py $(FAST_FINAL_DEF) --lef $(FLOW_LEFS)
+	python3 scripts/check_outline.py $(FAST_FINAL_DEF) --lef $(FLOW_LEFS) --final --die $(COMPACT_DIE_SIZE) \
+	  --aspect-range 1.8 2.2
+	python3 scripts/cell_classes.py $(FAST_FINAL_DEF) --lef $(FLOW_LEFS)
+
+fast-pin-position: $(FAST_FINAL_DEF) $(COMPACT_FINAL_DEF)
+	python3 scripts/pin_order.py positions $(FAST_FINAL_DEF) --reference $(COMPACT_FINAL_DEF)
+
+fast-banned-check: $(FAST_LAYOUT_NETLIST) $(FAST_FINAL_DEF)
+	$(MAKE) --no-print-directory banned-check BANNED_NETLISTS="$^" BANNED=$(FAST)/banned
+
+fast-scan-shift: $(FAST_LAYOUT_NETLIST) $(FAST)/scan_chains_final.txt
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FAST_LAYOUT_NETLIST) SCAN_CHAINS=$(FAST)/scan_chains_final.txt \
+	  SCAN_DIR=build/scan-fast GATE_SIM_ARGS="$(GATE_SIM_ARGS) $(GATED_MODELS)"
+
+fast-bench-layout: $(FAST_LAYOUT_NETLIST)
+	$(MAKE) --no-print-directory gated-bench-netlist GATED_NETLIST=$(FAST_LAYOUT_NETLIST) GATED_NETLIST_DIR=$(FAST)/bench-layout \
+	  BENCH_PERIOD=0.800
+
+fast-reset-check: $(FAST_DESIGN)
+	$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(FAST)/reset_check \
+	  CHECK_RTL="$$(echo $(FAST_RTL)/*.sv $(FAST_RTL)/models/*.sv $(GATED_MODELS))"
+
+# MACRO CLOCK SLEW
+# As on the compact derivative: 60 ps at TT in both modes, and a 40 ps
+# limit that the layout must fail.
+fast-clock-slew: $(FAST)/11_finish.odb $(FAST)/$(DESIGN_NAME).spef flow/gate_slew.tcl
+	GATE_CORNER=typical GATE_SLEW_LIMIT=$(GATE_SLEW_LIMIT) GATE_SLEW_ODB=$(FAST)/11_finish.odb \
+	  GATE_SLEW_SPEF=$(FAST)/$(DESIGN_NAME).spef SDC_FILE=$(FAST_SDC) SHIFT_SDC_FILE=$(FAST_SHIFT_SDC) \
+	  $(ROUTER) flow/gate_slew.tcl > $(FAST)/clock_slew.log 2>&1; status=$$?; \
+	  grep -h '^SLEW' $(FAST)/clock_slew.log; \
+	  [ $$status -eq 0 ] && grep -q '^SLEW typical: .* 0 over$$' $(FAST)/clock_slew.log
+
+fast-clock-slew-fails: $(FAST)/11_finish.odb $(FAST)/$(DESIGN_NAME).spef flow/gate_slew.tcl
+	@$(call expect_failure,$(MAKE) --no-print-directory fast-clock-slew GATE_SLEW_LIMIT=40)
+	@grep -q '^SLEW typical: .* [1-9][0-9]* over$$' $(FAST)/clock_slew.log
+	@echo "fast-clock-slew-fails: the layout failed a 40 ps limit, as it must"
+
+# SIGN-OFF
+# After the compact derivative's, since one sign-off runs at a time.
+SIGNOFF_FAST_CONFIG := signoff/$(DESIGN_NAME)_fast.toml
+
+.PHONY: signoff-fast fast-early
+
+signoff-fast: signoff-compact fast-route fast-checks fast-final-checks fast-clock-slew fast-clock-slew-fails \
+  fast-scan-shift fast-bench-layout fast-reset-check latency-fast $(FAST_NETLIST)
+	signoff run $(SIGNOFF_FAST_CONFIG) --out build/signoff-fast $(SIGNOFF_ARGS)
+
+fast-early: $(FAST_DEF)
+	signoff run $(SIGNOFF_FAST_CONFIG) --early $(FAST_DEF) --out build/signoff-fast-early
+
+# HAND-OFF VIEWS
+.PHONY: fast-views fast-doc-pictures
+
+$(eval $(call view_rules,$(FAST),$(FAST)/11_finish.odb,$(KIT_UPDATE)/rcx_patterns.rules,$(FAST)/scan_chains_final.txt,fast-views,fast-model-check))
+
+handoff: fast-model-check
+
+# The documents' pictures of the speed grade.
+fast-doc-pictures: $(FAST_DEF) $(FAST_FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FAST_DEF) PICTURE_FILE=doc/images/fast_placed.png PICTURE_RESOLUTION=0.16 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(FAST)/doc_pictures.log 2>&1 \
+	  || { tail -5 $(FAST)/doc_pictures.log; exit 1; }
+	PICTURE_DEF=$(FAST_FINAL_DEF) PICTURE_FILE=doc/images/fast_routed.png PICTURE_RESOLUTION=0.16 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl >> $(FAST)/doc_pictures.log 2>&1 \
+	  || { tail -5 $(FAST)/doc_pictures.log; exit 1; }
