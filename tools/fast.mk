@@ -3,6 +3,10 @@
 
 .PHONY: fast-synth fast-eq
 
+# LAYOUT
+# Hold repair of the speed grade pads only the ends that miss its margin.
+$(FAST_STAGES): private export HOLD_TOOL_OPTIONS = -hold_missed_only
+
 # SYNTHESIS
 # The speed grade's copy through the frozen design's synthesis script, at
 # the speed grade's period, with the kit update's banned cells don't-use.
