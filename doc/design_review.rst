@@ -8,8 +8,9 @@ covers it. Rows R1 to R10 come from the first review of the plan, rows C1 to
 C6 from a second reading of the plan against the requirements, rows E1 to
 E5 from the review of the closure and kit-update ECO plan after the RTL
 freeze, rows G1 to G3 from the review of the clock-gating power ECO plan
-and rows D1 to D3 from the review of the compact derivative plan. The last
-two reviews each read the plan once against the requirements, the
+rows D1 to D3 from the review of the compact derivative plan and rows F1 to
+F3 from the review of the speed grade plan. The last three reviews each
+read the plan once against the requirements, the
 implemented RTL and flow and the kit's Liberty and LEF, taking the budgets
 first and then limits and mode changes. The compact review also recomputed
 the outline, the routed utilization, the pin counts per edge and the static
@@ -284,6 +285,62 @@ argument.
        every macro clock pin meets input hold at FF unpadded and keeps 97
        ps or more of input setup at SS; 663 hold cells at macro inputs
        against 1,241, with their cause, in ``runs/compact_route.rst``
+   * - F1
+     - Idle filler rows go one every four core cycles: 3.636 ns at 0.909
+       ns, slower than the 3.430 ns lane row, but 3.200 ns at 0.800 ns, so
+       an idle link fills the transmit lane FIFOs in about 480 cycles and a
+       replayed header waits behind filler, 13 to about 18 cycles against
+       11. The latency test fixed the core period at 0.909 ns.
+     - high
+     - The speed grade's second patch holds a filler row back while any
+       transmit lane FIFO has five words queued, so filler never outruns
+       the lanes and the product's behaviour at 0.909 ns is unchanged. The
+       row counts of the specification stay in issued rows, and the quiet
+       period and the marker spacing were recomputed in lane rows (2,304
+       and about 1,024 at 0.800 ns, against the partner's 2,048). The
+       failing case did not reproduce at the bound's end point: the gated
+       copy takes 10 cycles at 0.800 ns, because the scheduler loads no
+       filler once the replay request is accepted, and the filler queue
+       shows on the lanes instead (44 to 45 cycles to the lanes, against 20
+       to 24 at 0.909 ns). The locked testbench's restart run fails at
+       0.800 ns on both copies, because its answer wait assumes a row every
+       four core cycles, and is listed as open.
+     - ``make latency-fast`` (9 cycles at 0.800 and 0.909 ns, 16 replays
+       each), ``make latency-gated-800`` (10 cycles) and
+       ``make latency-pacing-fails`` (the gated copy fails a limit of 9
+       cycles at 0.800 ns and meets it at 0.909 ns); ``make fast-bench``
+       (ten of ten runs at 0.909 ns, nine of ten at 0.800 ns); the
+       testbench's open items
+   * - F2
+     - The 97 ps of input setup at SS that the compact preview gave the
+       receive framing is on the read-clock inputs (read pointer and read
+       enable), set by their gates' tap level (213 to 312 ps against 271
+       ps at the registers). With ideal clocks the same inputs keep +168
+       ps, so two tiers of receive banks cannot fix it, and a later tap
+       costs 20 to 26 ps of input hold at FF.
+     - medium
+     - The read-clock gates are tapped later within their window by the
+       clock tree stage, which keeps 20 ps of input setup at SS. The banks
+       stay in the compact derivative's row, since the placed report shows
+       no wire-limited macro path. Hold cells at macro inputs are counted
+       against 1,241.
+     - ``make fast-place-preview`` (receive-buffer inputs +98.1 and +101.7
+       ps at SS with ideal clocks, run fast-dev1); the ``GATES cts`` lines
+       of the clock tree stage per macro clock pin at SS and FF in both
+       modes; hold cells at macro inputs in the speed grade's run record
+   * - F3
+     - The clock-tree lever was listed without a size. Register latency
+       rose from 185 to 271 ps with the tap buffers, 5% OCV on the 86 ps
+       is under 9 ps, and returning to level-1 taps cost 1,598 hold cells
+       at macro inputs. At least 38 of the 47 ps must come from synthesis,
+       placement and SLVT.
+     - medium
+     - The gap is budgeted by lever in the plan. Each tap buffer stands
+       beside the driver of the trunk net that it taps, so that its wire
+       to the gate hangs on a branch of its own and not on the register
+       trunk.
+     - lever table of the speed grade's run record (worst slack at SS after
+       each lever)
 
 The timing preview measured 28.1 to 43.6 ps of hold at the macro inputs at
 FF on the kit-update ECO database, not single picoseconds, because the

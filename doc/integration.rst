@@ -279,3 +279,31 @@ whole die and takes its supply pins from the M9 straps. ``make handoff``
 also times each compact model against the routed block (target
 ``compact-model-check``), in both modes at SS and FF, with the same
 comparison as for the other sets.
+
+Speed grade (release 1.3)
+-------------------------
+
+``llb_bridge_fast`` is the compact database closed at a core period of
+0.800 ns (1.25 GHz). It drops into the compact slot: the die, every pin
+shape and position and the pin layers are those of the compact database,
+which ``make fast-pin-position`` holds against the compact routed DEF.
+``phy_clk`` and ``ring_clk`` keep their periods, and so do the lane and ring
+budgets.
+
+For the chip these things change:
+
+- The core clock is 0.800 ns. The ISP ports keep 65% of the period outside
+  (520 ps) and the camera-control fabric ports 45.1% (361 ps), as the
+  product's 590 and 410 ps do at 0.909 ns. The block's constraints of both
+  modes are in ``constraints/fast``, and every crossing and reset bound is
+  0.800 ns.
+- Idle filler rows are held back while a transmit lane FIFO has five words
+  queued, so at 0.800 ns the lanes carry one idle row per lane row. The
+  rules at the ports and on the link are otherwise those of the product,
+  as the interface specification's section on the speed grade states.
+- The layout, clock tree and scan chains are new, so every view of the
+  speed grade's set is its own: GDS, abstract, timing models of both modes
+  at SS and FF (each corner from a session of its own), parasitics, top
+  constraints, reset budgets, netlist and chains file, in
+  ``build/fast/views``. ``make handoff`` also times each model against the
+  routed block (target ``fast-model-check``).

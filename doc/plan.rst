@@ -1030,3 +1030,164 @@ database's 1,241, and the macro clock pins are held to 60 ps of slew at TT
 by ``make compact-clock-slew``, as on the gated database. The level on which each
 gate ended and the hold cells at macro inputs are in the clock tree run
 record (``runs/compact_route.rst``).
+
+Speed grade (release 1.3)
+-------------------------
+
+The next chip runs the camera subsystem's core clock at 1.25 GHz. Release
+1.3 adds ``llb_bridge_fast``, the compact derivative closed at a core period
+of 0.800 ns in the same slot: the same die, the same pin positions and, to
+start with, the same macro sites. Its RTL is the clock-gated copy with a
+second patch, ``eco/filler_pacing.patch``, applied after the clock-gating
+patch. Every other rule of the product stands: the PHY word clock, the ring,
+scan shift at 100 MHz, the corners, 5% OCV, the uncertainties, the layers,
+the Vt mix, the drop limit, the throughput goals, acknowledgement to replay
+within 11 core cycles, the configuration bound, the reset lengths and the
+link protocol. The four released databases are rebuilt as they were.
+
+The speed grade runs the compact derivative's stages with the settings in
+``flow/fast_config.mk``, its own constraints (``constraints/fast``), its
+own synthesis (``tools/fast.mk``), a floorplan stage that copies the
+compact floorplan (``flow/fast_floorplan.tcl``) and a clock tree stage of
+its own (``flow/fast_cts.tcl``).
+
+Budgets at 0.800 ns
+~~~~~~~~~~~~~~~~~~~
+
+The ISP and the camera-control fabric run on the core clock, so their port
+delays keep the product's share of the period. The lanes and the ring have
+clocks of their own and keep their budgets. A crossing or reset bound is
+one core period, the time between two steps of a core-side pointer being
+two periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Product, 0.909 ns
+     - Speed grade, 0.800 ns
+   * - ISP ports, outside (65%)
+     - 590 ps, 319 ps ours
+     - 520 ps, 280 ps ours
+   * - fabric ports, outside (410 of 909 ps, 45.1%)
+     - 410 ps, 499 ps ours
+     - 361 ps, 439 ps ours
+   * - scan and test ports against the core clock (half the period)
+     - 454.5 ps
+     - 400 ps
+   * - crossing and reset bounds
+     - 0.909 ns
+     - 0.800 ns
+   * - PHY lanes, ring
+     - 1.37 ns, 5 ns
+     - the same
+   * - power on the workload at TT
+     - at most 105 mW
+     - at most 105 mW
+   * - die
+     - 15,341 um2
+     - the same outline, at most 15,400 um2
+
+Of the 280 ps at an ISP input, 30 ps is uncertainty and about 25 ps the
+capturing flop's setup, which leaves about 225 ps for the port buffer, the
+logic, the hold padding that a 0 ps minimum input delay needs at FF, and
+the skew between the capturing flop and the register that the port delays
+refer to.
+
+Closing the gap
+~~~~~~~~~~~~~~~
+
+The compact derivative signed off with +62.1 ps at SS at 0.909 ns, so the
+same netlist and layout would miss 0.800 ns by about 47 ps. We budgeted the
+gap by lever, each judged on the worst paths at placement or after the
+clock tree: synthesis at 0.800 ns, then the placement and repair settings,
+then SLVT on paths that a report names, then the clock tree (at most 9 ps,
+5% of OCV on the 86 ps that the tap buffers added to the register
+latency), and only then a retiming patch.
+
+The levers were worth more and in another order than budgeted (run record
+*Speed grade: closure at 0.800 ns*, ``runs/fast_route.rst``):
+
+- Placement and repair at the new period: the compact netlist, placed and
+  repaired under the speed grade's constraints, kept +36.0 ps at SS with
+  ideal clocks. The compact flow had stopped repairing at its own period.
+- Synthesis at 0.800 ns: +9.5 ps more at placement (+45.5 ps on the gated
+  copy, +44.6 ps on the patched copy), with no setting of the flow changed.
+- SLVT: not needed. The share stayed at 2.6% after repair, against 28%.
+- Clock tree: the register latency at SS fell from 271.7 to 222.1 ps at
+  sign-off (see below).
+- No retiming patch was needed.
+
+From the clock tree on, the worst paths are the ISP inputs. Hold at FF
+needs padding on ``isp_ready``, whose minimum input delay is 0 ps, because
+its capturing flops in ``llb_isp_out`` stand about 32 ps after the port
+delays' reference register at FF. The padding costs setup at SS, where
+those flops stand 24 ps before it. The speed grade repairs hold only at
+ends that miss its 6 ps margin, which removed 1,172 hold cells against the
+released repair. The final slack at SS is +6.8 ps on ``isp_ready``, and
+about 35 ps of the padding there is surplus, placed at the tree stage on
+placement estimates.
+
+Idle filler pacing
+~~~~~~~~~~~~~~~~~~
+
+A filler row every four idle core cycles is 3.636 ns at 0.909 ns, slower
+than the 3.430 ns lane row, but 3.200 ns at 0.800 ns, so an idle link
+would fill the transmit lane FIFOs. ``eco/filler_pacing.patch`` holds a
+filler row back while any transmit lane FIFO has five or more words
+queued, from a registered flag per lane. At 0.909 ns the hold never acts,
+and at 0.800 ns idle rows leave at the lane rate. Rows are still counted as
+issued, and the lanes never carry fewer rows than were issued between two
+issued rows, so the quiet period after a core reset lasts 2,304 lane rows
+at 0.800 ns, 256 beyond the partner's 2,048-row loss of lock, and the UP
+marker spacing about 1,024 lane rows. The interface specification gives
+the figures at both periods in its section on the speed grade.
+
+A longer idle count (a filler every five cycles) was rejected: it
+lengthens the quiet period by a quarter at 0.909 ns, and the locked
+testbench then failed its skew run at 0.909 ns and its replay run at
+0.800 ns. The latency test measures 9 cycles from acknowledgement to replay
+at both periods with the patch (``make latency-fast``), and the replayed
+header reaches the lanes after 27 cycles at 0.800 ns against 44 to 45
+without it.
+
+The locked testbench's restart run fails at 0.800 ns with or without the
+patch. It expects an answer to an INIT word sent 957 lane rows after our
+last answer, counting four core cycles a row, while its own partner
+requires answers to be at least 1,024 lane rows apart. At 0.800 ns the
+lanes carry no more than one row per 3.430 ns whatever the transmitter
+issues, so the two cannot both hold. The run is listed in the testbench's
+open items, with the sign-off checks that it stops.
+
+Floorplan and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan stage reads the compact floorplan DEF and takes from it the
+die, every pin with its layer and position, and every macro's site and
+orientation. The rows are cut around the macros with the released halos.
+``make fast-checks`` compares every pin of the floorplan with the compact
+floorplan, and the final checks compare the routed DEF with the compact
+routed DEF (``scripts/pin_order.py positions``), with a pin moved by one
+step as the bad input. The receive banks stay in one row: with ideal
+clocks their inputs keep +98.1 and +101.7 ps at SS (run fast-dev1), so no
+macro path is limited by its wires.
+
+The clock tree stage keeps the compact derivative's latency window at each
+macro clock pin, with two changes:
+
+- Each tap buffer stands beside the driver of the trunk net that it taps,
+  not beside its gate. The long wire to the gate then hangs on the tap
+  buffer's own net, which is the separate branch that the register trunks
+  need. The register latency at SS is 222.1 ps at sign-off, against 271.7
+  ps on the compact derivative.
+- A gate on an unbuffered tap whose clock input passes the 60 ps slew bound
+  moves one level earlier, behind a tap buffer, where setup allows. The
+  compact rule moved it later, which put 26 of 36 gates after the registers
+  at 0.800 ns.
+
+The receive read-clock gates tap late (levels 1 and 2), since the setup of
+their inputs at SS, not hold, bounds them. Their inputs keep 27.8 ps or
+more of setup at SS after the tree, and their read data 416 ps or more.
+The hold cells at macro inputs number 507, under the frozen database's
+1,241. Macro clock pins keep 57.2 ps of slew at TT against 60 ps (``make
+fast-clock-slew``).

@@ -259,3 +259,53 @@ commit that it was made from and its record.
      - 0 router, 0 deck markers outside the stock rules
      - 32,100, 34,348, 34,360 and 32,619 cells; compact 15,341 um2, 91.7 mW; released DEFs unchanged
      - `Release 1.2 <release_1_2.rst>`_
+   * - fast-lever0
+     - a9e4ca7 flow on the compact netlist, main build folder
+     - speed grade through detailed placement
+     - +36.0
+     - 0
+     - not timed
+     - --
+     - --
+     - 29,447 cells
+     - `Speed grade closure <fast_route.rst>`_
+   * - fast-dev1
+     - uncommitted, gated copy synthesized at 0.800 ns
+     - speed grade to GDS
+     - +48.2 (flow, routed)
+     - 0
+     - +7.6 (flow, FF)
+     - 0
+     - 0 router
+     - 32,623 cells; 2,408 hold cells, 889 at macro inputs
+     - `Speed grade closure <fast_route.rst>`_
+   * - fast-1
+     - uncommitted, patched copy, released hold repair
+     - speed grade to GDS, sign-off timing
+     - +6.4 (sign-off, SS)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 router
+     - 32,623 cells
+     - `Speed grade closure <fast_route.rst>`_
+   * - fast-holdA to fast-holdE, fast-F
+     - uncommitted hold repair settings on fast-1 and fast-2
+     - global route or detailed route; fast-holdB signed off for timing
+     - -6.2 to +10.3 (see record)
+     - --
+     - +5.3 (fast-holdB, FF)
+     - 0
+     - --
+     - 875 to 1,236 hold cells after global route
+     - `Speed grade closure <fast_route.rst>`_
+   * - fast-2, signoff-fast-2
+     - a9e4ca7, main build folder
+     - speed grade to GDS, whole sign-off (open: the restart run and the checks it stops)
+     - +6.8 (sign-off, SS)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 32,093 cells, 74.0%; 15,341 um2; 93.8 mW
+     - `Speed grade closure <fast_route.rst>`_
