@@ -1113,6 +1113,9 @@ The levers were worth more and in another order than budgeted (run record
   ideal clocks. The compact flow had stopped repairing at its own period.
 - Synthesis at 0.800 ns: +9.5 ps more at placement (+45.5 ps on the gated
   copy, +44.6 ps on the patched copy), with no setting of the flow changed.
+  The patched copy gives 27,095 cells, 9,287 of them registers, and 1,761
+  SLVT cells (6.5%), none of them banned, and ``make fast-eq`` proves it
+  equal to the patched RTL (run fast-1).
 - SLVT: not needed. The share stayed at 2.6% after repair, against 28%.
 - Clock tree: the register latency at SS fell from 271.7 to 222.1 ps at
   sign-off (see below).
