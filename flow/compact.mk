@@ -191,7 +191,8 @@ compact-clock-slew: $(COMPACT)/11_finish.odb $(COMPACT)/$(DESIGN_NAME).spef flow
 	  grep -h '^SLEW' $(COMPACT)/clock_slew.log; \
 	  [ $$status -eq 0 ] && grep -q '^SLEW typical: .* 0 over$$' $(COMPACT)/clock_slew.log
 
-compact-clock-slew-fails: $(COMPACT)/11_finish.odb $(COMPACT)/$(DESIGN_NAME).spef flow/gate_slew.tcl
+# After the check with the real limit, whose log this run writes again.
+compact-clock-slew-fails: $(COMPACT)/11_finish.odb $(COMPACT)/$(DESIGN_NAME).spef flow/gate_slew.tcl | compact-clock-slew
 	@$(call expect_failure,$(MAKE) --no-print-directory compact-clock-slew GATE_SLEW_LIMIT=40)
 	@grep -q '^SLEW typical: .* [1-9][0-9]* over$$' $(COMPACT)/clock_slew.log
 	@echo "compact-clock-slew-fails: the layout failed a 40 ps limit, as it must"

@@ -183,7 +183,8 @@ fast-clock-slew: $(FAST)/11_finish.odb $(FAST)/$(DESIGN_NAME).spef flow/gate_sle
 	  grep -h '^SLEW' $(FAST)/clock_slew.log; \
 	  [ $$status -eq 0 ] && grep -q '^SLEW typical: .* 0 over$$' $(FAST)/clock_slew.log
 
-fast-clock-slew-fails: $(FAST)/11_finish.odb $(FAST)/$(DESIGN_NAME).spef flow/gate_slew.tcl
+# After the check with the real limit, whose log this run writes again.
+fast-clock-slew-fails: $(FAST)/11_finish.odb $(FAST)/$(DESIGN_NAME).spef flow/gate_slew.tcl | fast-clock-slew
 	@$(call expect_failure,$(MAKE) --no-print-directory fast-clock-slew GATE_SLEW_LIMIT=40)
 	@grep -q '^SLEW typical: .* [1-9][0-9]* over$$' $(FAST)/clock_slew.log
 	@echo "fast-clock-slew-fails: the layout failed a 40 ps limit, as it must"
