@@ -177,11 +177,272 @@ Gates ended on levels 1 (4), 2 (4), 3 (8), 4 (18) and 5 (2) in runs fast-1
 and fast-2. The receive read-clock gates tap late (levels 1 and 2), which
 leaves their inputs 27.8 to 109.2 ps of setup at SS and their read data
 416 ps or more. The ``GATES cts`` lines of ``build/fast/8_cts.log`` give
-each macro clock pin at SS and FF in both modes, for example::
+each macro clock pin at SS and FF in both modes. After the tree and its
+repair, from those lines of run fast-2 (placement parasitics; input hold
+after repair, at the 6 ps margin where padded):
 
-    GATES cts u_rx_path.g_buffer\[0\].u_buffer.g_bank\[0\].u_sram.u_macro rclk level 1 latency SS  268.2 FF  159.1 ps,
-      inputs setup SS   27.8 FF  363.6, hold SS   64.7 FF   13.0 shift FF   13.0 ps, slew SS gate  21.2 pin  94.8 ps,
-      read data SS  416.2 FF  459.8 ps
+.. list-table::
+   :header-rows: 1
+
+   * - Macro (class.bank)
+     - Pin
+     - Level
+     - Latency SS / FF (ps)
+     - Input setup SS
+     - Input hold FF, func / shift
+     - Read data SS
+   * - receive 0.0
+     - wclk
+     - 3
+     - 229.0 / 135.0
+     - 369.9
+     - 6.7 / 6.7
+     - --
+   * - receive 0.0
+     - rclk
+     - 1
+     - 268.2 / 159.1
+     - 27.8
+     - 13.0 / 13.0
+     - 416.2
+   * - receive 0.1
+     - wclk
+     - 3
+     - 220.5 / 126.7
+     - 462.2
+     - 6.5 / 6.5
+     - --
+   * - receive 0.1
+     - rclk
+     - 2
+     - 246.5 / 143.1
+     - 32.8
+     - 27.2 / 27.2
+     - 401.3
+   * - receive 0.2
+     - wclk
+     - 3
+     - 218.2 / 124.0
+     - 464.4
+     - 8.2 / 8.2
+     - --
+   * - receive 0.2
+     - rclk
+     - 2
+     - 244.2 / 140.8
+     - 60.1
+     - 28.2 / 28.2
+     - 404.6
+   * - receive 0.3
+     - wclk
+     - 3
+     - 210.6 / 117.0
+     - 464.0
+     - 7.8 / 7.8
+     - --
+   * - receive 0.3
+     - rclk
+     - 2
+     - 235.7 / 133.0
+     - 60.5
+     - 28.3 / 28.3
+     - 417.7
+   * - receive 1.0
+     - wclk
+     - 3
+     - 208.6 / 115.8
+     - 442.1
+     - 7.4 / 7.4
+     - --
+   * - receive 1.0
+     - rclk
+     - 2
+     - 236.9 / 133.8
+     - 84.6
+     - 23.9 / 23.9
+     - 388.1
+   * - receive 1.1
+     - wclk
+     - 4
+     - 185.6 / 105.5
+     - 445.4
+     - 11.8 / 11.8
+     - --
+   * - receive 1.1
+     - rclk
+     - 1
+     - 268.4 / 153.8
+     - 96.7
+     - 10.5 / 10.5
+     - 377.7
+   * - receive 1.2
+     - wclk
+     - 4
+     - 181.6 / 102.1
+     - 441.2
+     - 16.5 / 16.5
+     - --
+   * - receive 1.2
+     - rclk
+     - 1
+     - 257.0 / 148.3
+     - 109.2
+     - 12.8 / 12.8
+     - 370.5
+   * - receive 1.3
+     - wclk
+     - 3
+     - 214.0 / 120.0
+     - 451.4
+     - 6.5 / 6.5
+     - --
+   * - receive 1.3
+     - rclk
+     - 1
+     - 250.2 / 142.1
+     - 105.7
+     - 11.2 / 11.2
+     - 364.6
+   * - replay 0.0
+     - wclk
+     - 4
+     - 179.1 / 99.3
+     - 436.5
+     - 13.8 / 13.8
+     - --
+   * - replay 0.0
+     - rclk
+     - 4
+     - 179.3 / 99.5
+     - 499.0
+     - 10.4 / 10.4
+     - 322.6
+   * - replay 0.1
+     - wclk
+     - 4
+     - 187.2 / 106.5
+     - 430.9
+     - 11.9 / 11.9
+     - --
+   * - replay 0.1
+     - rclk
+     - 4
+     - 187.9 / 107.2
+     - 393.3
+     - 8.1 / 8.1
+     - 316.7
+   * - replay 0.2
+     - wclk
+     - 4
+     - 189.6 / 109.4
+     - 430.7
+     - 13.1 / 13.1
+     - --
+   * - replay 0.2
+     - rclk
+     - 4
+     - 189.1 / 108.7
+     - 445.3
+     - 9.2 / 9.2
+     - 320.1
+   * - replay 0.3
+     - wclk
+     - 4
+     - 198.8 / 118.3
+     - 426.2
+     - 23.4 / 23.4
+     - --
+   * - replay 0.3
+     - rclk
+     - 5
+     - 145.1 / 88.9
+     - 356.9
+     - 19.6 / 19.6
+     - 351.2
+   * - replay 0.4
+     - wclk
+     - 4
+     - 199.5 / 118.5
+     - 421.2
+     - 23.8 / 23.8
+     - --
+   * - replay 0.4
+     - rclk
+     - 5
+     - 146.0 / 89.7
+     - 423.1
+     - 19.6 / 19.6
+     - 385.2
+   * - replay 1.0
+     - wclk
+     - 3
+     - 204.0 / 114.8
+     - 411.3
+     - 22.7 / 22.7
+     - --
+   * - replay 1.0
+     - rclk
+     - 4
+     - 174.9 / 96.3
+     - 495.9
+     - 12.8 / 12.8
+     - 379.2
+   * - replay 1.1
+     - wclk
+     - 4
+     - 178.5 / 99.0
+     - 375.3
+     - 14.8 / 14.8
+     - --
+   * - replay 1.1
+     - rclk
+     - 4
+     - 177.8 / 98.2
+     - 490.5
+     - 11.9 / 11.9
+     - 344.6
+   * - replay 1.2
+     - wclk
+     - 4
+     - 180.5 / 100.3
+     - 374.8
+     - 15.2 / 15.2
+     - --
+   * - replay 1.2
+     - rclk
+     - 4
+     - 181.5 / 101.2
+     - 490.6
+     - 9.3 / 9.3
+     - 340.8
+   * - replay 1.3
+     - wclk
+     - 3
+     - 220.1 / 125.0
+     - 405.4
+     - 15.0 / 15.0
+     - --
+   * - replay 1.3
+     - rclk
+     - 4
+     - 186.8 / 105.2
+     - 510.1
+     - 6.6 / 6.6
+     - 311.0
+   * - replay 1.4
+     - wclk
+     - 4
+     - 186.0 / 104.6
+     - 373.5
+     - 25.1 / 25.1
+     - --
+   * - replay 1.4
+     - rclk
+     - 4
+     - 186.6 / 105.0
+     - 512.9
+     - 6.6 / 6.6
+     - 310.4
 
 The stage also takes pairs of inverters off the scan-out paths before the
 scan order: repair had put one on the path to ``scan_out[1]`` in run
