@@ -1190,7 +1190,7 @@ macro clock pin, with two changes:
 
 The receive read-clock gates tap late (levels 1 and 2), since the setup of
 their inputs at SS, not hold, bounds them. Their inputs keep 27.8 ps or
-more of setup at SS after the tree, and their read data 416 ps or more.
+more of setup at SS after the tree, and their read data 364.6 ps or more.
 The hold cells at macro inputs number 507, under the frozen database's
 1,241. Macro clock pins keep 57.2 ps of slew at TT against 60 ps (``make
 fast-clock-slew``).

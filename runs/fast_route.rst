@@ -176,7 +176,7 @@ The tree stage is the compact derivative's with two changes:
 Gates ended on levels 1 (4), 2 (4), 3 (8), 4 (18) and 5 (2) in runs fast-1
 and fast-2. The receive read-clock gates tap late (levels 1 and 2), which
 leaves their inputs 27.8 to 109.2 ps of setup at SS and their read data
-416 ps or more. The ``GATES cts`` lines of ``build/fast/8_cts.log`` give
+364.6 ps or more. The ``GATES cts`` lines of ``build/fast/8_cts.log`` give
 each macro clock pin at SS and FF in both modes. After the tree and its
 repair, from those lines of run fast-2 (placement parasitics; input hold
 after repair, at the 6 ps margin where padded):
