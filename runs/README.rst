@@ -309,3 +309,13 @@ commit that it was made from and its record.
      - 0 router, 0 deck markers outside the stock rules
      - 32,093 cells, 74.0%; 15,341 um2; 93.8 mW
      - `Speed grade closure <fast_route.rst>`_
+   * - flow-1.3, eco-1.3, gated-1.3, compact-1.3, fast-1.3, signoff-frozen-1.3, signoff-eco-1.3, signoff-gated-1.3, signoff-compact-1.3, signoff-fast-1.3, release-1.3, handoff-1.3, handoff-1.3b
+     - 916780f, clean clone beside the locked limits (release 1.3)
+     - GDS of five databases, whole sign-off (four PASS, the speed grade open), release bars and views with their model check
+     - +39.2 frozen, +29.2 ECO, +31.6 gated, +62.1 compact, +6.8 speed grade at 0.800 ns (sign-off, SS)
+     - 0
+     - +7.4 frozen, +7.5 ECO and gated, +8.0 compact, +5.3 speed grade (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - speed grade 32,093 cells, 15,341 um2, 93.8 mW; released DEFs unchanged
+     - `Release 1.3 <release_1_3.rst>`_
