@@ -484,7 +484,12 @@ Link states
 
 Loss of lock, a PHY reset or link enable at 0 returns any state to DOWN.
 Within 64 rows of the core taking link enable at 0, the transmit lanes
-start no new header, marker, control or INIT word.
+start no new header, marker, control or INIT word. When link enable returns
+to 1 in DOWN after the quiet period, the end goes to TRAIN, and on to INIT at
+once if its receiver has kept lock. A marker row or an INIT word then leaves
+on the transmit lanes within 128 rows of the core taking the value. The
+first marker of TRAIN is the 64th row issued, so an end that kept lock may
+reach UP before it. Both bounds count rows on the lanes (3.430 ns each).
 A frame that has started leaving when the link leaves UP is finished, whole
 and with its CRC, before the filler rows, since a frame is never cut. This
 holds across a PHY reset alone too: the frame continues into the transmit
@@ -665,7 +670,9 @@ word is dropped. A timeout in the same cycle as an acknowledgement replays
 from the oldest frame after that acknowledgement.
 
 The replay timer runs only in UP with frames outstanding. It restarts on
-acknowledgement progress and at each replay start. While a replay request is
+acknowledgement progress and at each replay start, and counts the value of
+``REPLAY_TIMEOUT`` that the core holds at its restart. Whether a count in
+progress keeps that value or takes a newer one is not specified. While a replay request is
 held, its class offers neither a replay nor a new frame, so a stream of new
 frames can't postpone it. ``REPLAYS`` counts replays started by a NAK or a
 timeout; merged requests count once, a dropped request not at all, and the
@@ -746,7 +753,12 @@ rows below the partner's loss of lock.
 
 At 0.800 ns the 1,024 issued rows after an INIT answer in UP take at least
 1,024 lane rows (3.51 us), not 4,096 core cycles (3.28 us), because no idle
-row is issued faster than the lanes take it. An INIT word that a partner
+row is issued faster than the lanes take it. At either period n rows issued
+while idle take at most n times the slower of four core cycles and one lane
+row, plus five lane rows at 0.800 ns for the words that the hold lets
+queue. A partner that has received 1,030 rows at 0.800 ns, or 1,087 at
+0.909 ns, since our last INIT answer therefore gets an answer to its next
+INIT word. An INIT word that a partner
 sends within that time after our last answer gets no answer, as in the
 product. A replayed frame enters the lane FIFOs within the 11-cycle bound.
 Its first word reaches the lanes 27 cycles (21.6 ns) after the control word
@@ -797,6 +809,29 @@ Ring reads and writes take effect in the ring copy of the registers at once.
 Configuration moves to the core within 64 ``ring_clk`` cycles of the write.
 Status registers are copied from the core at least once every 64
 ``ring_clk`` cycles, so a read returns a value at most that old.
+
+At the ports a configuration write shows as follows, with no ring or core
+reset between. Rows are rows on the lanes (3.430 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Seen at the ports
+   * - link enable 0
+     - From 64 ``ring_clk`` cycles and 64 rows after the write, the transmit
+       lanes start no new header, marker, control or INIT word. The rest of
+       a frame already started and filler rows may follow.
+   * - link enable 1, link in DOWN by link enable, quiet period over
+     - A marker row or an INIT word leaves on the transmit lanes within 64
+       ``ring_clk`` cycles and 128 rows of the write.
+   * - ``REPLAY_TIMEOUT``
+     - A timer restarted by acknowledgement progress that reaches the
+       receive lanes 64 ``ring_clk`` cycles or more after the write counts
+       the new value. With no later control word, the replayed frame's
+       header leaves on the transmit lanes 16 x value ``core_clk`` cycles
+       after that acknowledgement, plus the receive path, the transmit path
+       and at most one frame being sent (600 ns in all).
 
 Registers
 ~~~~~~~~~

@@ -15,6 +15,7 @@ BENCH_RUNS    ?= workload stalls replay skew backpressure resets reset_sweep res
 BENCH_TEST    ?= workload
 BENCH_SEED    ?= 1
 BENCH_PERIOD  ?= 0.909
+BENCH_SELFTEST_PERIODS ?= 0.909 0.800
 BENCH_JOBS    ?= 8
 BENCH_ARGS     = +test=$(BENCH_TEST) +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD)
 
@@ -48,14 +49,16 @@ bench-all: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
+# The stand-in runs at the product's and the speed grade's core period.
 bench-selftest: $(BENCH_DIR)/selftest/V$(BENCH_TOP)
 	@mkdir -p $(BENCH_DIR)/selftest/logs
-	@status=0; for run in $(BENCH_RUNS); do \
-	  $< +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/selftest/logs/$$run.log 2>&1; \
-	  verdict=$$(grep -v '^- ' $(BENCH_DIR)/selftest/logs/$$run.log | tail -n 1); \
-	  printf '%-14s %s\n' $$run "$$verdict"; \
+	@status=0; for period in $(BENCH_SELFTEST_PERIODS); do for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/selftest/logs/$$run-$$period.log; \
+	  $< +test=$$run +seed=$(BENCH_SEED) +period_ns=$$period > $$log 2>&1; \
+	  verdict=$$(grep -v '^- ' $$log | tail -n 1); \
+	  printf '%-14s %s  %s\n' $$run $$period "$$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 
 # BAD INPUTS
 # Each entry is a stand-in plusarg, a run and a pattern of the error that the
@@ -71,21 +74,24 @@ BENCH_FAULTS := \
   reset_edges=5,reset_sweep,ring_out_valid.is.1.during.a.ring.reset \
   ring_leave_cycles=9,resets,ID.read.in.the.first.cycle.allowed \
   answer_gap_rows=0,restart,INIT.answers.*rows.apart \
+  answer_gap_rows=1000000,restart,bridge.did.not.answer.an.INIT.word.received.while.UP \
   ack_latency_rows=80,burst,last.acknowledgement.left \
   ack_latency_rows=80,burst,credits.left \
   config_delay_cycles=65,ring,configuration.write.*over.the.bound.of.64 \
-  config_delay_cycles=400,ring,link.enable.write.*not.in.effect.at.the.lanes
+  config_delay_cycles=400,ring,link.enable.write.*CONTROL.0.at.*not.in.effect.at.the.lanes \
+  enable_delay_rows=140,ring,link.enable.write.*CONTROL.1.at.*not.in.effect.at.the.lanes \
+  config_delay_cycles=200,resets,replay.timeout.write.*not.in.effect.at.the.lanes
 
 bench-selftest-faults: $(BENCH_DIR)/selftest/V$(BENCH_TOP)
 	@mkdir -p $(BENCH_DIR)/selftest/faults
-	@status=0; for fault in $(BENCH_FAULTS); do \
+	@status=0; for period in $(BENCH_SELFTEST_PERIODS); do for fault in $(BENCH_FAULTS); do \
 	  plusarg=$${fault%%,*}; rest=$${fault#*,}; run=$${rest%%,*}; pattern=$${rest#*,}; \
-	  log=$(BENCH_DIR)/selftest/faults/$$plusarg-$$run.log; \
-	  $< +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) +$$plusarg > $$log 2>&1; \
+	  log=$(BENCH_DIR)/selftest/faults/$$plusarg-$$run-$$period.log; \
+	  $< +test=$$run +seed=$(BENCH_SEED) +period_ns=$$period +$$plusarg > $$log 2>&1; \
 	  verdict=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ "$$verdict" = "BENCH FAIL" ] && grep -q "ERROR $$pattern" $$log; then \
-	    printf '%-22s %-12s failed as expected: %s\n' $$plusarg $$run "$$(grep -m 1 "ERROR $$pattern" $$log | sed 's/.*ERROR //')"; \
+	    printf '%-24s %-12s %s  failed as expected: %s\n' $$plusarg $$run $$period "$$(grep -m 1 "ERROR $$pattern" $$log | sed 's/.*ERROR //')"; \
 	  else \
-	    printf '%-22s %-12s NOT DETECTED (%s)\n' $$plusarg $$run "$$verdict"; status=1; \
+	    printf '%-24s %-12s %s  NOT DETECTED (%s)\n' $$plusarg $$run $$period "$$verdict"; status=1; \
 	  fi; \
-	done; exit $$status
+	done; done; exit $$status

@@ -75,6 +75,7 @@ package llb_link_pkg;
     int rx_drop_init_seen;            // good INIT words with partner seen ignored
     int nak_reaction_rows;            // delay from a NAK received to its replay
     int answer_gap_rows;              // least spacing of INIT answers sent in UP
+    int enable_delay_rows;            // filler rows after link enable returns to 1
     bit send_init_now;                // one INIT word with partner seen while UP
     bit send_init_restart;            // and with the restart flag set
 
@@ -85,6 +86,8 @@ package llb_link_pkg;
     bit          partner_seen;
     bit          restart_seen;            // a partner restart was applied in this visit
     bit          restart_applied;
+    bit          disabled;                // in DOWN by link enable
+    int          enable_wait;
     int          quiet_rows;              // filler rows left after a core reset
     bit          control_now;             // a control word is due on reaching UP
     bit          init_answer_pending;
@@ -187,6 +190,7 @@ package llb_link_pkg;
       partner_seen        = 0;
       restart_seen        = 0;
       restart_applied     = 0;
+      disabled            = 0;
       quiet_rows          = QUIET_ROWS;
       control_now         = 0;
       init_answer_pending = 0;
@@ -359,14 +363,23 @@ package llb_link_pkg;
       bit   control_used;
       row_count++;
 
-      if (!link_enable && state != LINK_DOWN)
+      if (!link_enable && state != LINK_DOWN) begin
         go_down();
+        disabled    = 1;
+        enable_wait = enable_delay_rows;
+      end
       if (quiet_rows > 0) begin
         quiet_rows--;
         return filler_row();
       end
-      if (state == LINK_DOWN && link_enable)
-        state = LINK_TRAIN;
+      if (state == LINK_DOWN && link_enable && disabled && enable_wait > 0) begin
+        enable_wait--;
+        return filler_row();
+      end
+      if (state == LINK_DOWN && link_enable) begin
+        state    = LINK_TRAIN;
+        disabled = 0;
+      end
       if (state == LINK_TRAIN && locked)
         enter_init();
 

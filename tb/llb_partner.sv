@@ -93,6 +93,8 @@ module llb_partner #(
 
   // TIMES
   realtime last_control_sent_time;
+  realtime last_ack_sent_time[2];         // last control word that moved the class's expected sequence
+  logic [1:0][4:0] last_expected_sent;
   realtime first_go_back_time;
   int      go_backs_before;
 
@@ -573,6 +575,10 @@ module llb_partner #(
             if (word[63:48] == control_crc(word) && link.state == LINK_UP) begin
               control_fields_t fields;
               fields = control_decode(word);
+              for (int c = 0; c < 2; c++)
+                if (fields.expected[c] != last_expected_sent[c])
+                  last_ack_sent_time[c] = $realtime;
+              last_expected_sent = fields.expected;
               for (int c = 0; c < 2; c++)
                 if (word[c ? 30 : 13])
                   link.watch_nak(c, fields.expected[c]);

@@ -27,6 +27,14 @@ module llb_tb;
   // rows, counted at the bridge's own lane ports.
   localparam int      ACK_BOUND_ROWS = 64;
 
+  // ISSUED ROWS ON THE LANES
+  // An idle transmitter issues a row every four core cycles, but never
+  // faster than the lanes take rows: with four core cycles shorter than a
+  // lane row, the filler hold lets at most five words queue in each transmit
+  // lane FIFO. The partner sees a row one PHY edge after it leaves.
+  localparam int      FILLER_HOLD_WORDS = 5;
+  localparam int      PARTNER_EDGE_ROWS = 1;
+
   // PORTS
   logic         core_clk;
   logic         phy_clk;
@@ -211,8 +219,14 @@ module llb_tb;
   // the lanes then start no new header, marker, control or INIT word after
   // 64 more rows. The partner sees a row one edge after it leaves, so the
   // check begins one row later still.
+  // A write of 1 to a link held in DOWN by link enable brings a marker row
+  // or an INIT word onto the lanes within 128 rows of the core taking it.
+  // A receiver that kept its lock goes on to INIT at once, and may reach UP
+  // before its first marker is due. The write must find the lanes already
+  // checked silent after a write of 0, and any reset cancels the check.
   localparam int CONFIG_BOUND_CYCLES = 64;
   localparam int DISABLE_ROWS        = 64;
+  localparam int ENABLE_ROWS         = 128;
 
   bit         ring_after_header;
   bit         ring_header_ours;
@@ -223,6 +237,11 @@ module llb_tb;
   bit         disable_counted;
   realtime    disable_write_time;
   int         disable_counts[4];
+  int         enable_writes;
+  bit         enable_armed;
+  realtime    enable_write_time;
+  int         enable_markers;
+  realtime    timeout_write_time;
 
   function automatic void far_counts(output int counts[4]);
     counts[0] = u_partner.far_frames;
@@ -236,7 +255,15 @@ module llb_tb;
       ring_after_header = 0;
     else if (ring_in_valid === 1'b1 && ring_after_header) begin
       ring_after_header = 0;
+      if (ring_header_ours && ring_header_write && ring_header_address == REG_REPLAY_TIMEOUT)
+        timeout_write_time = $realtime;
       if (ring_header_ours && ring_header_write && ring_header_address == REG_CONTROL) begin
+        if (ring_in_data[0] === 1'b1 && disable_armed && disable_counted) begin
+          enable_writes++;
+          enable_armed      = 1;
+          enable_write_time = $realtime;
+          enable_markers    = u_partner.far_markers + u_partner.inits_seen;
+        end
         disable_armed = ring_in_data[0] === 1'b0;
         if (disable_armed) begin
           disable_writes++;
@@ -260,6 +287,9 @@ module llb_tb;
   always @(negedge ring_rst_n or negedge core_rst_n)
     disable_armed = 0;
 
+  always @(negedge ring_rst_n or negedge core_rst_n or negedge phy_rst_n)
+    enable_armed = 0;
+
   always @(posedge phy_clk) begin
     int    counts[4];
     string word;
@@ -279,7 +309,28 @@ module llb_tb;
         disable_armed = 0;
       end
     end
+    if (enable_armed && u_partner.far_markers + u_partner.inits_seen != enable_markers) begin
+      note($sformatf("link enable write %0d (CONTROL 1 at %0.3f ns): marker row or INIT word %0.1f ring_clk cycles after it",
+                     enable_writes, enable_write_time, ($realtime - enable_write_time) / RING_PERIOD));
+      enable_armed = 0;
+    end
+    else if (enable_armed && $realtime > enable_write_time + CONFIG_BOUND_CYCLES * RING_PERIOD
+                                         + (ENABLE_ROWS + 1) * PHY_PERIOD) begin
+      fail($sformatf("link enable write %0d (CONTROL 1 at %0.3f ns) not in effect at the lanes: no marker row or INIT word %0.1f ring_clk cycles after it",
+                     enable_writes, enable_write_time, ($realtime - enable_write_time) / RING_PERIOD));
+      enable_armed = 0;
+    end
   end
+
+  // Rows that the partner must receive before the bridge is sure to have
+  // issued the given number: those rows at the slower of four core cycles
+  // and one lane row each, the filler rows that may have been queued ahead
+  // of them, and the partner's edge.
+  function automatic int lane_rows_for(int issued);
+    if (4 * core_period > PHY_PERIOD)
+      return int'($ceil(issued * 4 * core_period / PHY_PERIOD)) + PARTNER_EDGE_ROWS;
+    return issued + FILLER_HOLD_WORDS + PARTNER_EDGE_ROWS;
+  endfunction
 
   // COMMON STEPS
   task automatic phy_rows(int count);
@@ -432,12 +483,14 @@ module llb_tb;
     fail("partner marker schedule not found");
   endtask
 
-  // The bridge answers an INIT word in UP only if it has sent no answer in
-  // its last 1,024 rows. Its transmitter issues a row at least every four
-  // core cycles, so that many rows with no INIT word arriving is enough.
+  // The bridge answers an INIT word in UP only if it has issued 1,024 rows
+  // since its last answer. The partner counts rows on the lanes, and below
+  // a core period of 0.8575 ns the lanes, not the four-cycle filler pacing,
+  // set the issue rate.
   task automatic wait_answer_allowed();
     int rows;
-    rows = int'($ceil(CONTROL_GAP_MAX * 4 * core_period / PHY_PERIOD)) + 1;
+    rows = lane_rows_for(CONTROL_GAP_MAX);
+    note($sformatf("answer spacing: waiting for %0d rows with no INIT word from the bridge", rows));
     while (u_partner.rows_since_far_init < rows)
       after_phy_edge();
   endtask
@@ -559,6 +612,59 @@ module llb_tb;
     u_ring.write(REG_REPLAY_TIMEOUT, value);
   endtask
 
+  // Configuration write mid-traffic, at a random point of the ring's
+  // configuration and status transfers.
+  task automatic config_write(logic [7:0] address, logic [15:0] value);
+    repeat (random.next() % CONFIG_BOUND_CYCLES)
+      @(posedge ring_clk);
+    u_ring.write(address, value);
+  endtask
+
+  // REPLAY TIMEOUT AT THE PORTS
+  // A timer that restarts 64 ring cycles or more after a write counts the
+  // written value. Each class has its own timer, restarted by an
+  // acknowledgement that moves the class's expected sequence. Once the
+  // partner has sent one for each class after that time, every later control
+  // word is dropped, and the first timeout replay must follow the earlier
+  // of the two by the new timeout. Camera traffic must be running in both
+  // classes, so that frames are outstanding.
+  task automatic timeout_in_effect(string step, logic [15:0] value);
+    realtime written;
+    realtime sent;
+    realtime expected;
+    realtime measured;
+    realtime start;
+    config_write(REG_REPLAY_TIMEOUT, value);
+    written = timeout_write_time;
+    start   = $realtime;
+    while (u_partner.last_ack_sent_time[0] < written + CONFIG_BOUND_CYCLES * RING_PERIOD
+           || u_partner.last_ack_sent_time[1] < written + CONFIG_BOUND_CYCLES * RING_PERIOD) begin
+      after_phy_edge();
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("%s: partner sent no acknowledgement of both classes after the REPLAY_TIMEOUT write", step));
+        return;
+      end
+    end
+    sent     = u_partner.last_ack_sent_time[0] < u_partner.last_ack_sent_time[1] ? u_partner.last_ack_sent_time[0]
+                                                                                 : u_partner.last_ack_sent_time[1];
+    expected = value * 16 * core_period;
+    u_partner.first_go_back_time = 0;
+    u_partner.drop_control_hold  = 1;
+    while (u_partner.first_go_back_time == 0 && $realtime - sent < expected + 2000.0)
+      after_phy_edge();
+    u_partner.drop_control_hold = 0;
+    measured = u_partner.first_go_back_time - sent;
+    if (u_partner.first_go_back_time == 0)
+      fail($sformatf("replay timeout write (%04x at %0.3f ns) not in effect at the lanes: no timeout replay %0.0f ns after the last acknowledgement",
+                     value, written, $realtime - sent));
+    else if (measured < expected - 50.0 || measured > expected + 600.0)
+      fail($sformatf("replay timeout write (%04x at %0.3f ns) not in effect at the lanes: first timeout replay %0.0f ns after the last acknowledgement, expected %0.0f ns",
+                     value, written, measured, expected));
+    else
+      note($sformatf("%s: timeout %04x written at %0.3f ns, acknowledgements from %0.1f ring_clk cycles later, first timeout replay %0.0f ns after them, expected %0.0f ns",
+                     step, value, written, (sent - written) / RING_PERIOD, measured, expected));
+  endtask
+
   // Shadow receiver: predicts how the bridge classifies every frame that
   // the partner sends from a quiet start.
   task automatic shadow_start();
@@ -645,6 +751,7 @@ module llb_tb;
     $display("FIGURE tx_payload_mbps %0d", tx_mbps);
     if (rx_mbps < 33000 || tx_mbps < 33000)
       note("throughput is below the 33,000 Mbit/s goal");
+    config_write(REG_REPLAY_TIMEOUT, 16'h0180);
 
     // The drain leaves lone control words, which go in word 1 of their rows.
     u_partner.control_in_word1_hold = 1;
@@ -684,6 +791,8 @@ module llb_tb;
       #(600.0);
       u_partner.sink_rate = 1 + i % 2;
     end
+    config_write(REG_REPLAY_TIMEOUT, 16'h0200);
+    config_write(REG_CONTROL, 16'h0001);
     drain("stalls", 15000.0);
     #(STATUS_AGE);
     read_counters(0);
@@ -784,6 +893,10 @@ module llb_tb;
     check_counters_against_partner(naks_received_base, nak_words_base, go_backs_base, injected_base);
     if (u_partner.shadow.crc_errors < 6)
       fail($sformatf("only %0d errors reached the bridge", u_partner.shadow.crc_errors));
+
+    note("replay: replay timeout written in mid-traffic");
+    camera(1, 1, 100, 1500);
+    timeout_in_effect("replay", 16'h0040);
     drain("replay");
   endtask
 
@@ -834,6 +947,7 @@ module llb_tb;
       settle(1);
       #(800.0);
     end
+    config_write(REG_CONTROL, 16'h0001);
     drain("skew");
   endtask
 
@@ -916,6 +1030,7 @@ module llb_tb;
     if (u_cam.words_moved != moved)
       fail($sformatf("camera words still moving with the partner's buffer full (%0d)", u_cam.words_moved - moved));
     u_partner.sink_rate = 2;
+    config_write(REG_REPLAY_TIMEOUT, 16'h0200);
     #(1500.0);
     drain("partner sink stopped");
     #(STATUS_AGE);
@@ -1012,6 +1127,11 @@ module llb_tb;
     end
     settle(1, 400);
 
+    note("resets: replay timeout written in mid-traffic");
+    loosen();
+    timeout_in_effect("resets", 16'h0080);
+    settle(1, 400);
+
     // Earlier traffic has filled every entry of the ISP output queue. After
     // the reset one two-word packet leaves the queue empty at its third
     // entry, whose idle outputs must show nothing from before the reset.
@@ -1053,6 +1173,7 @@ module llb_tb;
   // transfer; ring resets spread over a configuration transfer, and one
   // while flits pass through the node.
   task automatic run_reset_sweep();
+    int core_steps;
     start_watchdog(70000.0);
     u_isp.ready_percent = 70;
     bring_up("power-on");
@@ -1069,11 +1190,14 @@ module llb_tb;
       wait_link_up("sweep PHY reset", 3000.0);
       settle(1, 120);
     end
-    for (int step = 0; step < 4; step++) begin
-      note($sformatf("sweep: core reset at %0.2f ns after a PHY edge", step * PHY_PERIOD / 4.0 + 0.1));
+    // Core resets step by less than a core cycle, so one starts in every
+    // core cycle of a PHY cycle.
+    core_steps = int'($ceil(PHY_PERIOD / core_period));
+    for (int step = 0; step < core_steps; step++) begin
+      note($sformatf("sweep: core reset at %0.2f ns after a PHY edge", step * PHY_PERIOD / core_steps + 0.1));
       loosen();
       @(posedge phy_clk);
-      #(step * PHY_PERIOD / 4.0 + 0.1);
+      #(step * PHY_PERIOD / core_steps + 0.1);
       core_reset(CORE_RESET_MIN);
       wait_link_up("sweep core reset");
       settle(1, 120);
@@ -1235,6 +1359,7 @@ module llb_tb;
     u_cam.pause = 0;
     settle(1);
     #(1000.0);
+    config_write(REG_CONTROL, 16'h0001);
     drain("restart");
   endtask
 
@@ -1400,6 +1525,8 @@ module llb_tb;
       u_partner.source_budget[0] = 3 + burst;
       u_partner.source_budget[1] = burst % 2 ? 4 : 0;
       partner_source(1, burst % 2, 8 + 100 * burst, 3000);
+      if (burst == 3)
+        config_write(REG_REPLAY_TIMEOUT, 16'h0100);
       while (u_partner.source_budget[0] != 0 || u_partner.source_budget[1] > 0 || !u_partner.source_idle())
         after_phy_edge();
       phy_rows(ACK_BOUND_ROWS);

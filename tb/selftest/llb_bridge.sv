@@ -78,6 +78,11 @@ module llb_bridge #(
   // bound of 64 ring cycles.
   localparam int CONFIG_DELAY_CYCLES = 63;
 
+  // After link enable returns to 1 the first marker row or INIT word
+  // leaves 124 rows after the core takes it, just inside the 128 rows of
+  // the specification.
+  localparam int ENABLE_DELAY_ROWS = 124;
+
   // CORE COPY OF THE CONFIGURATION
   // Named as in the RTL so that the configuration bound check binds to
   // either design.
@@ -92,7 +97,8 @@ module llb_bridge #(
   // By default outputs reach their reset values on the last edge that the
   // specification allows, and the ring logic leaves reset as late as it
   // may. Plusargs move either past its limit, and can slow the control
-  // words or space the INIT answers less, to show that the bench fails.
+  // words, space the INIT answers less, or hold back the configuration and
+  // the first rows after link enable returns, to show that the bench fails.
   int           reset_edges         = RESET_EDGES;
   int           ring_leave_cycles   = RESET_LEAVE_CYCLES;
   int           config_delay_cycles = CONFIG_DELAY_CYCLES;
@@ -111,6 +117,9 @@ module llb_bridge #(
     void'($value$plusargs("reset_edges=%d", reset_edges));
     void'($value$plusargs("ring_leave_cycles=%d", ring_leave_cycles));
     void'($value$plusargs("config_delay_cycles=%d", config_delay_cycles));
+    link.enable_delay_rows = ENABLE_DELAY_ROWS;
+    if ($value$plusargs("enable_delay_rows=%d", value))
+      link.enable_delay_rows = value;
     if ($value$plusargs("answer_gap_rows=%d", value))
       link.answer_gap_rows = value;
     if ($value$plusargs("ack_latency_rows=%d", value))
