@@ -159,15 +159,9 @@ fast-scan-shift: $(FAST_LAYOUT_NETLIST) $(FAST)/scan_chains_final.txt
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FAST_LAYOUT_NETLIST) SCAN_CHAINS=$(FAST)/scan_chains_final.txt \
 	  SCAN_DIR=build/scan-fast GATE_SIM_ARGS="$(GATE_SIM_ARGS) $(GATED_MODELS)"
 
-# The restart run fails at 0.800 ns and is listed in the testbench's open
-# items. It runs and prints its verdict, and every other run must pass.
-FAST_BENCH_OPEN := restart
-
 fast-bench-layout: $(FAST_LAYOUT_NETLIST)
 	$(MAKE) --no-print-directory gated-bench-netlist GATED_NETLIST=$(FAST_LAYOUT_NETLIST) GATED_NETLIST_DIR=$(FAST)/bench-layout \
-	  BENCH_PERIOD=0.800 BENCH_RUNS="$(filter-out $(FAST_BENCH_OPEN),$(BENCH_RUNS))"
-	$(MAKE) --no-print-directory gated-bench-netlist GATED_NETLIST=$(FAST_LAYOUT_NETLIST) GATED_NETLIST_DIR=$(FAST)/bench-layout \
-	  BENCH_PERIOD=0.800 BENCH_RUNS="$(FAST_BENCH_OPEN)" || echo "fast-bench-layout: $(FAST_BENCH_OPEN) failed, an open item"
+	  BENCH_PERIOD=0.800
 
 fast-reset-check: $(FAST_DESIGN)
 	$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(FAST)/reset_check \
