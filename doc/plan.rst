@@ -1194,3 +1194,36 @@ more of setup at SS after the tree, and their read data 364.6 ps or more.
 The hold cells at macro inputs number 507, under the frozen database's
 1,241. Macro clock pins keep 57.2 ps of slew at TT against 60 ps (``make
 fast-clock-slew``).
+
+Testbench at any core period (release 1.3.1)
+--------------------------------------------
+
+Release 1.3 left the speed grade open on the testbench's restart run. The
+run waits, before it sends an INIT word to a bridge in UP, until the
+bridge's 1,024-row answer spacing has passed, and it turned those issued
+rows into lane rows at one row every four core cycles. That holds only
+while four core cycles are longer than a lane row (0.8575 ns or more). The
+speed grade issues no idle row faster than the lanes take it, so at 0.800
+ns the bench waited 957 lane rows where 1,024 issued rows take at least
+1,024, and the bridge rightly stayed silent. The design and the layouts
+stay as they are, and the bench is fixed at the cause:
+
+- The wait is 1,024 rows at the slower of four core cycles and one lane
+  row, plus the five words a lane that the filler hold lets queue where it
+  acts, plus one row for the partner's edge: 1,087 rows at 0.909 ns, as
+  before, and 1,030 at 0.800 ns.
+- Every other place where the bench turns rows or core cycles into time
+  was read for the same premise. Only the core reset sweep also failed it
+  (its steps were longer than a core cycle at 0.800 ns); its step count is
+  now derived from the period and stays 4 at 0.909 ns. The testbench notes
+  list each place.
+- The configuration bound of 64 ring cycles is held at the ports for link
+  enable 0 and 1 and for the replay timeout, as the interface specification
+  now states each, and every run writes the configuration.
+- The stand-in and its bad inputs run at both periods, among them a bridge
+  that never answers an INIT word in UP and one that answers within 1,024
+  rows.
+
+The frozen, kit-update ECO, gated and compact levels run the same stimulus
+at 0.909 ns up to the new writes, which come late in each run, so their
+sign-off figures are expected to stay, and the release run compares them.

@@ -26,6 +26,7 @@ module llb_tb;
   // The final acknowledgement and the final credit limit leave within 64
   // rows, counted at the bridge's own lane ports.
   localparam int      ACK_BOUND_ROWS = 64;
+  localparam int      RESTART_EPISODES = 12;
 
   // ISSUED ROWS ON THE LANES
   // An idle transmitter issues a row every four core cycles, but never
@@ -715,6 +716,21 @@ module llb_tb;
       fail($sformatf("%s: bridge did not answer an INIT word received in UP", step));
   endtask
 
+  // After a restart of either end the bridge has sent no answer for at
+  // least the quiet period, so the first INIT word with partner seen that
+  // reaches it in UP must be answered, unless it has answered one already.
+  task automatic expect_answer(string step, int answers_before);
+    if (u_partner.far_answers > answers_before) begin
+      note($sformatf("%s: bridge has answered an INIT word in UP", step));
+      return;
+    end
+    u_partner.link.send_init_restart = 0;
+    u_partner.link.send_init_now     = 1;
+    phy_rows(ACK_BOUND_ROWS * 2);
+    if (u_partner.far_answers == answers_before)
+      fail($sformatf("%s: bridge did not answer an INIT word received in UP", step));
+  endtask
+
   // Brings the link up from reset and leaves it quiet, strict checks on.
   task automatic bring_up(string step);
     power_on(100.0, 100.0, 100.0);
@@ -1224,7 +1240,7 @@ module llb_tb;
     int      partner_restarts;
     int      inits_before;
     realtime start;
-    start_watchdog(90000.0);
+    start_watchdog(250000.0);
     u_partner.skew = '{10, 10, 10, 10};          // longer round trip, more INIT words with restart
     bring_up("power-on");
     u_partner.size_min[0] = 6000;
@@ -1347,6 +1363,30 @@ module llb_tb;
     read_counters(0);
     expect_delta("LOCK_LOSSES", REG_LOCK_LOSSES, 1);
     expect_delta("RESTARTS", REG_RESTARTS, 0);
+
+    // Restarts of either end, each with the partner's INIT words at another
+    // spacing, so that the partner's word that takes the bridge to UP meets
+    // the bridge's own INIT schedule at a different point each time.
+    for (int episode = 0; episode < RESTART_EPISODES; episode++) begin
+      int answers_before;
+      note($sformatf("restart: %s restart with the partner's INIT words %0d rows apart",
+                     episode % 2 ? "our core" : "partner", INIT_INTERVAL_ROWS + episode % 4));
+      loosen();
+      answers_before = u_partner.far_answers;
+      u_partner.link.init_interval_rows = INIT_INTERVAL_ROWS + episode % 4;
+      if (episode % 2)
+        core_reset(CORE_RESET_MIN);
+      else begin
+        u_cam.pause = 1;
+        u_partner.core_restart(20.0);
+      end
+      wait_link_up("restart episode");
+      u_partner.from_cam.mark_may_lose();
+      u_cam.pause = 0;
+      settle(1);
+      expect_answer("restart episode", answers_before);
+    end
+    u_partner.link.init_interval_rows = INIT_INTERVAL_ROWS;
 
     // our copy of the bridge's INIT lost: the bridge must answer ours
     note("restart: partner restart with the bridge's first INIT words lost");
