@@ -302,15 +302,16 @@ argument.
        copy takes 10 cycles at 0.800 ns, because the scheduler loads no
        filler once the replay request is accepted, and the filler queue
        shows on the lanes instead (44 to 45 cycles to the lanes, against 20
-       to 24 at 0.909 ns). The locked testbench's restart run fails at
-       0.800 ns on both copies, because its answer wait assumes a row every
-       four core cycles, and is listed as open.
+       to 24 at 0.909 ns). The testbench's restart run failed at 0.800 ns
+       on both copies, because its answer wait assumed a row every four
+       core cycles; release 1.3.1 derives the wait for any core period.
      - ``make latency-fast`` (9 cycles at 0.800 and 0.909 ns, 16 replays
        each), ``make latency-gated-800`` (10 cycles) and
        ``make latency-pacing-fails`` (the gated copy fails a limit of 9
        cycles at 0.800 ns and meets it at 0.909 ns); ``make fast-bench``
-       (ten of ten runs at 0.909 ns, nine of ten at 0.800 ns); the
-       testbench's open items
+       (ten of ten runs at 0.909 and 0.800 ns); the speed grade's
+       sign-off of bench, coverage, mutants and gate-level runs at 0.800
+       ns
    * - F2
      - The 97 ps of input setup at SS that the compact preview gave the
        receive framing is on the read-clock inputs (read pointer and read

@@ -669,11 +669,12 @@ request that finds nothing outstanding after the acknowledgement in the same
 word is dropped. A timeout in the same cycle as an acknowledgement replays
 from the oldest frame after that acknowledgement.
 
-The replay timer runs only in UP with frames outstanding. It restarts on
-acknowledgement progress and at each replay start, and counts the value of
-``REPLAY_TIMEOUT`` that the core holds at its restart. Whether a count in
-progress keeps that value or takes a newer one is not specified. While a replay request is
-held, its class offers neither a replay nor a new frame, so a stream of new
+The replay timer of each class runs only in UP with frames of the class
+outstanding. It restarts on acknowledgement progress of the class and at
+each replay start, and counts the value of ``REPLAY_TIMEOUT`` that the core
+holds at its restart. Whether a count in progress keeps that value or takes
+a newer one is not specified. While a replay request is held, its class
+offers neither a replay nor a new frame, so a stream of new
 frames can't postpone it. ``REPLAYS`` counts replays started by a NAK or a
 timeout; merged requests count once, a dropped request not at all, and the
 replay on reaching UP is not counted.
@@ -826,12 +827,13 @@ reset between. Rows are rows on the lanes (3.430 ns).
      - A marker row or an INIT word leaves on the transmit lanes within 64
        ``ring_clk`` cycles and 128 rows of the write.
    * - ``REPLAY_TIMEOUT``
-     - A timer restarted by acknowledgement progress that reaches the
-       receive lanes 64 ``ring_clk`` cycles or more after the write counts
-       the new value. With no later control word, the replayed frame's
-       header leaves on the transmit lanes 16 x value ``core_clk`` cycles
-       after that acknowledgement, plus the receive path, the transmit path
-       and at most one frame being sent (600 ns in all).
+     - A class's timer restarted by acknowledgement progress of the class
+       that reaches the receive lanes 64 ``ring_clk`` cycles or more after
+       the write counts the new value. With no later control word, the
+       first replayed header leaves on the transmit lanes 16 x value
+       ``core_clk`` cycles after the earliest such acknowledgement, plus the
+       receive path, the transmit path and at most one frame being sent
+       (600 ns in all).
 
 Registers
 ~~~~~~~~~

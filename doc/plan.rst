@@ -1154,13 +1154,13 @@ at both periods with the patch (``make latency-fast``), and the replayed
 header reaches the lanes after 27 cycles at 0.800 ns against 44 to 45
 without it.
 
-The locked testbench's restart run fails at 0.800 ns with or without the
-patch. It expects an answer to an INIT word sent 957 lane rows after our
-last answer, counting four core cycles a row, while its own partner
-requires answers to be at least 1,024 lane rows apart. At 0.800 ns the
-lanes carry no more than one row per 3.430 ns whatever the transmitter
-issues, so the two cannot both hold. The run is listed in the testbench's
-open items, with the sign-off checks that it stops.
+In release 1.3 the testbench's restart run failed at 0.800 ns with or
+without the patch. It expected an answer to an INIT word sent 957 lane rows
+after our last answer, counting four core cycles a row, while its own
+partner requires answers to be at least 1,024 lane rows apart. At 0.800 ns
+the lanes carry no more than one row per 3.430 ns whatever the transmitter
+issues, so the two could not both hold. Release 1.3.1 fixed the bench (see
+Testbench at any core period).
 
 Floorplan and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -319,3 +319,23 @@ commit that it was made from and its record.
      - 0 router, 0 deck markers outside the stock rules
      - speed grade 32,093 cells, 15,341 um2, 93.8 mW; released DEFs unchanged
      - `Release 1.3 <release_1_3.rst>`_
+   * - tb-before, tb-1.3.1, m108-hand, signoff-fast-tb
+     - 7e2a7a0 (tb-before) and eb366bb, main build folder's RTL copies
+     - testbench at 0.800 and 0.909 ns; sign-off of bench, coverage, mutants and gate-level runs of the speed grade
+     - --
+     - --
+     - --
+     - --
+     - --
+     - restart run fails with the old wait and passes with the new one; 26 of 30 and 19 of 20 mutants caught
+     - `Testbench at any core period <testbench_1_3_1.rst>`_
+   * - flow-1.3.1, eco-1.3.1, gated-1.3.1, compact-1.3.1, fast-1.3.1, signoff-frozen-1.3.1 to signoff-fast-1.3.1, release-1.3.1, handoff-1.3.1
+     - eb366bb, clean clone beside the locked limits (release 1.3.1)
+     - GDS of five databases, whole sign-off (five PASS), release bars and views with their model check
+     - +39.2 frozen, +29.2 ECO, +31.6 gated, +62.1 compact, +6.8 speed grade at 0.800 ns (sign-off, SS)
+     - 0
+     - +7.4 frozen, +7.5 ECO and gated, +8.0 compact, +5.3 speed grade (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - DEFs of release 1.3; speed grade 94.1 mW
+     - `Release 1.3.1 <release_1_3_1.rst>`_

@@ -9,7 +9,7 @@ llb_bridge,exceptions,55
 llb_bridge,hold_slack_ns,0.007402
 llb_bridge,max_delays_ns,0.909
 llb_bridge,period_ns,0.909
-llb_bridge,power_mw,190.84
+llb_bridge,power_mw,190.933
 llb_bridge,setup_slack_ns,0.039213
 llb_bridge,synth_cells,25591
 llb_bridge,timed_endpoints,40786
@@ -24,7 +24,7 @@ llb_bridge_compact,exceptions,55
 llb_bridge_compact,hold_slack_ns,0.007979
 llb_bridge_compact,max_delays_ns,0.909
 llb_bridge_compact,period_ns,0.909
-llb_bridge_compact,power_mw,91.6742
+llb_bridge_compact,power_mw,91.9811
 llb_bridge_compact,setup_slack_ns,0.062104
 llb_bridge_compact,synth_cells,26869
 llb_bridge_compact,timed_endpoints,40858
@@ -39,7 +39,7 @@ llb_bridge_eco,exceptions,55
 llb_bridge_eco,hold_slack_ns,0.007464
 llb_bridge_eco,max_delays_ns,0.909
 llb_bridge_eco,period_ns,0.909
-llb_bridge_eco,power_mw,191.086
+llb_bridge_eco,power_mw,191.188
 llb_bridge_eco,setup_slack_ns,0.029233
 llb_bridge_eco,synth_cells,25591
 llb_bridge_eco,timed_endpoints,40786
@@ -54,7 +54,7 @@ llb_bridge_fast,exceptions,55
 llb_bridge_fast,hold_slack_ns,0.005324
 llb_bridge_fast,max_delays_ns,0.8
 llb_bridge_fast,period_ns,0.8
-llb_bridge_fast,power_mw,93.7976
+llb_bridge_fast,power_mw,94.0919
 llb_bridge_fast,setup_slack_ns,0.006763
 llb_bridge_fast,synth_cells,27077
 llb_bridge_fast,timed_endpoints,40874
@@ -69,7 +69,7 @@ llb_bridge_gated,exceptions,55
 llb_bridge_gated,hold_slack_ns,0.007464
 llb_bridge_gated,max_delays_ns,0.909
 llb_bridge_gated,period_ns,0.909
-llb_bridge_gated,power_mw,91.7329
+llb_bridge_gated,power_mw,92.0431
 llb_bridge_gated,setup_slack_ns,0.031581
 llb_bridge_gated,synth_cells,25754
 llb_bridge_gated,timed_endpoints,40858
