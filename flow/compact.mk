@@ -18,9 +18,9 @@ compact: compact-route
 
 compact-global: $(COMPACT)/$(DESIGN_NAME).stitched.v
 
-compact-place: $(COMPACT_DEF) $(COMPACT)/placed.png
+compact-place: $(COMPACT_DEF) $(COMPACT)/placed.png $(COMPACT)/spare_cells_placed.txt
 
-compact-route: $(COMPACT_GDS) $(COMPACT)/routed.png
+compact-route: $(COMPACT_GDS) $(COMPACT)/routed.png $(COMPACT)/spare_cells.txt $(COMPACT)/spares.png
 
 # STAGE INPUTS
 COMPACT_COMMON := $(FLOW_COMMON) flow/compact_config.mk $(KIT_UPDATE)/banned_cells.tsv $(KIT_UPDATE)/setRC.tcl \
@@ -29,13 +29,14 @@ COMPACT_COMMON := $(FLOW_COMMON) flow/compact_config.mk $(KIT_UPDATE)/banned_cel
 $(COMPACT)/1_floorplan.sum: flow/compact_floorplan.tcl $(COMPACT_NETLIST) $(FLOW)/1_floorplan.def
 $(COMPACT)/2_pdn.sum: flow/pdn.tcl $(COMPACT)/1_floorplan.odb
 $(COMPACT)/3_scan_swap.sum: flow/scan_swap.tcl $(COMPACT)/2_pdn.odb $(COMPACT)/wrappers.txt
-$(COMPACT)/4_global_place.sum: flow/global_place.tcl $(COMPACT)/3_scan_swap.odb $(SDC_FILE)
+$(COMPACT)/4_global_place.sum: flow/compact_global_place.tcl flow/global_place.tcl flow/spare_cells.tcl $(COMPACT)/3_scan_swap.odb \
+  $(SDC_FILE)
 $(COMPACT)/5_scan_stitch.sum: flow/scan_stitch.tcl flow/scan_common.tcl $(COMPACT)/4_global_place.odb $(COMPACT)/wrappers.txt \
   $(SDC_FILE)
-$(COMPACT)/6_repair.sum: flow/repair.tcl $(COMPACT)/5_scan_stitch.odb $(SDC_FILE)
+$(COMPACT)/6_repair.sum: flow/compact_repair.tcl flow/repair.tcl flow/scan_common.tcl $(COMPACT)/5_scan_stitch.odb $(SDC_FILE)
 $(COMPACT)/7_detail_place.sum: flow/detail_place.tcl $(COMPACT)/6_repair.odb $(SDC_FILE)
-$(COMPACT)/8_cts.sum: flow/compact_cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(COMPACT)/7_detail_place.odb \
-  $(COMPACT)/wrappers.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(COMPACT)/8_cts.sum: flow/compact_cts.tcl flow/compact_leaf_slew.tcl flow/scan_reorder.tcl flow/scan_common.tcl \
+  $(COMPACT)/7_detail_place.odb $(COMPACT)/wrappers.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
 $(COMPACT)/9_global_route.sum: flow/global_route.tcl flow/macro_pins.tcl $(COMPACT)/8_cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
 $(COMPACT)/10_detail_route.sum: flow/compact_detail_route.tcl flow/detail_route.tcl $(COMPACT)/9_global_route.odb $(SDC_FILE)
 $(COMPACT)/11_finish.sum: flow/finish.tcl $(COMPACT)/10_detail_route.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
@@ -50,15 +51,22 @@ $(COMPACT)/%.sum: $(COMPACT_COMMON) FORCE
 # STAGES
 compact_script = $(firstword $(wildcard flow/compact_$(subst $(firstword $(subst _, ,$1))_,,$1).tcl) $(call flow_script,$1))
 
+# A stage may run a second script on the database that its first one saved.
+COMPACT_FOLLOW_8_cts := flow/compact_leaf_slew.tcl
+
 $(COMPACT)/%.odb: $(COMPACT)/%.sum
 	@echo "compact: $* ($(call compact_script,$*))"
 	@start=$$(date +%s); \
 	  FLOW_BUILD_DIR=$(COMPACT) FLOW_NETLIST=$(COMPACT_NETLIST) \
 	    $(ROUTER) $(call compact_script,$*) > $(COMPACT)/$*.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ -n "$(COMPACT_FOLLOW_$*)" ]; then \
+	    FLOW_BUILD_DIR=$(COMPACT) FLOW_NETLIST=$(COMPACT_NETLIST) \
+	      $(ROUTER) $(COMPACT_FOLLOW_$*) >> $(COMPACT)/$*.log 2>&1; status=$$?; \
+	  fi; \
 	  echo "RUNTIME $* $$(( $$(date +%s) - start )) s" | tee -a $(COMPACT)/$*.log; \
 	  if [ $$status -ne 0 ] || [ ! -f $@ ]; then tail -20 $(COMPACT)/$*.log; rm -f $@; exit 1; fi; \
 	  if [ -n "$(ROUTER_FAULTS)" ] && grep -E '$(ROUTER_FAULTS)' $(COMPACT)/$*.log; then rm -f $@; exit 1; fi
-	@grep -hE '^(FLOORPLAN|SCAN|TIMING|CELLS|CLOCK|GATES|ROUTE|Design area|Worstcase IR drop|Percentage drop|Total  |\[INFO GRT-9011\])' $(COMPACT)/$*.log || true
+	@grep -hE '^(FLOORPLAN|SCAN|SPARE|TIMING|CELLS|CLOCK|GATES|ROUTE|Design area|Worstcase IR drop|Percentage drop|Total  |\[INFO GRT-9011\])' $(COMPACT)/$*.log || true
 
 $(COMPACT)/scan_chains.txt $(COMPACT)/$(DESIGN_NAME).stitched.v: $(COMPACT)/5_scan_stitch.odb
 	@test -f $@
@@ -96,6 +104,30 @@ $(COMPACT)/routed.png: $(COMPACT_FINAL_DEF) flow/picture.tcl
 	  openroad -no_init -exit flow/picture.tcl > $(COMPACT)/routed_picture.log 2>&1 \
 	  || { tail -5 $(COMPACT)/routed_picture.log; exit 1; }
 
+# SPARE CELLS
+# The spares of the placed and of the routed layout against the clusters
+# that the spare step planned, their ties and their reach.
+COMPACT_SPARE_CHECK = --lef $(FLOW_LEFS) --high-gates $(COMPACT_SPARE_HIGH_GATES) \
+  --buffer-loads $(COMPACT_SPARE_BUFFER_LOADS) --reach $(COMPACT_SPARE_REACH)
+
+$(COMPACT)/spare_clusters.txt: $(COMPACT)/4_global_place.odb
+	@test -f $@
+
+$(COMPACT)/spare_cells_placed.txt: $(COMPACT_DEF) $(COMPACT)/spare_clusters.txt scripts/spare_cells.py
+	python3 scripts/spare_cells.py $< --clusters $(COMPACT)/spare_clusters.txt $(COMPACT_SPARE_CHECK) -o $@.new \
+	  || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(COMPACT)/spare_cells.txt: $(COMPACT_FINAL_DEF) $(COMPACT)/spare_clusters.txt scripts/spare_cells.py
+	python3 scripts/spare_cells.py $< --clusters $(COMPACT)/spare_clusters.txt $(COMPACT_SPARE_CHECK) -o $@.new \
+	  || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(COMPACT)/spares.png: $(COMPACT_FINAL_DEF) flow/spare_picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/spare_picture.tcl > $(COMPACT)/spare_picture.log 2>&1 \
+	  || { tail -5 $(COMPACT)/spare_picture.log; exit 1; }
+
 # FLOORPLAN CHOICE
 # Placed timing at SS and a trial global route of the placed layout.
 .PHONY: compact-place-preview
@@ -131,7 +163,12 @@ compact-checks: $(COMPACT_DEF) $(COMPACT)/1_floorplan.def $(COMPACT)/scan_chains
 # macro item of the floorplan check.
 COMPACT_MOVED_MACRO := u_rx_path.g_buffer\\[1\\].u_buffer.g_bank\\[3\\].u_sram.u_macro
 
-compact-check-cases: $(COMPACT_DEF) $(COMPACT)/scan_chains.txt $(COMPACT)/wrappers.txt
+# The spare check's own case holds one cluster of six cells, with one
+# input of its NAND2 on a function net.
+SPARE_CASE_CHECK = --lef $(FLOW_LEFS) --clusters $(CASES)/spare_cells/clusters.txt --high-gates BUFx2_ASAP7_75t_L \
+  --buffer-loads BUFx2_ASAP7_75t_L:INVx2_ASAP7_75t_L --reach $(COMPACT_SPARE_REACH)
+
+compact-check-cases: $(COMPACT_DEF) $(COMPACT)/scan_chains.txt $(COMPACT)/wrappers.txt $(COMPACT)/spare_clusters.txt
 	@mkdir -p $(COMPACT)/cases
 	awk -v macro='$(COMPACT_MOVED_MACRO)' '$$2 == macro && $$3 == "fakeregfile_128x64" { $$7 = 150000; moved++ } { print } \
 	  END { if (moved != 1) exit 1 }' $(COMPACT_DEF) > $(COMPACT)/cases/receive_moved.def
@@ -152,7 +189,16 @@ compact-check-cases: $(COMPACT_DEF) $(COMPACT)/scan_chains.txt $(COMPACT)/wrappe
 	    --config $(CASES)/flow_outline_compact/config_$$config.mk --chains $(CASES)/flow_outline_compact/scan_chains.txt \
 	    --wrappers $(CASES)/flow_outline_compact/wrappers.txt $(COMPACT_OUTLINE_TARGETS) --max-utilization 78); \
 	done
-	@echo "compact-check-cases: the pin order, outline and floorplan checks failed on their bad inputs"
+	@$(call expect_failure,python3 scripts/spare_cells.py $(CASES)/spare_cells/function_input.def $(SPARE_CASE_CHECK) \
+	  > $(COMPACT)/cases/spare_function_input.txt)
+	grep -q '^  spare_00_nand2x1/B: on func_a, not on spare_00_low$$' $(COMPACT)/cases/spare_function_input.txt
+	python3 scripts/spare_cells.py $(CASES)/spare_cells/tied.def $(SPARE_CASE_CHECK)
+	awk '$$2 == "spare_00_nand2x1" && $$1 == "-" { removed++; next } { print } END { if (removed != 1) exit 1 }' \
+	  $(COMPACT_DEF) > $(COMPACT)/cases/spare_removed.def
+	@$(call expect_failure,python3 scripts/spare_cells.py $(COMPACT)/cases/spare_removed.def \
+	  --clusters $(COMPACT)/spare_clusters.txt $(COMPACT_SPARE_CHECK) > $(COMPACT)/cases/spare_removed.txt)
+	grep -q '^  spare_00: 0 NAND2x1_ASAP7_75t_L, 1 planned$$' $(COMPACT)/cases/spare_removed.txt
+	@echo "compact-check-cases: the pin order, outline, floorplan and spare cell checks failed on their bad inputs"
 
 # The routed layout: counts, outline, pins, banned cells, scan shift, macro
 # clock slew, the locked testbench on its netlist with the containment check
@@ -216,6 +262,14 @@ compact-early: $(COMPACT_DEF)
 $(eval $(call view_rules,$(COMPACT),$(COMPACT)/11_finish.odb,$(KIT_UPDATE)/rcx_patterns.rules,$(COMPACT)/scan_chains_final.txt,compact-views,compact-model-check))
 
 handoff: compact-model-check
+
+# The documents' picture of the spare cells, drawn on the routed layout.
+.PHONY: compact-spare-doc-picture
+
+compact-spare-doc-picture: $(COMPACT_FINAL_DEF) flow/spare_picture.tcl
+	PICTURE_DEF=$(COMPACT_FINAL_DEF) PICTURE_FILE=doc/images/compact_spares.png PICTURE_RESOLUTION=0.16 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/spare_picture.tcl > $(COMPACT)/spare_doc_picture.log 2>&1 \
+	  || { tail -5 $(COMPACT)/spare_doc_picture.log; exit 1; }
 
 # The documents' pictures of the compact layout.
 compact-doc-pictures: $(COMPACT_DEF) $(COMPACT_FINAL_DEF) flow/picture.tcl

@@ -42,6 +42,36 @@ $(COMPACT_STAGES): private export GATE_SETUP_KEEP = 20
 $(COMPACT_STAGES): private export GATE_STAGE_PS = 20
 $(COMPACT_STAGES): private export GATE_CLOCK_SLEW = 60
 
+# SPARE CELLS
+# Clusters of spare gates and scan flops, so that a later change can be made
+# in the metal layers alone. They are put in after global placement on a
+# grid at the pitch below, and every function gate must lie within the reach
+# of a cluster's centre, about half the diagonal of a grid square. Each
+# cluster has its own ties. Gate inputs are tied low, but those of the
+# buffers go high, since the scan stitch removes a tie without loads. The
+# scan order after the tree removes buffers without loads, so each buffer
+# drives the inverter of its drive. The flops are scan flops of the core
+# clock, stitched into its chains.
+COMPACT_SPARE_GATES = INVx2_ASAP7_75t_L INVx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L XOR2x1_ASAP7_75t_L \
+  AO22x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+COMPACT_SPARE_HIGH_GATES = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+COMPACT_SPARE_BUFFER_LOADS = BUFx2_ASAP7_75t_L:INVx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L:INVx4_ASAP7_75t_L
+COMPACT_SPARE_FLOPS = SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+COMPACT_SPARE_TIES = TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L
+COMPACT_SPARE_PITCH = 25
+COMPACT_SPARE_REACH = 18
+
+$(COMPACT_STAGES): private export SPARE_CELLS = 1
+$(COMPACT_STAGES): private export SPARE_PITCH = $(COMPACT_SPARE_PITCH)
+$(COMPACT_STAGES): private export SPARE_REACH = $(COMPACT_SPARE_REACH)
+$(COMPACT_STAGES): private export SPARE_GATES = $(COMPACT_SPARE_GATES)
+$(COMPACT_STAGES): private export SPARE_HIGH_GATES = $(COMPACT_SPARE_HIGH_GATES)
+$(COMPACT_STAGES): private export SPARE_BUFFER_LOADS = $(COMPACT_SPARE_BUFFER_LOADS)
+$(COMPACT_STAGES): private export SPARE_FLOPS = $(COMPACT_SPARE_FLOPS)
+$(COMPACT_STAGES): private export SPARE_TIES = $(COMPACT_SPARE_TIES)
+$(COMPACT_STAGES): private export SPARE_CLOCK = core_clk
+
 # DETAILED ROUTE
 # Violations left at the macro pins once the pin column blockages are gone
 # are routed again, at most three times.

@@ -32,10 +32,10 @@ FAST_COMMON := $(FLOW_COMMON) flow/fast_config.mk tools/fast.mk $(KIT_UPDATE)/ba
 $(FAST)/1_floorplan.sum: flow/fast_floorplan.tcl $(FAST_NETLIST) $(COMPACT)/1_floorplan.def
 $(FAST)/2_pdn.sum: flow/pdn.tcl $(FAST)/1_floorplan.odb
 $(FAST)/3_scan_swap.sum: flow/scan_swap.tcl $(FAST)/2_pdn.odb $(FAST)/wrappers.txt
-$(FAST)/4_global_place.sum: flow/global_place.tcl $(FAST)/3_scan_swap.odb $(FAST_SDC)
+$(FAST)/4_global_place.sum: flow/compact_global_place.tcl flow/global_place.tcl $(FAST)/3_scan_swap.odb $(FAST_SDC)
 $(FAST)/5_scan_stitch.sum: flow/scan_stitch.tcl flow/scan_common.tcl $(FAST)/4_global_place.odb $(FAST)/wrappers.txt \
   $(FAST_SDC)
-$(FAST)/6_repair.sum: flow/repair.tcl $(FAST)/5_scan_stitch.odb $(FAST_SDC)
+$(FAST)/6_repair.sum: flow/compact_repair.tcl flow/repair.tcl $(FAST)/5_scan_stitch.odb $(FAST_SDC)
 $(FAST)/7_detail_place.sum: flow/detail_place.tcl $(FAST)/6_repair.odb $(FAST_SDC)
 $(FAST)/8_cts.sum: flow/fast_cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(FAST)/7_detail_place.odb \
   $(FAST)/wrappers.txt $(FAST_SDC) $(FAST_SHIFT_SDC)

@@ -15,6 +15,7 @@ from layout_files import LayoutError, cell_kind, core_box, read_def, read_lef
 # and a kit-update replacement keeps the removed cell's name behind a
 # prefix. Clock gates come from the RTL and count as logic.
 NAMED_ROLES = (
+    ("spare", r"spare_\d+_\w+"),
     ("hold", r"hold\d+"),
     ("clock", r"clkbuf_\w+|macro_clock_\d+|clone_\d+_macro_clock_\d+|(core|phy|ring)_clk_root|macro_gate_\w+|macro_tap_\d+"),
     ("port", r"input\d+|output\d+|scan_out(_\d+|\[\d+\])_driver"),
@@ -32,8 +33,10 @@ ROLES = (
     ("repair", "setup, slew and load repair"),
     ("scan_enable", "scan-enable tree"),
     ("tie", "tie cells"),
+    ("spare", "spare cells (metal-only changes)"),
 )
 LOGIC_PARTS = (("flop", "flops"), ("clock_gate", "clock gates"))
+SPARE_PARTS = (("spare_flop", "flops"), ("spare_tie", "tie cells"))
 HOLD_SINKS = (("scan", "scan links (SI pin)"), ("macro", "macro inputs"), ("port", "output ports"),
               ("other", "other sinks"), ("several", "sinks of several kinds"))
 
@@ -56,9 +59,11 @@ def section_counts(path):
 
 
 def role_of(name, master):
+    if NAME_PATTERNS[0][1].fullmatch(name):
+        return "spare"
     if master.name.startswith("TIE"):
         return "tie"
-    for role, pattern in NAME_PATTERNS:
+    for role, pattern in NAME_PATTERNS[1:]:
         if pattern.fullmatch(name):
             return role
     raise ClassError(f"no role for cell {name} ({master.name})")
@@ -135,6 +140,12 @@ def classify(design, masters):
             elif role == "logic" and master.name.startswith("ICG"):
                 cells["clock_gate"] += 1
                 area["clock_gate"] += master.width * master.height
+            elif role == "spare" and FLOP.match(master.name):
+                cells["spare_flop"] += 1
+                area["spare_flop"] += master.width * master.height
+            elif role == "spare" and master.name.startswith("TIE"):
+                cells["spare_tie"] += 1
+                area["spare_tie"] += master.width * master.height
         cells[role] += 1
         area[role] += master.width * master.height
     return roles, cells, area
@@ -143,7 +154,12 @@ def classify(design, masters):
 def rows(cells, area, sinks):
     table = []
     for role, label in ROLES:
+        # Spare cells are shown only on the layouts that hold them.
+        if role == "spare" and not cells[role]:
+            continue
         table.append((label, cells[role], area[role]))
+        if role == "spare":
+            table.extend((f"  {part_label}", cells[part], area[part]) for part, part_label in SPARE_PARTS)
         if role == "logic":
             table.extend((f"  {part_label}", cells[part], area[part]) for part, part_label in LOGIC_PARTS)
         if role == "hold":
