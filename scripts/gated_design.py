@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("--rtl", required=True, help="folder of the patched copy")
 parser.add_argument("--bench", nargs="*", default=[], help="files added to the bench, after the cell models")
+parser.add_argument("--tb", help="folder of a patched copy of tb/, whose files take the place of the bench's")
 parser.add_argument("--period", nargs=2, action="append", default=[], metavar=("PORT", "NS"),
                     help="a clock's period and target, in place of the design file's")
 parser.add_argument("--sdc", nargs="*", help="the constraints of the copy, in place of the design file's")
@@ -31,6 +32,13 @@ design["files"] = files
 bench = design["bench"]["files"]
 models = [name for name in bench if name.startswith("rtl/models/")]
 rest = [name for name in bench if not name.startswith("rtl/models/")]
+if args.tb is not None:
+    for index, name in enumerate(rest):
+        if name.startswith("tb/"):
+            copy = os.path.join(args.tb, name[len("tb/"):])
+            if not os.path.isfile(copy):
+                sys.exit(f"gated_design: {copy} is missing")
+            rest[index] = copy
 for name in args.bench:
     if not os.path.isfile(name):
         sys.exit(f"gated_design: {name} is missing")
