@@ -30,6 +30,11 @@ include flow/compact.mk
 include tools/compact.mk
 include flow/fast.mk
 include tools/fast.mk
+include eco/metal.mk
+include eco/metal_bench.mk
+include flow/metal.mk
+include tools/metal.mk
+include tools/metal_bench.mk
 
 # CONTINUOUS INTEGRATION
 # The checks that run on every landing: the sign-off command's function
@@ -41,7 +46,10 @@ include tools/fast.mk
 # its containment check and that check's bad input on its netlist.
 # The compact derivative's flow and the speed grade's run through placement
 # with their own checks, their bad inputs, and their early sign-offs, and the
-# latency test runs on the speed grade's RTL at both periods. The checks run
+# latency test runs on the speed grade's RTL at both periods. The metal
+# revision's synthesis runs with its early sign-off, the proof of its change
+# cone with that proof's bad input, and the bad inputs of its own scripts.
+# The checks run
 # in three groups side by side, each in order, which share no build folder.
 CI_GROUPS := ci-rtl ci-proofs ci-layout
 
@@ -61,7 +69,8 @@ ci-proofs:
 ci-layout:
 	$(MAKE) -j1 flow-global flow-checks flow-check-cases eq-placed early kit-update banned-check-fails \
 	  gated-bench-sim gated-check-fails-netlist compact-place compact-checks compact-check-cases compact-early \
-	  fast-place fast-checks fast-check-cases fast-early latency-fast latency-pacing-fails
+	  fast-place fast-checks fast-check-cases fast-early latency-fast latency-pacing-fails \
+	  metal-check-cases metal-cone-eq metal-cone-eq-fails metal-early
 
 # The project's own tests of what the sign-off command does not measure, each
 # with a run on a bad input that must fail.
@@ -90,20 +99,22 @@ eq-placed: flow-global
 early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DEF) --out build/signoff-early
 
-# The whole run of the five databases, their sign-offs one after the other.
+# The whole run of the six databases, their sign-offs one after the other.
 # The frozen layout's own checks come first (cell count, SLVT share and
 # outline of the final layout, the scan shift through every chain with its
 # bad input), then its sign-off. The ECO then starts from that layout, and
 # its own checks (no banned instance, the same counts and the scan shift of
 # its netlist) run ahead of its sign-off with the updated extraction rules.
 # The clock-gating ECO follows on the ECO's layout. The compact derivative's
-# flow does not wait for them (make -j), only its sign-off does.
+# flow does not wait for them (make -j), only its sign-off does. The metal
+# revision starts from the compact derivative's routed layout and is signed
+# off after it.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ECO_CONFIG := signoff/$(DESIGN_NAME)_eco.toml
 
 .PHONY: signoff-frozen signoff-eco eco-final-checks eco-scan-shift release
 
-signoff: signoff-frozen signoff-eco signoff-gated signoff-compact signoff-fast
+signoff: signoff-frozen signoff-eco signoff-gated signoff-compact signoff-fast signoff-metal
 
 signoff-frozen: flow-route own-checks checks flow-final-checks scan-shift scan-shift-fails \
   kit-update banned-check-fails
@@ -145,19 +156,20 @@ gated-scan-shift: $(GATED_LAYOUT_NETLIST)
 gated-bench-layout: $(GATED_LAYOUT_NETLIST)
 	$(MAKE) --no-print-directory gated-bench-netlist GATED_NETLIST=$(GATED_LAYOUT_NETLIST) GATED_NETLIST_DIR=$(GATED)/bench-layout
 
-# The release bars of the five databases, after make signoff.
+# The release bars of the six databases, after make signoff.
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out build/release
 	signoff run $(SIGNOFF_ECO_CONFIG) --release --out build/release-eco
 	signoff run $(SIGNOFF_GATED_CONFIG) --release --out build/release-gated
 	signoff run $(SIGNOFF_COMPACT_CONFIG) --release --out build/release-compact
 	signoff run $(SIGNOFF_FAST_CONFIG) --release --out build/release-fast
+	signoff run $(SIGNOFF_METAL_CONFIG) --release --out build/release-metal
 
 # HAND-OFF
 # GDS, abstract, timing models and parasitics at SS and FF, netlist, both
 # modes' constraints and the scan chains of each database, in the views
 # folder of its build folder.
-handoff: flow-views eco-views gated-views compact-views fast-views
+handoff: flow-views eco-views gated-views compact-views fast-views metal-views
 
 clean:
 	rm -rf build/*

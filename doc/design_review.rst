@@ -8,8 +8,9 @@ covers it. Rows R1 to R10 come from the first review of the plan, rows C1 to
 C6 from a second reading of the plan against the requirements, rows E1 to
 E5 from the review of the closure and kit-update ECO plan after the RTL
 freeze, rows G1 to G3 from the review of the clock-gating power ECO plan
-rows D1 to D3 from the review of the compact derivative plan and rows F1 to
-F3 from the review of the speed grade plan. The last three reviews each
+rows D1 to D3 from the review of the compact derivative plan, rows F1 to
+F3 from the review of the speed grade plan and rows M1 to M6 from the review
+of the spare-cell and metal-revision plan. The last four reviews each
 read the plan once against the requirements, the
 implemented RTL and flow and the kit's Liberty and LEF, taking the budgets
 first and then limits and mode changes. The compact review also recomputed
@@ -342,6 +343,78 @@ argument.
        trunk.
      - lever table of the speed grade's run record (worst slack at SS after
        each lever)
+   * - M1
+     - An own XOR of "every GDS layer below the first via above metal 1"
+       fails the first legal revision or misses a real change. By GDS
+       number (M1 19, V1 21, M2 20) M2 falls inside the set while the
+       revision routes on M2, and the threshold-voltage markers (97, 98)
+       and SDT (88) fall outside, so a Vt swap passes. By the stack, M1 is
+       a base layer although the router uses it for pin access.
+     - high
+     - No own layer XOR. The metal level's ``[frozen]`` table starts from
+       the compact DEF and keeps ``placement`` and ``base_layers`` (the
+       same cells in the same places, fill included), with ports, pins,
+       pin order and outline. Changed nets are routed on M2 to M7.
+     - the ``frozen`` check of the metal level's sign-off; a development
+       run with one spare moved by one site, which that check must fail
+       (``make metal-moved-fails``)
+   * - M2
+     - Spare flops with tied inputs and an open output fail the chain
+       check (a plain flop outside a reset synchronizer is no scan flop, a
+       scan flop on no chain fails, a chain with a tied clock fails) and,
+       with a tied clock, the sign-off's constrained check. Spares placed
+       before stitching are stitched anyway.
+     - medium
+     - Spare flops are LVT scan flops of the core clock domain on a clock
+       leaf, stitched into the chains, with only D tied. Spare gates get
+       ``dont_touch``; the flops stay free for the tree builder, which
+       stops on a ``dont_touch`` flop.
+     - chain check and scan shift simulation of the compact layout
+       (``make compact-checks compact-scan-shift``); the sign-off's scan,
+       constrained and clocks checks of the compact level
+   * - M3
+     - Equivalence against the copy with all three patches would include
+       the filler pacing, which only the speed grade carries. The metal
+       layout has no filler hold, so the transmit lane outputs differ once
+       a lane FIFO is nearly full.
+     - medium
+     - The metal level's synthesized netlist is the copy with the
+       clock-gating and revision patches, and ``equiv`` proves the routed
+       netlist against it.
+     - the ``equiv`` check of the metal level's sign-off
+   * - M4
+     - The router's incremental mode also moves neighbours and clock
+       trunks, so routing only the changed nets does not hold. The
+       compact's worst hold at FF was +9.6 ps, with macro inputs at 1.6
+       and 2.6 ps in its preview, and a moved trunk has no repair when no
+       hold cell may be added.
+     - medium
+     - Every unchanged net is held as special wiring in a routing session
+       read from the DEF, only the changed nets are routed, and their new
+       wiring is spliced into the patched DEF. A goal holds
+       ``nets_rerouted`` at the number of changed nets, and hold at FF is
+       read on the result.
+     - the ``frozen`` figure ``nets_rerouted`` and hold at FF of the metal
+       level's sign-off
+   * - M5
+     - The speed grade runs the compact stage scripts wherever it has none
+       of its own, so a spare step written as a compact stage would also
+       place spares in the speed grade and change its DEF.
+     - medium
+     - The spare step runs only under a setting of the compact flow
+       (``SPARE_CELLS``), which the speed grade does not set.
+     - the speed grade's DEF byte-equal to release 1.3.1 in the release
+       run
+   * - M6
+     - The kit has no 2:1 multiplexer cell. A cluster as first listed was
+       16 cells, so 28 clusters were 448 cells (1.37%), not about 330, and
+       clusters kept out of macro channels left the replay read-mux
+       channel about 40 um from a spare.
+     - low
+     - The multiplexer is dropped for ``AO22``, a cluster is cut to about
+       12 spare cells, and the replay read-mux channel gets clusters.
+     - the spare list that the compact flow prints (count by type,
+       clusters, farthest function gate from a cluster)
 
 The timing preview measured 28.1 to 43.6 ps of hold at the macro inputs at
 FF on the kit-update ECO database, not single picoseconds, because the

@@ -307,3 +307,40 @@ For the chip these things change:
   constraints, reset budgets, netlist and chains file, in
   ``build/fast/views``. ``make handoff`` also times each model against the
   routed block (target ``fast-model-check``).
+
+Spare cells and the metal revision (release 1.4)
+------------------------------------------------
+
+From release 1.4 the compact database holds spare cells, so that a later
+change of its function can be made in the metal masks alone. Its boundary
+is that of release 1.2: die, ports, pin shapes and positions, constraints
+and port budgets are unchanged. The layout, clock tree and scan chains are
+new (the spare flops sit on chains of the core clock), so its views are
+its own again.
+
+``llb_bridge_metal`` is the first metal-only revision of that database. It
+has the same base layers as the compact database, the same cells in the
+same places, and differs only in the wiring of the spare cells that it
+uses. It drops into the compact slot with the same boundary, and its views
+(in ``build/metal/views``) are its own, because a few nets and their
+parasitics change.
+
+Software tells the layouts apart by reading ``REVISION`` at ring address
+0x0A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Read of 0x0A
+   * - ``llb_bridge_metal``
+     - 0x0001
+   * - every other database (frozen, kit-update ECO, gated, compact, speed
+       grade)
+     - 0, as an unused address
+
+The read works from the first ``ring_clk`` cycle after a ring reset, like
+every register, so boot code can read it before it enables the link. The
+``ID`` register reads 0x4C42 on all of them.
+
+The speed grade holds no spare cells yet. It takes them at its next layout.

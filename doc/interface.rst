@@ -896,8 +896,18 @@ Registers
      - RO
      - 0
      - frames discarded as ahead of sequence, duplicate or not fitting
+   * - 0x0A
+     - ``REVISION``
+     - RO
+     - 0x0001
+     - metal revision of the layout (``llb_bridge_metal`` only)
 
 Counters saturate at 0xFFFF and are cleared by a core reset.
+
+``REVISION`` exists only in the metal revision of the compact derivative,
+where it reads 0x0001 from the first ``ring_clk`` cycle after a ring reset
+ends, and a write to it is ignored. On every other layout 0x0A is an unused
+address and reads 0.
 
 Where requests meet
 -------------------
