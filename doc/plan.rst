@@ -1227,3 +1227,95 @@ stay as they are, and the bench is fixed at the cause:
 The frozen, kit-update ECO, gated and compact levels run the same stimulus
 at 0.909 ns up to the new writes, which come late in each run, so their
 sign-off figures are expected to stay, and the release run compares them.
+
+Spare cells and a metal-only revision (release 1.4)
+---------------------------------------------------
+
+A block in a chip is changed after tape-out through its metal masks alone,
+so its base layers must already hold the cells that such a change uses.
+Release 1.4 gives the compact derivative, the layout that the chip takes
+for its four ports, a base with spare cells, and makes its first metal-only
+revision on it. The frozen, kit-update ECO, gated and speed-grade databases
+are rebuilt unchanged.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+The compact derivative is laid out again from the same netlist, die, pins,
+macro sites, power grid, constraints and settings. The spare step runs in
+its global placement stage under the setting ``SPARE_CELLS``, which the
+speed grade does not set, although it runs the same stage script.
+
+- A grid of about 25 um (7 columns at 24.13 um, 4 lines at 21.06 um) is
+  laid over the core. A site on a macro or its halo moves to the nearest
+  row within half a pitch or is dropped. That leaves 21 clusters, among
+  them two in the replay read-mux channel and one in the ISP channel.
+- Half the diagonal of a grid square is 16.0 um. Every function gate must
+  lie within 18 um of a cluster centre, which leaves room for legalization.
+  The farthest lies at 16.8 um on the routed layout.
+- A cluster holds 14 spares and its own tie cells, all LVT: ``INVx2``,
+  ``INVx4``, ``BUFx2``, ``BUFx4f``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``,
+  ``OR2x2``, ``XOR2x1``, ``AO22x1`` (the kit has no 2:1 multiplexer),
+  ``AOI21x1``, ``OAI21x1``, two ``SDFHx1`` scan flops, ``TIEHIx1`` and
+  ``TIELOx1``. The AOI21 and OAI21 are the smallest drives that the kit
+  update and the don't-use list allow.
+- That is 336 spare cells (294 gates and flops and 42 ties), 1.02% of the
+  33,074 placed cells. The cell table counts them apart from the
+  function's cells.
+
+Spare gates have their inputs tied low and ``dont_touch`` set. The buffers
+are the exception: the scan stitch removes a tie without loads and the scan
+reorder a buffer without loads, so each buffer is tied high and drives the
+inverter of its drive, and either is freed by a metal change. Spare flops
+are scan flops of ``core_clk`` with only D tied. They are sinks of the
+clock tree and are stitched into the core chains by location, which grow by
+two flops each (247 to 248 flops, 394 at most on any chain).
+
+The spares moved two things that the released flow had left alone, and
+the compact stages now handle both:
+
+- Repair put inverter pairs on two scan-out paths and hung one scan input
+  two inverters behind its flop. The scan order follows buffers only, so
+  the repair stage puts such pins back onto the flop's own output net.
+- The tree builder formed heavier leaves (up to 53 registers on a
+  ``BUFx8`` against 39), and register clock slew at TT rose to 62.2 ps
+  against 60. The tree stage now upsizes or splits a leaf buffer whose slew
+  at SS passes 60 ps. Register slew is 42.1 ps at TT, and the tree cost
+  setup margin (+27.4 ps at SS against +62.1) and hold cells (2,559 against
+  1,944, 1,182 at macro inputs against the frozen database's 1,241).
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``llb_bridge_metal`` adds ``REVISION`` at ring address 0x0A, read-only,
+reading 0x0001. On the base that address is unused and reads 0, so software
+tells the two layouts apart. The RTL change is a patch on the compact
+derivative's patched copy, and its synthesis is the equivalence reference
+of the metal level (without the speed grade's filler pacing patch).
+
+The change is confined to bit 0 of the ring node's output register. Its D
+input becomes the base D input OR a term that is 1 on a read data flit for
+this node at 0x0A out of reset. That term has 13 inputs (the address, the
+node's flit state, ``ring_in_valid`` and the ring reset) and is mapped by
+hand onto 12 spares of seven types in the two clusters nearest the
+register (10.4 and 18.2 um away). Synthesis limited to the spare types gave
+five ``AND2`` cells, which would have taken five clusters. A proof holds
+the mapping equal to the term's RTL.
+
+The ECO stage finds the register, the inputs and the spares by query,
+moves the spares' inputs from their ties to the new nets and moves the
+register's D pin. No instance is added, removed, resized or moved, and
+fill stays. Only the 30 changed nets are routed (12 new, 14 inputs of the
+term and 4 tie nets), on M2 to M7. The router's incremental mode also
+moves neighbours and clock trunks, so every other net is held as special
+wiring in a session read from the patched DEF, and the new wiring is
+spliced back in. Hold at FF is read on the result, since no hold cell can
+be added.
+
+The metal level's sign-off includes the compact limits and settings and
+keeps ports, pins, pin order, outline, ``placement`` and ``base_layers``
+against the compact DEF. Its goals hold cells added, removed, resized and
+moved at 0 and nets rerouted at 30. A copy with one spare moved by one
+site fails that frozen check. The testbench checks of ``REVISION`` are a
+patch to a copy of the locked testbench, which passes on the metal level
+and fails on the compact derivative.

@@ -339,3 +339,33 @@ commit that it was made from and its record.
      - 0 router, 0 deck markers outside the stock rules
      - DEFs of release 1.3; speed grade 94.1 mW
      - `Release 1.3.1 <release_1_3_1.rst>`_
+   * - spares-1, spares-t1 to spares-t8, spares-2, signoff-compact-spares-2
+     - 72f0766 (spares-2; spares-1 and the trials from its working tree before that commit), main build folder
+     - GDS of the compact derivative with 21 spare clusters (trials to the clock tree only); whole sign-off of spares-2
+     - +27.4 (sign-off, SS), against +62.1 without spares
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 33,074 cells with 336 spare cells, 15,341 um2, 92.1 mW; spares-1 failed register clock slew at TT (62.2 ps), spares-2 failed ``record`` alone
+     - `Spare cells in the compact derivative <compact_spares.rst>`_
+   * - metal-dev1, metal-timing, metal-layout, metal-rest, metal-moved, signoff-metal-spares-2
+     - 2cd1492 (from its working tree before that commit), main build folder, on spares-1 and then spares-2
+     - metal-only ECO on the routed compact derivative, sign-off groups, then whole sign-off on spares-2
+     - +27.2 (sign-off, SS)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 12 spares used, 41 connections, 30 nets rerouted, 0 cells added, removed, resized or moved; failed ``record`` alone; a moved spare fails ``frozen``
+     - `Metal revision <metal_revision.rst>`_
+   * - metal-bench, metal-bench-layout, metal-bench-fails-compact, metal-bench-fails-revision, metal-function
+     - c537846 (from its working tree before that commit), main build folder
+     - patched testbench on the metal RTL and routed netlist, on the compact derivative and three bad designs; sign-off function groups
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ten of ten runs on the metal RTL and netlist; the compact derivative fails the ``ring`` run on ``REVISION``; 99.8% lines, 98.7% branches, 26 of 30 and 19 of 20 mutants
+     - `Testbench of the metal revision <testbench_metal.rst>`_
