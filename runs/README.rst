@@ -369,3 +369,13 @@ commit that it was made from and its record.
      - --
      - ten of ten runs on the metal RTL and netlist; the compact derivative fails the ``ring`` run on ``REVISION``; 99.8% lines, 98.7% branches, 26 of 30 and 19 of 20 mutants
      - `Testbench of the metal revision <testbench_metal.rst>`_
+   * - flow-1.4, eco-1.4, gated-1.4, compact-1.4, fast-1.4, metal-1.4, signoff-frozen-1.4 to signoff-metal-1.4, release-1.4, handoff-1.4, metal-drc-seed2 to metal-drc-seed7
+     - 9e5128a, clean clone beside the locked limits and testbench (release 1.4); the DRC seeds on the main build folder's identical metal DEF
+     - GDS of six databases, whole sign-off (six PASS), release bars and views with their model check; DRC of the metal revision on six more window draws
+     - +39.2 frozen, +29.2 ECO, +31.6 gated, +27.4 compact, +6.8 speed grade at 0.800 ns, +27.2 metal (sign-off, SS)
+     - 0
+     - +7.4 frozen, +7.5 ECO and gated, +5.2 compact and metal, +5.3 speed grade (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - four DEFs of release 1.3.1; compact 33,074 cells with 336 spare cells, 92.1 mW; metal 12 spares used, 30 nets rerouted
+     - `Release 1.4 <release_1_4.rst>`_

@@ -261,6 +261,21 @@ Against the compact's whole sign-off of spares-2 (``build/signoff-compact``):
 
 The worst hold at FF, +5.2 ps, is the base's own and did not move.
 
+Deck windows over the change
+----------------------------
+
+The sign-off's DRC runs the flow's deck on 36 of the die's 162 windows of
+about 10 um, drawn by seed, so one run need not look at the new wiring. The
+rerouted nets lie within x 0 to 15.8 um and y 19 to 51.5 um, in eight
+windows (two columns, four rows). We ran ``signoff run
+signoff/llb_bridge_metal.toml --only drc --seed N`` for seeds 2 to 7 on the
+same DEF (runs metal-drc-seed2 to metal-drc-seed7, in
+``build/signoff-metal-drc-seedN``) and read each window's place from its
+clipped GDS. Together with seed 1 of the whole run, every one of the eight
+windows was checked at least once (the last, x 0 to 10.2 and y 38.7 to
+49.8 um, by seed 7), and ``drc`` passed with no marker outside the stock
+rules in every run.
+
 What failed or went unchecked
 -----------------------------
 

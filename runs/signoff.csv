@@ -16,19 +16,19 @@ llb_bridge,timed_endpoints,40786
 llb_bridge,wire_length_um,251291
 llb_bridge_compact,bench_rx_payload_mbps,33761
 llb_bridge_compact,bench_tx_payload_mbps,34075
-llb_bridge_compact,cell_area_um2,5408.58
+llb_bridge_compact,cell_area_um2,5445.35
 llb_bridge_compact,core_area_um2,14229.1
 llb_bridge_compact,die_area_um2,15341.4
 llb_bridge_compact,excepted_endpoints,2098
 llb_bridge_compact,exceptions,55
-llb_bridge_compact,hold_slack_ns,0.007979
+llb_bridge_compact,hold_slack_ns,0.00517
 llb_bridge_compact,max_delays_ns,0.909
 llb_bridge_compact,period_ns,0.909
-llb_bridge_compact,power_mw,91.9811
-llb_bridge_compact,setup_slack_ns,0.062104
+llb_bridge_compact,power_mw,92.0853
+llb_bridge_compact,setup_slack_ns,0.027352
 llb_bridge_compact,synth_cells,26869
-llb_bridge_compact,timed_endpoints,40858
-llb_bridge_compact,wire_length_um,244436
+llb_bridge_compact,timed_endpoints,40942
+llb_bridge_compact,wire_length_um,245734
 llb_bridge_eco,bench_rx_payload_mbps,33761
 llb_bridge_eco,bench_tx_payload_mbps,34075
 llb_bridge_eco,cell_area_um2,5699.88
@@ -74,3 +74,18 @@ llb_bridge_gated,setup_slack_ns,0.031581
 llb_bridge_gated,synth_cells,25754
 llb_bridge_gated,timed_endpoints,40858
 llb_bridge_gated,wire_length_um,257264
+llb_bridge_metal,bench_rx_payload_mbps,33761
+llb_bridge_metal,bench_tx_payload_mbps,34075
+llb_bridge_metal,cell_area_um2,5445.35
+llb_bridge_metal,core_area_um2,14229.1
+llb_bridge_metal,die_area_um2,15341.4
+llb_bridge_metal,excepted_endpoints,2098
+llb_bridge_metal,exceptions,55
+llb_bridge_metal,hold_slack_ns,0.00517
+llb_bridge_metal,max_delays_ns,0.909
+llb_bridge_metal,period_ns,0.909
+llb_bridge_metal,power_mw,92.086
+llb_bridge_metal,setup_slack_ns,0.027174
+llb_bridge_metal,synth_cells,26953
+llb_bridge_metal,timed_endpoints,40942
+llb_bridge_metal,wire_length_um,246009
