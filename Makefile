@@ -29,6 +29,7 @@ include flow/gated.mk
 include flow/compact.mk
 include tools/compact.mk
 include flow/fast.mk
+include flow/port_arrivals.mk
 include tools/fast.mk
 include eco/metal.mk
 include eco/metal_bench.mk

@@ -1,0 +1,7 @@
+create_clock -name core_clk -period 0.800000 [get_ports {core_clk}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {cam_data[0]}]
+set_input_delay 0.361000 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {cam_data[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {isp_ready}]
+set_input_delay 0.520000 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {isp_ready}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {isp_valid}]
+set_output_delay 0.520000 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {isp_valid}]
