@@ -5,8 +5,7 @@ source [file join [file dirname [info script]] repair.tcl]
 # path to a scan-out port, on a net two inverters behind the flop that it
 # shifts from. The chain check and the scan order after the tree follow
 # buffers only, so such a pin goes back onto the flop's own output net, and
-# inverters and buffers that are left without a load are removed. The
-# speed grade runs this stage without the setting.
+# inverters and buffers that are left without a load are removed.
 if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
   source [file join [file dirname [info script]] scan_common.tcl]
 

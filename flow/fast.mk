@@ -21,25 +21,28 @@ fast: fast-route
 
 fast-global: $(FAST)/$(DESIGN_NAME).stitched.v
 
-fast-place: $(FAST_DEF) $(FAST)/placed.png
+fast-place: $(FAST_DEF) $(FAST)/placed.png $(FAST)/spare_cells_placed.txt
 
-fast-route: $(FAST_GDS) $(FAST)/routed.png
+fast-route: $(FAST_GDS) $(FAST)/routed.png $(FAST)/spare_cells.txt $(FAST)/spares.png
 
 # STAGE INPUTS
-FAST_COMMON := $(FLOW_COMMON) flow/fast_config.mk tools/fast.mk $(KIT_UPDATE)/banned_cells.tsv $(KIT_UPDATE)/setRC.tcl \
-  $(KIT_UPDATE)/rcx_patterns.rules
+# The speed grade reuses the compact derivative's settings for its spare
+# cells, so those are among the inputs of every stage.
+FAST_COMMON := $(FLOW_COMMON) flow/fast_config.mk flow/compact_config.mk tools/fast.mk $(KIT_UPDATE)/banned_cells.tsv \
+  $(KIT_UPDATE)/setRC.tcl $(KIT_UPDATE)/rcx_patterns.rules
 
 $(FAST)/1_floorplan.sum: flow/fast_floorplan.tcl $(FAST_NETLIST) $(COMPACT)/1_floorplan.def
 $(FAST)/2_pdn.sum: flow/pdn.tcl $(FAST)/1_floorplan.odb
 $(FAST)/3_scan_swap.sum: flow/scan_swap.tcl $(FAST)/2_pdn.odb $(FAST)/wrappers.txt
-$(FAST)/4_global_place.sum: flow/compact_global_place.tcl flow/global_place.tcl $(FAST)/3_scan_swap.odb $(FAST_SDC)
+$(FAST)/4_global_place.sum: flow/compact_global_place.tcl flow/global_place.tcl flow/spare_cells.tcl $(FAST)/3_scan_swap.odb \
+  $(FAST_SDC)
 $(FAST)/5_scan_stitch.sum: flow/scan_stitch.tcl flow/scan_common.tcl $(FAST)/4_global_place.odb $(FAST)/wrappers.txt \
   $(FAST_SDC)
-$(FAST)/6_repair.sum: flow/compact_repair.tcl flow/repair.tcl $(FAST)/5_scan_stitch.odb $(FAST_SDC)
+$(FAST)/6_repair.sum: flow/compact_repair.tcl flow/repair.tcl flow/scan_common.tcl $(FAST)/5_scan_stitch.odb $(FAST_SDC)
 $(FAST)/7_detail_place.sum: flow/detail_place.tcl $(FAST)/6_repair.odb $(FAST_SDC)
 $(FAST)/8_cts.sum: flow/fast_cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(FAST)/7_detail_place.odb \
   $(FAST)/wrappers.txt $(FAST_SDC) $(FAST_SHIFT_SDC)
-$(FAST)/9_global_route.sum: flow/global_route.tcl flow/macro_pins.tcl $(FAST)/8_cts.odb $(FAST_SDC) $(FAST_SHIFT_SDC)
+$(FAST)/9_global_route.sum: flow/fast_global_route.tcl flow/global_route.tcl flow/macro_pins.tcl $(FAST)/8_cts.odb $(FAST_SDC) $(FAST_SHIFT_SDC)
 $(FAST)/10_detail_route.sum: flow/compact_detail_route.tcl flow/detail_route.tcl $(FAST)/9_global_route.odb $(FAST_SDC)
 $(FAST)/11_finish.sum: flow/finish.tcl $(FAST)/10_detail_route.odb $(FAST_SDC) $(FAST_SHIFT_SDC)
 
@@ -100,6 +103,26 @@ $(FAST)/routed.png: $(FAST_FINAL_DEF) flow/picture.tcl
 	  openroad -no_init -exit flow/picture.tcl > $(FAST)/routed_picture.log 2>&1 \
 	  || { tail -5 $(FAST)/routed_picture.log; exit 1; }
 
+# SPARE CELLS
+# The compact derivative's check, on the speed grade's clusters.
+$(FAST)/spare_clusters.txt: $(FAST)/4_global_place.odb
+	@test -f $@
+
+$(FAST)/spare_cells_placed.txt: $(FAST_DEF) $(FAST)/spare_clusters.txt scripts/spare_cells.py
+	python3 scripts/spare_cells.py $< --clusters $(FAST)/spare_clusters.txt $(COMPACT_SPARE_CHECK) -o $@.new \
+	  || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(FAST)/spare_cells.txt: $(FAST_FINAL_DEF) $(FAST)/spare_clusters.txt scripts/spare_cells.py
+	python3 scripts/spare_cells.py $< --clusters $(FAST)/spare_clusters.txt $(COMPACT_SPARE_CHECK) -o $@.new \
+	  || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(FAST)/spares.png: $(FAST_FINAL_DEF) flow/spare_picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/spare_picture.tcl > $(FAST)/spare_picture.log 2>&1 \
+	  || { tail -5 $(FAST)/spare_picture.log; exit 1; }
+
 # PLACED TIMING
 # Placed timing at SS and a trial global route of the placed layout.
 .PHONY: fast-place-preview
@@ -111,6 +134,39 @@ $(FAST)/place_preview.log: flow/compact_place_preview.tcl flow/macro_pins.tcl $(
 	FLOW_BUILD_DIR=$(FAST) $(ROUTER) flow/compact_place_preview.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@mv $@.new $@
 
+# TREE REPORT
+# Leaves, register latency, skew and clock slew of the core clock at SS.
+.PHONY: fast-tree-report
+
+fast-tree-report: $(FAST)/tree_report.log
+	@grep -h '^TREE' $<
+
+$(FAST)/tree_report.log: flow/tree_report.tcl $(FAST)/8_cts.odb $(FAST_SDC)
+	TREE_STAGE=8_cts FLOW_BUILD_DIR=$(FAST) $(ROUTER) flow/tree_report.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+
+# TREE TRIALS
+# The speed grade's tree stage and report on any placed database, in a
+# folder of its own, so that tree settings can be compared on layouts other
+# than the speed grade's.
+TREE_TRIAL ?= build/tree-trial
+TREE_TRIAL_PLACED ?= $(FAST)/7_detail_place.odb
+TREE_TRIAL_SDC ?= $(FAST_SDC)
+
+.PHONY: fast-tree-trial
+
+fast-tree-trial: flow/fast_cts.tcl flow/tree_report.tcl
+	rm -rf $(TREE_TRIAL)
+	mkdir -p $(TREE_TRIAL)
+	cp $(TREE_TRIAL_PLACED) $(TREE_TRIAL)/7_detail_place.odb
+	cp $(dir $(TREE_TRIAL_PLACED))wrappers.txt $(TREE_TRIAL)/
+	FLOW_BUILD_DIR=$(TREE_TRIAL) SDC_FILE=$(TREE_TRIAL_SDC) $(ROUTER) flow/fast_cts.tcl > $(TREE_TRIAL)/8_cts.log 2>&1 \
+	  || { tail -20 $(TREE_TRIAL)/8_cts.log; exit 1; }
+	TREE_STAGE=8_cts FLOW_BUILD_DIR=$(TREE_TRIAL) SDC_FILE=$(TREE_TRIAL_SDC) $(ROUTER) flow/tree_report.tcl \
+	  > $(TREE_TRIAL)/tree_report.log 2>&1 || { tail -20 $(TREE_TRIAL)/tree_report.log; exit 1; }
+	@grep -h '^TREE' $(TREE_TRIAL)/tree_report.log
+	@grep -hE '^TIMING cts (slow|fast) +(setup|hold) core_clk' $(TREE_TRIAL)/8_cts.log
+
 # CHECKS
 # The placed layout against its outline, floorplan and scan targets, and
 # every pin at its place in the compact derivative's slot.
@@ -120,7 +176,8 @@ FAST_LIMITS := signoff/$(DESIGN_NAME)_fast.limits.toml
 .PHONY: fast-checks fast-check-cases fast-final-checks fast-pin-position fast-scan-shift fast-bench-layout \
   fast-reset-check fast-banned-check fast-clock-slew fast-clock-slew-fails
 
-fast-checks: $(FAST_DEF) $(FAST)/1_floorplan.def $(FAST)/scan_chains.txt $(FAST)/wrappers.txt $(COMPACT)/1_floorplan.def
+fast-checks: $(FAST_DEF) $(FAST)/1_floorplan.def $(FAST)/scan_chains.txt $(FAST)/wrappers.txt $(COMPACT)/1_floorplan.def \
+  $(FAST)/spare_cells_placed.txt
 	python3 scripts/check_cell_count.py $(FAST_DEF) --lef $(FLOW_LEFS) --limits $(FAST_LIMITS)
 	python3 scripts/check_slvt_share.py $(FAST_DEF) --lef $(FLOW_LEFS)
 	python3 scripts/check_outline.py $(FAST)/1_floorplan.def --lef $(FLOW_LEFS) $(COMPACT_OUTLINE_TARGETS) \
@@ -131,12 +188,19 @@ fast-checks: $(FAST_DEF) $(FAST)/1_floorplan.def $(FAST)/scan_chains.txt $(FAST)
 	python3 scripts/pin_order.py positions $(FAST)/1_floorplan.def --reference $(COMPACT)/1_floorplan.def
 
 # A pin moved by one step along its edge keeps the order but must fail the
-# position check.
-fast-check-cases:
+# position check, and the placed layout without one of its spares must
+# fail the spare check.
+fast-check-cases: $(FAST_DEF) $(FAST)/spare_clusters.txt
 	@$(call expect_failure,python3 scripts/pin_order.py positions $(CASES)/fast_pin_position/moved_pin.def \
 	  --reference $(CASES)/compact_pin_order/reference.def)
 	python3 scripts/pin_order.py check $(CASES)/fast_pin_position/moved_pin.def --reference $(CASES)/compact_pin_order/reference.def
-	@echo "fast-check-cases: the pin position check failed on a moved pin, as it must"
+	@mkdir -p $(FAST)/cases
+	awk '$$2 == "spare_20_xor2x1" && $$1 == "-" { removed++; next } { print } END { if (removed != 1) exit 1 }' \
+	  $(FAST_DEF) > $(FAST)/cases/spare_removed.def
+	@$(call expect_failure,python3 scripts/spare_cells.py $(FAST)/cases/spare_removed.def \
+	  --clusters $(FAST)/spare_clusters.txt $(COMPACT_SPARE_CHECK) > $(FAST)/cases/spare_removed.txt)
+	grep -q '^  spare_20: 0 XOR2x1_ASAP7_75t_L, 1 planned$$' $(FAST)/cases/spare_removed.txt
+	@echo "fast-check-cases: the pin position check failed on a moved pin and the spare check on a removed spare, as they must"
 
 # The routed layout: counts, outline, pin positions, banned cells, scan
 # shift, macro clock slew, the locked testbench on its netlist at 0.800 ns
@@ -190,8 +254,9 @@ SIGNOFF_FAST_CONFIG := signoff/$(DESIGN_NAME)_fast.toml
 .PHONY: signoff-fast fast-early
 
 signoff-fast: signoff-compact fast-route fast-checks fast-final-checks fast-clock-slew fast-clock-slew-fails \
-  fast-scan-shift fast-bench-layout fast-reset-check latency-fast $(FAST_NETLIST)
+  fast-scan-shift fast-bench-layout fast-reset-check latency-fast fast-tree-report $(FAST_NETLIST)
 	signoff run $(SIGNOFF_FAST_CONFIG) --out build/signoff-fast $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory port-arrivals port-arrivals-fails
 
 fast-early: $(FAST_DEF)
 	signoff run $(SIGNOFF_FAST_CONFIG) --early $(FAST_DEF) --out build/signoff-fast-early
@@ -202,6 +267,14 @@ fast-early: $(FAST_DEF)
 $(eval $(call view_rules,$(FAST),$(FAST)/11_finish.odb,$(KIT_UPDATE)/rcx_patterns.rules,$(FAST)/scan_chains_final.txt,fast-views,fast-model-check))
 
 handoff: fast-model-check
+
+# The documents' picture of the speed grade's spare cells.
+.PHONY: fast-spare-doc-picture
+
+fast-spare-doc-picture: $(FAST_FINAL_DEF) flow/spare_picture.tcl
+	PICTURE_DEF=$(FAST_FINAL_DEF) PICTURE_FILE=doc/images/fast_spares.png PICTURE_RESOLUTION=0.16 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/spare_picture.tcl > $(FAST)/spare_doc_picture.log 2>&1 \
+	  || { tail -5 $(FAST)/spare_doc_picture.log; exit 1; }
 
 # The documents' pictures of the speed grade.
 fast-doc-pictures: $(FAST_DEF) $(FAST_FINAL_DEF) flow/picture.tcl

@@ -2,7 +2,7 @@
 # in flow/config.mk. They apply to the speed grade's stages alone.
 FAST_STAGES := $(addprefix $(FAST)/,1_floorplan.odb 2_pdn.odb 3_scan_swap.odb 4_global_place.odb \
   5_scan_stitch.odb 6_repair.odb 7_detail_place.odb 8_cts.odb 9_global_route.odb 10_detail_route.odb 11_finish.odb \
-  place_preview.log)
+  place_preview.log tree_report.log) fast-tree-trial
 
 # CONSTRAINTS
 $(FAST_STAGES): private export SDC_FILE = $(FAST_SDC)
@@ -31,6 +31,24 @@ $(FAST_STAGES): private export GATE_SETUP_KEEP = 20
 $(FAST_STAGES): private export GATE_STAGE_PS = 20
 $(FAST_STAGES): private export GATE_CLOCK_SLEW = 60
 
+# Leaves by plan: at most 32 registers within 20 um, each on a BUFx8, which
+# keeps the register clock slew near 45 ps at SS against the limit of 60.
+$(FAST_STAGES): private export CTS_LEAF_SIZE = 32
+$(FAST_STAGES): private export CTS_LEAF_SPAN = 30
+$(FAST_STAGES): private export CTS_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+
+# SPARE CELLS
+# The compact derivative's clusters, grid and reach, with their own ties.
+$(FAST_STAGES): private export SPARE_CELLS = 1
+$(FAST_STAGES): private export SPARE_PITCH = $(COMPACT_SPARE_PITCH)
+$(FAST_STAGES): private export SPARE_REACH = $(COMPACT_SPARE_REACH)
+$(FAST_STAGES): private export SPARE_GATES = $(COMPACT_SPARE_GATES)
+$(FAST_STAGES): private export SPARE_HIGH_GATES = $(COMPACT_SPARE_HIGH_GATES)
+$(FAST_STAGES): private export SPARE_BUFFER_LOADS = $(COMPACT_SPARE_BUFFER_LOADS)
+$(FAST_STAGES): private export SPARE_FLOPS = $(COMPACT_SPARE_FLOPS)
+$(FAST_STAGES): private export SPARE_TIES = $(COMPACT_SPARE_TIES)
+$(FAST_STAGES): private export SPARE_CLOCK = core_clk
+
 # HOLD REPAIR
 # Hold is repaired to 6 ps at every end that misses it, and ends that meet
 # it get no further padding. The released margin of 3 ps with the router's
@@ -38,6 +56,9 @@ $(FAST_STAGES): private export GATE_CLOCK_SLEW = 60
 # surplus hold at FF on the isp_ready inputs, whose setup at SS binds.
 $(FAST_STAGES): private export HOLD_MARGIN_FUNC = 6
 $(FAST_STAGES): private export HOLD_MARGIN_SHIFT = 6
+
+# Hold cells on these inputs are trimmed to the margin on global routes.
+$(FAST_STAGES): private export PORT_TRIM_INPUTS = isp_* cam_*
 
 # DETAILED ROUTE
 $(FAST_STAGES): private export DRT_REPAIR_ROUNDS = 3

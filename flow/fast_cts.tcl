@@ -68,8 +68,16 @@ puts "GATES [llength $gates] macro clock gates as $::env(GATE_CELL)"
 detailed_placement
 
 # TREES
+# Leaves take at most CTS_LEAF_SIZE registers within CTS_LEAF_SPAN, driven
+# by CTS_LEAF_BUFFER, so that the builder's own clustering and sizing do not
+# follow small changes of placement.
+set leaf_options {}
+if {[info exists ::env(CTS_LEAF_SIZE)] && $::env(CTS_LEAF_SIZE) ne ""} {
+  set leaf_options [list -sink_clustering_size $::env(CTS_LEAF_SIZE) -sink_clustering_max_diameter $::env(CTS_LEAF_SPAN) \
+    -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)]
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -apply_ndr none {*}$::env(CTS_TOOL_OPTIONS)
+  -apply_ndr none {*}$leaf_options {*}$::env(CTS_TOOL_OPTIONS)
 
 foreach clock [all_clocks] {
   set port [lindex [get_property $clock sources] 0]
