@@ -69,17 +69,24 @@ metal-bench-fails-compact: $(METAL_TB)/.patched $(GATED_RTL)/.patched
 # BAD INPUTS OF THE REVISION CHECKS
 # Each patch gives the clock-gated copy a REVISION that breaks one rule: a
 # register that takes writes, a write to 0x0A that also lands in
-# REPLAY_TIMEOUT, and a value that is one ring cycle late for the first read
-# allowed after a ring reset. The ring run must fail on each, first at the
-# error given.
+# REPLAY_TIMEOUT, a value that is one ring cycle late for the first read
+# allowed after a ring reset, a ring copy of a value sent with the core's
+# status (0 while the core is in reset), and a register reloaded from that
+# status as the configuration is (0 after a ring reset that ends inside a
+# core reset). The ring run must fail on each, first at the error given.
 METAL_CASES := tests/cases/metal_revision
 METAL_CASE_DIR := $(METAL)/bench-cases
 METAL_CASE_ERRORS := \
   writable,register.0a.reads.ffff..expected.0001 \
   aliased,register.02.reads.ffff..expected.0100 \
-  late,REVISION.read.in.the.first.cycle.allowed.after.a.ring.reset
+  late,REVISION.read.in.the.first.cycle.allowed.after.a.ring.reset \
+  status_copy,REVISION.read.during.a.core.reset.came.back.as.0000 \
+  reloaded,REVISION..core.reset.asserted..read.in.the.first.cycle.allowed.after.a.ring.reset
 
 .PHONY: metal-bench-fails-revision
+
+# The metal revision's sign-off runs these with its other bench checks.
+signoff-metal: metal-bench-fails-revision
 
 metal-bench-fails-revision: $(METAL_TB)/.patched $(GATED_RTL)/.patched $(wildcard $(METAL_CASES)/*.patch)
 	@status=0; for entry in $(METAL_CASE_ERRORS); do \
@@ -99,3 +106,28 @@ metal-bench-fails-revision: $(METAL_TB)/.patched $(GATED_RTL)/.patched $(wildcar
 	    printf '%-9s NOT DETECTED at its check (%s)\n' $$name "$$first"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# BAD INPUT OF THE BENCH
+# The patched bench with the core reset of the REVISION checks cut to ten
+# ring cycles, on the metal revision's RTL. The reads then no longer fall
+# inside the core reset, and the ring run must stop on its own check of that.
+METAL_SHORT_RESET_DIR := $(METAL)/bench-short-reset
+METAL_SHORT_RESET_MESSAGE := ERROR core reset ended before the read of REVISION inside it
+
+.PHONY: metal-bench-fails-short-reset
+
+signoff-metal: metal-bench-fails-short-reset
+
+metal-bench-fails-short-reset: $(METAL_TB)/.patched $(METAL_RTL)/.patched $(METAL_CASES)/short_core_reset.tb.patch
+	@rm -rf $(METAL_SHORT_RESET_DIR) && mkdir -p $(METAL_SHORT_RESET_DIR)
+	@cp -r $(METAL_TB) $(METAL_SHORT_RESET_DIR)/tb
+	@patch -d $(METAL_SHORT_RESET_DIR) -p1 --no-backup-if-mismatch --forward --quiet < $(METAL_CASES)/short_core_reset.tb.patch
+	@touch $(METAL_SHORT_RESET_DIR)/tb/.patched
+	@$(call expect_failure,$(MAKE) --no-print-directory metal-bench-all BENCH_JOBS=$(THREADS) BENCH_RUNS=ring \
+	  METAL_TB=$(METAL_SHORT_RESET_DIR)/tb METAL_BENCH_DIR=$(METAL_SHORT_RESET_DIR) \
+	  METAL_BENCH_RTL="$$(echo $(METAL_RTL)/*.sv $(METAL_RTL)/models/*.sv)" > $(METAL_SHORT_RESET_DIR)/make.log 2>&1)
+	@log=$(METAL_SHORT_RESET_DIR)/logs/ring.log; \
+	first=$$(grep -m 1 -E ' ERROR |ERROR:|%Error' $$log); echo "$$first"; \
+	echo "$$first" | grep -qF '$(METAL_SHORT_RESET_MESSAGE)' \
+	  && ! grep -q '^BENCH PASS$$' $$log \
+	  && echo "metal-bench-fails-short-reset: the ring run stopped on its own check of the core reset, as it must"

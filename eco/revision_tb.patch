@@ -40,7 +40,35 @@
      repeat (10) @(posedge ring_clk);
      u_ring.tolerant = 0;
      u_ring.expect_read(REG_ID, ID_VALUE);
-@@ -1427,6 +1429,7 @@
+@@ -460,6 +462,18 @@
+     u_ring.expect_read(REG_REPLAY_TIMEOUT, timeout);
+   endtask
+ 
++  // REVISION READS
++  // The core reset of the REVISION checks holds a ring reset of the minimum
++  // length, its quiet cycles and the first read allowed after it.
++  localparam realtime REVISION_CORE_RESET = 50 * RING_PERIOD;
++
++  task automatic expect_revision(string step);
++    logic [15:0] value;
++    u_ring.read(REG_REVISION, value);
++    if (value !== REVISION_VALUE)
++      fail($sformatf("REVISION read %s came back as %04x", step, value));
++  endtask
++
+   task automatic wait_link_up(string step, realtime bound = LINK_UP_BOUND);
+     realtime start;
+     start = $realtime;
+@@ -1417,7 +1431,7 @@
+     int          injected_base;
+     int          inits_before;
+     int          restarts_before;
+-    start_watchdog(60000.0);
++    start_watchdog(75000.0);   // one link bring-up more for the REVISION checks
+     bring_up("power-on");
+     #(STATUS_AGE);
+ 
+@@ -1427,6 +1441,7 @@
      u_ring.expect_read(REG_CONTROL, 16'h0001);
      u_ring.expect_read(REG_REPLAY_TIMEOUT, 16'h0100);
      u_ring.expect_read(REG_LINK_STATUS, 16'h0007, 16'h0007);
@@ -48,7 +76,7 @@
  
      // read and write
      note("ring: writes and read-only registers");
-@@ -1453,11 +1456,32 @@
+@@ -1453,11 +1468,32 @@
          fail($sformatf("register %02x reads %0d after power-on", address, counters[address]));
      for (int i = 0; i < 6; i++) begin
        logic [7:0] address;
@@ -82,3 +110,47 @@
      // flits for other nodes pass with the hop count less one, done ones unchanged
      note("ring: flits for other nodes");
      u_ring.transfer({1'b1, 1'b0, 6'd1, REG_REPLAY_TIMEOUT}, 16'h3333, header_valid, header_out, data_valid, data_out);
+@@ -1546,6 +1582,43 @@
+     read_counters(0);
+     expect_delta("RESTARTS", REG_RESTARTS, 0);
+     drain("ring");
++
++    // REVISION across a core reset, after the drain, so that every earlier
++    // step keeps its stimulus. LINK_STATUS reads 0 once the core reset has
++    // reached the ring copy, so the read after it falls inside the reset.
++    note("ring: REVISION during a core reset alone and in the first ring cycle after it");
++    loosen();
++    fork
++      core_reset(REVISION_CORE_RESET);
++      begin
++        repeat (RESET_EDGES) @(posedge ring_clk);
++        u_ring.expect_read(REG_LINK_STATUS, 16'h0000);
++        expect_revision("during a core reset");
++        if (core_rst_n !== 1'b0)
++          fail("core reset ended before the read of REVISION inside it");
++        wait (core_rst_n === 1'b1);
++        expect_revision("in the first ring cycle after a core reset");
++      end
++    join
++
++    // The ring reset ends inside the core reset, so no status copy reaches
++    // the ring copy before the first read allowed.
++    note("ring: REVISION after a ring reset that ends inside a core reset");
++    fork
++      core_reset(REVISION_CORE_RESET);
++      begin
++        repeat (RESET_EDGES) @(posedge ring_clk);
++        #(DRIVE_DELAY);
++        ring_reset(RING_RESET_MIN, 0, "REVISION (core reset asserted)", REG_REVISION, REVISION_VALUE);
++        if (core_rst_n !== 1'b0)
++          fail("core reset ended before the first read allowed after the ring reset inside it");
++      end
++    join
++    wait_link_up("core reset with a ring reset inside");
++    settle(1);
++    expect_config(16'h0100);
++    u_ring.expect_read(REG_LINK_STATUS, 16'h0007, 16'h0007);
++    u_ring.expect_read(REG_REVISION, REVISION_VALUE);
+   endtask
+ 
+   // RUN: BURST
