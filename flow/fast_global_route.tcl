@@ -65,6 +65,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set index [lsearch $hold_sizes [[$inst getMaster] getName]]
 
   # A size at a time
+  set first [[$inst getMaster] getName]
+  set before [hold_slack [list $output]]
   while {$index > 0} {
     set was [$inst getMaster]
     $inst swapMaster [[ord::get_db] findMaster [lindex $hold_sizes [expr {$index - 1}]]]
@@ -75,6 +77,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     incr index -1
     incr smaller
   }
+  puts [format "HOLD %s %s to %s, hold slack %.1f to %.1f ps" $name $first [[$inst getMaster] getName] $before \
+    [hold_slack [list $output]]]
   if {$index > 0} {
     continue
   }
@@ -95,6 +99,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     insert_buffer -buffer_cell $master -net $input_net -load_pins $pins -buffer_name $name
     continue
   }
+  puts "HOLD $name taken out"
   incr removed
 }
 puts "HOLD $smaller size steps down and $removed hold cells taken out on the port input paths"
