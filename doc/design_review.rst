@@ -9,8 +9,9 @@ C6 from a second reading of the plan against the requirements, rows E1 to
 E5 from the review of the closure and kit-update ECO plan after the RTL
 freeze, rows G1 to G3 from the review of the clock-gating power ECO plan
 rows D1 to D3 from the review of the compact derivative plan, rows F1 to
-F3 from the review of the speed grade plan and rows M1 to M6 from the review
-of the spare-cell and metal-revision plan. The last four reviews each
+F3 from the review of the speed grade plan, rows M1 to M6 from the review
+of the spare-cell and metal-revision plan and rows S1 to S3 from the review
+of the plan for the speed grade with spare cells. The last five reviews each
 read the plan once against the requirements, the
 implemented RTL and flow and the kit's Liberty and LEF, taking the budgets
 first and then limits and mode changes. The compact review also recomputed
@@ -415,6 +416,52 @@ argument.
        12 spare cells, and the replay read-mux channel gets clusters.
      - the spare list that the compact flow prints (count by type,
        clusters, farthest function gate from a cluster)
+   * - S1
+     - The plan read the ISP capture flops as 24 ps before the mean at SS
+       and 32 ps after it at FF, and expected port registers on a clock
+       path like the reference's to win that back. On the worst path of
+       run signoff-fast-2 the reference's late arrival is 239.9 ps and the
+       capture flop's early arrival 215.7 ps, but without the 5% derates
+       they are 228.5 and 227.1 ps. The 24 ps at SS is clock OCV on two
+       clock paths that share almost nothing, and the ISP budget had no
+       line for it.
+     - medium
+     - The port-register report gives every ISP and fabric register's
+       mid-point and the edges of its checks at SS, TT and FF. The timer
+       credits no shared clock path on a port path, and a register's
+       early and late arrivals differ by about 10% of its latency even
+       without derates, so the OCV is budgeted in the plan and only a
+       lower register latency reduces it. The hold padding on the ISP and
+       fabric inputs is trimmed to the margin on global routes.
+     - port-register reports on release 1.4 and on the new speed grade;
+       the worst ``isp_ready`` path before and after; hold cells on the
+       ISP inputs (run record of the speed grade with spare cells)
+   * - S2
+     - Reads of ``REVISION`` during and after a core reset alone pass a
+       design that keeps ``REVISION`` in a ring register loaded from the
+       core's status copy, as the configuration registers are. It reads 0
+       only when a ring reset ends while the core reset is still asserted.
+     - medium
+     - The metal revision's testbench patch also reads ``REVISION`` in the
+       first allowed ring cycle after a ring reset that ends inside a core
+       reset. The status-copy design and the ring-register design are bad
+       inputs of the metal level's checks.
+     - ``make metal-bench-fails-revision`` and the metal revision's bench on
+       its RTL and routed netlist (testbench record of the metal revision)
+   * - S3
+     - The speed grade's global placement listed the compact placement
+       script but not the spare step, its repair lacked the scan script
+       that it reads, and its common inputs lacked the compact settings.
+       Once the speed grade runs the spare step, an edit to it would rerun
+       the compact and metal levels but not the speed grade. Row M5's
+       premise, that the speed grade never sets ``SPARE_CELLS``, no longer
+       holds.
+     - low
+     - Every script and setting that a speed-grade stage reads is among
+       its inputs, the compact settings included.
+     - a trial edit to the spare step reran the speed grade's placement in
+       a development build (run s3-spare-edit); the release from a clean
+       clone
 
 The timing preview measured 28.1 to 43.6 ps of hold at the macro inputs at
 FF on the kit-update ECO database, not single picoseconds, because the
