@@ -1087,12 +1087,23 @@ two periods.
    * - die
      - 15,341 um2
      - the same outline, at most 15,400 um2
+   * - clock OCV on ISP and fabric port paths (5% early and late derates on
+       two unshared clock paths, about 10% of register latency)
+     - 30 ps at SS, 17 ps at FF (compact derivative, 292 ps)
+     - 23 ps at SS, 13 ps at FF (222 ps)
 
 Of the 280 ps at an ISP input, 30 ps is uncertainty and about 25 ps the
 capturing flop's setup, which leaves about 225 ps for the port buffer, the
 logic, the hold padding that a 0 ps minimum input delay needs at FF, and
 the skew between the capturing flop and the register that the port delays
 refer to.
+
+The clock OCV of an ISP or fabric port path is spent inside our share.
+The timer credits no clock path shared with the reference register on a
+port path, so only a lower register latency reduces it. Without derates
+the early and late arrivals of a register still differ by about 10% of its
+latency, from the Liberty's pin capacitance ranges (run record
+*Port-register clock arrivals*, ``runs/port_arrivals.rst``).
 
 Closing the gap
 ~~~~~~~~~~~~~~~
