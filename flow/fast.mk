@@ -188,8 +188,9 @@ fast-checks: $(FAST_DEF) $(FAST)/1_floorplan.def $(FAST)/scan_chains.txt $(FAST)
 	python3 scripts/pin_order.py positions $(FAST)/1_floorplan.def --reference $(COMPACT)/1_floorplan.def
 
 # A pin moved by one step along its edge keeps the order but must fail the
-# position check, and the placed layout without one of its spares must
-# fail the spare check.
+# position check, the placed layout without one of its spares must fail the
+# spare check, and the cell table must stop on a port pattern that matches
+# no input.
 fast-check-cases: $(FAST_DEF) $(FAST)/spare_clusters.txt
 	@$(call expect_failure,python3 scripts/pin_order.py positions $(CASES)/fast_pin_position/moved_pin.def \
 	  --reference $(CASES)/compact_pin_order/reference.def)
@@ -200,7 +201,8 @@ fast-check-cases: $(FAST_DEF) $(FAST)/spare_clusters.txt
 	@$(call expect_failure,python3 scripts/spare_cells.py $(FAST)/cases/spare_removed.def \
 	  --clusters $(FAST)/spare_clusters.txt $(COMPACT_SPARE_CHECK) > $(FAST)/cases/spare_removed.txt)
 	grep -q '^  spare_20: 0 XOR2x1_ASAP7_75t_L, 1 planned$$' $(FAST)/cases/spare_removed.txt
-	@echo "fast-check-cases: the pin position check failed on a moved pin and the spare check on a removed spare, as they must"
+	@$(call expect_failure,python3 scripts/cell_classes.py $(FAST_DEF) --lef $(FLOW_LEFS) --port-inputs 'isp_nothing_*')
+	@echo "fast-check-cases: the pin position, spare and cell table checks failed on their bad inputs, as they must"
 
 # The routed layout: counts, outline, pin positions, banned cells, scan
 # shift, macro clock slew, the locked testbench on its netlist at 0.800 ns
@@ -211,7 +213,7 @@ fast-final-checks: $(FAST_FINAL_DEF) fast-pin-position fast-banned-check
 	python3 scripts/check_slvt_share.py $(FAST_FINAL_DEF) --lef $(FLOW_LEFS)
 	python3 scripts/check_outline.py $(FAST_FINAL_DEF) --lef $(FLOW_LEFS) --final --die $(COMPACT_DIE_SIZE) \
 	  --aspect-range 1.8 2.2
-	python3 scripts/cell_classes.py $(FAST_FINAL_DEF) --lef $(FLOW_LEFS)
+	python3 scripts/cell_classes.py $(FAST_FINAL_DEF) --lef $(FLOW_LEFS) --port-inputs 'isp_*'
 
 fast-pin-position: $(FAST_FINAL_DEF) $(COMPACT_FINAL_DEF)
 	python3 scripts/pin_order.py positions $(FAST_FINAL_DEF) --reference $(COMPACT_FINAL_DEF)

@@ -2,6 +2,7 @@
 """Placed cells of a routed layout by role, with their area and the core utilization."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter
@@ -116,6 +117,37 @@ def hold_sinks(design, masters, roles):
     return kinds
 
 
+def port_input_holds(design, masters, roles, patterns):
+    """Hold cells in the forward cones of the input ports that match, up to registers and macros."""
+    loads = {}
+    outputs = {}
+    for net, connections in design.nets.items():
+        for owner, pin in connections:
+            if owner == "PIN":
+                continue
+            direction = masters[design.components[owner].master].pins.get(pin, [""])[0]
+            if direction == "INPUT":
+                loads.setdefault(net, []).append(owner)
+            elif direction == "OUTPUT":
+                outputs.setdefault(owner, []).append(net)
+    queue = [net for net, connections in design.nets.items()
+             if any(owner == "PIN" and design.pins[pin].direction == "INPUT"
+                    and any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns) for owner, pin in connections)]
+    if not queue:
+        raise ClassError(f"no input port matches {' '.join(patterns)}")
+    seen = set()
+    found = 0
+    while queue:
+        for owner in loads.get(queue.pop(), []):
+            master = masters[design.components[owner].master]
+            if owner in seen or FLOP.match(master.name) or master.name.startswith("ICG") or cell_kind(master) == "macro":
+                continue
+            seen.add(owner)
+            found += roles.get(owner) == "hold"
+            queue.extend(outputs.get(owner, []))
+    return found
+
+
 def classify(design, masters):
     roles = {}
     cells = Counter()
@@ -151,7 +183,7 @@ def classify(design, masters):
     return roles, cells, area
 
 
-def rows(cells, area, sinks):
+def rows(cells, area, sinks, port_holds=None):
     table = []
     for role, label in ROLES:
         # Spare cells are shown only on the layouts that hold them.
@@ -164,6 +196,8 @@ def rows(cells, area, sinks):
             table.extend((f"  {part_label}", cells[part], area[part]) for part, part_label in LOGIC_PARTS)
         if role == "hold":
             table.extend((f"  {sink_label}", sinks[sink], None) for sink, sink_label in HOLD_SINKS)
+            if port_holds is not None:
+                table.append(("  on the named input paths", port_holds, None))
     standard = sum(cells[role] for role, _ in ROLES)
     standard_area = sum(area[role] for role, _ in ROLES)
     table.append(("standard cells without taps", standard, standard_area))
@@ -209,6 +243,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--rst", help="write the table as a list-table to this file")
+    parser.add_argument("--port-inputs", nargs="+", metavar="PATTERN",
+                        help="also count the hold cells on the paths from these input ports")
     args = parser.parse_args()
 
     try:
@@ -221,11 +257,12 @@ def main():
                 raise ClassError(f"{section} declares {headers.get(section)} statements, {count} were read")
         roles, cells, area = classify(design, masters)
         sinks = hold_sinks(design, masters, roles)
+        port_holds = port_input_holds(design, masters, roles, args.port_inputs) if args.port_inputs else None
         left, bottom, right, top = core_box(design)
     except (OSError, LayoutError, ClassError) as error:
         sys.exit(f"cell_classes: {args.def_file}: {error}")
 
-    table = rows(cells, area, sinks)
+    table = rows(cells, area, sinks, port_holds)
     core_area = (right - left) * (top - bottom)
     print(text_table(table, core_area, args.def_file))
     if args.rst:
