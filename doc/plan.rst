@@ -1330,3 +1330,61 @@ moved at 0 and nets rerouted at 30. A copy with one spare moved by one
 site fails that frozen check. The testbench checks of ``REVISION`` are a
 patch to a copy of the locked testbench, which passes on the metal level
 and fails on the compact derivative.
+
+Speed grade with spare cells (release 1.5)
+------------------------------------------
+
+Release 1.5 lays the speed grade out again with the compact derivative's
+spare clusters, so that every layout of the slot can take a metal-only
+change. Its netlist, die, pins, macro sites, grid, constraints and limits
+stay as in release 1.3, and the other five databases are rebuilt as they
+were. The spares cost the compact derivative 35 ps of setup and about 600
+hold cells through a tree that the builder formed by its own defaults, and
+the speed grade has less to spare, so its tree now follows a plan.
+
+Spare cells
+~~~~~~~~~~~
+
+The speed grade runs the compact spare step under the compact settings:
+the same grid, cluster contents, ties, reach of 18 um and spare flops on
+the core clock in the core chains. Every script and setting that a
+speed-grade stage reads is among that stage's inputs, the compact settings
+included, so an edit to any of them reruns the speed grade.
+
+Leaves
+~~~~~~
+
+The core clock has 5,207 registers, the spare flops included. The rows
+outside the macros and their halos cover about 6,100 um2, which the PHY's
+3,940 registers share, so there are about 0.85 core registers per um2. A
+leaf of 32 registers then covers about 38 um2, some 6 um on a side, or
+12 um of half perimeter. We allow 30 um, so that a leaf can still fill
+where core registers are sparse among PHY logic.
+
+On the released tree the slew at a leaf's registers at SS fits about
+-5 ps + 1.0 ps per register + 0.37 ps per um of half perimeter for a
+``BUFx12f`` driver, and 13 ps + 0.68 ps per register + 0.38 ps per um for a
+``BUFx8``. A ``BUFx12f`` leaf of 32 registers over 30 um comes to about
+38 ps, which leaves 22 ps of the 60 ps limit for the load that the macro
+clock taps put on the trunks and for routing. The builder's defaults filled
+leaves with up to 42 registers over up to 69 um and sized their drivers to
+the limit, so the register slew stood at 58 to 59 ps and a small change of
+placement moved the leaves. The tree stage therefore sets a leaf size of
+32, a span of 30 um and ``BUFx12f`` as the leaf driver. With ``BUFx8``
+leaves the tree had more leaves and a longer latency (see the run record).
+
+Port paths
+~~~~~~~~~~
+
+Clock OCV on the ISP and fabric port paths comes to about 20% of the
+register latency, with no credit for a shared clock path (see the budget
+table above). Lower latency is the only lever, and the planned leaves
+brought it from 222 to 210 ps at SS. The ISP and fabric registers then
+stood within 10.4 ps of the reference by mid-point at every corner. The
+reference is a different register at each corner, so no clock path of
+its make-up was built for them.
+
+The hold cells that repair puts on the ISP and fabric inputs are sized on
+placement estimates. On global routes, the stage steps each one down a
+size at a time, and takes it out from the smallest size, while every scene
+keeps the 6 ps hold margin. It then times and repairs setup and hold again.

@@ -379,3 +379,33 @@ commit that it was made from and its record.
      - 0 router, 0 deck markers outside the stock rules
      - four DEFs of release 1.3.1; compact 33,074 cells with 336 spare cells, 92.1 mW; metal 12 spares used, 30 nets rerouted
      - `Release 1.4 <release_1_4.rst>`_
+   * - port-arrivals-fast-1.4, port-arrivals-compact-1.4 (with and without derates, reference by rule), port-arrivals-cases
+     - 31d3738 (from its working tree before that commit), release 1.4's build read only
+     - port-register clock arrivals at SS, TT and FF on the two routed layouts with the sign-off's parasitics; four bad inputs
+     - +6.8 speed grade, +27.4 compact (sign-off, SS; read, not rerun)
+     - --
+     - --
+     - --
+     - --
+     - ISP capture flops +16.2 ps (SS) and +9.7 ps (FF) from the reference by mid-point on the speed grade; no credit for a shared clock path on port paths
+     - `Port-register clock arrivals <port_arrivals.rst>`_
+   * - tree-planned and tree-present on fast-1.4, the speed grade with spares and compact-1.4; fast-plan32, fast-v1, fast-v2, fast-v3, fast-dev-1.5, signoff-fast-dev1, signoff-fast-dev2, port-arrivals-dev2, s3-spare-edit
+     - cfb8de8 and 12021e6 (from their working trees before those commits), main build folder and scratch folders
+     - tree stage on three placed databases with two settings; the speed grade with spares to GDS with leaf drivers ``BUFx8`` (20 um), ``BUFx12f`` (30 um) and ``BUFx8`` (30 um, stopped at global route); whole sign-off of the chosen layout
+     - +24.8 (sign-off, SS)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - 32,640 cells with 336 spare cells, 1,343 hold cells (626 at macro inputs, 4 on ISP inputs), 94.5 mW; failed ``record`` alone
+     - `Speed grade: spare cells on a planned clock tree <fast_spares.rst>`_
+   * - metal-tb-cases-before, metal-tb-rtl-2, metal-tb-layout-2, metal-tb-cases-2, metal-tb-short-reset, metal-tb-compact-2, signoff-metal-bench15
+     - 0324e72 (from its working tree before that commit), main build folder
+     - patched testbench with the reads of ``REVISION`` across a core reset, on the metal RTL and routed netlist, five bad designs and a bad bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ten of ten runs; both new bad designs pass the old patch and fail the new one; 99.8% lines, 98.7% branches, 26 of 30 and 19 of 20 mutants as before
+     - `Testbench of the metal revision <testbench_metal.rst>`_
