@@ -2,7 +2,7 @@ Port-register clock arrivals
 ============================
 
 The ISP and fabric port delays count from the mean clock arrival at the
-registers, through one reference register that the sign-off's helper picks
+registers, through one reference register that the sign-off's SDC procedure picks
 in each timing session: the rising-edge register of the core clock, macros
 and clock gates left out, whose arrival midway between early and late lies
 nearest the mean of all such registers. The sign-off times one corner per
