@@ -343,4 +343,9 @@ The read works from the first ``ring_clk`` cycle after a ring reset, like
 every register, so boot code can read it before it enables the link. The
 ``ID`` register reads 0x4C42 on all of them.
 
-The speed grade holds no spare cells yet. It takes them at its next layout.
+From release 1.5 the speed grade holds the same spare clusters. Its
+boundary, constraints and port budgets are those of release 1.3, and its
+layout, clock tree, scan chains and views are new. Its port registers now
+stand within 4.2 ps of the port delays' reference register at every corner
+on the ISP side and within 10.4 ps on the fabric side, so the ISP keeps its
+share of the period with +24.8 ps to spare at SS.

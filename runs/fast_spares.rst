@@ -209,6 +209,27 @@ Results
      - 245 to 246 flops
      - 247 to 248 flops
 
+Worst setup at SS by path group (sign-off reports, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.4
+     - Spares, planned tree
+   * - ``core_clk``
+     - +6.8 ps, ``isp_ready`` to ``u_isp_out.skid_valid``
+     - +24.8 ps, the same path
+   * - ``phy_clk``
+     - +1,343.5 ps, ``u_tx_lane_out.tx_data[54]`` to ``scan_out[30]``
+     - +1,332.0 ps, a receive FIFO entry to ``scan_out[30]``
+   * - ``ring_clk``
+     - +4,226.3 ps, ``ring_in_data[8]`` to the ring node's ``out_data[11]``
+     - +4,228.9 ps, the same path
+   * - crossing bounds (one core period)
+     - +394.2 ps, receive FIFO entry to ``head_word[10]``
+     - +400.4 ps, the same path
+
 The sign-off passed every check on signoff-fast-dev2 except ``record``,
 whose figures were those of release 1.4 (setup and cell area beyond their
 bounds); the release run records the new ones.
