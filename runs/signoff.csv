@@ -46,19 +46,19 @@ llb_bridge_eco,timed_endpoints,40786
 llb_bridge_eco,wire_length_um,256444
 llb_bridge_fast,bench_rx_payload_mbps,33504
 llb_bridge_fast,bench_tx_payload_mbps,34075
-llb_bridge_fast,cell_area_um2,5430.71
+llb_bridge_fast,cell_area_um2,5550.99
 llb_bridge_fast,core_area_um2,14229.1
 llb_bridge_fast,die_area_um2,15341.4
 llb_bridge_fast,excepted_endpoints,2098
 llb_bridge_fast,exceptions,55
-llb_bridge_fast,hold_slack_ns,0.005324
+llb_bridge_fast,hold_slack_ns,0.005001
 llb_bridge_fast,max_delays_ns,0.8
 llb_bridge_fast,period_ns,0.8
-llb_bridge_fast,power_mw,94.0919
-llb_bridge_fast,setup_slack_ns,0.006763
+llb_bridge_fast,power_mw,94.4988
+llb_bridge_fast,setup_slack_ns,0.024803
 llb_bridge_fast,synth_cells,27077
-llb_bridge_fast,timed_endpoints,40874
-llb_bridge_fast,wire_length_um,249170
+llb_bridge_fast,timed_endpoints,40958
+llb_bridge_fast,wire_length_um,253401
 llb_bridge_gated,bench_rx_payload_mbps,33761
 llb_bridge_gated,bench_tx_payload_mbps,34075
 llb_bridge_gated,cell_area_um2,5701.42
