@@ -19,6 +19,15 @@ those of the run table in ``runs/README.rst``.
      - Compact
      - Speed grade
      - Metal revision
+   * - 1.5
+     - the records commit
+     - 6720e4a
+     - 28
+     - 29
+     - 29
+     - 28
+     - 28
+     - 29
    * - 1.4
      - 8a21601
      - 9e5128a
@@ -82,6 +91,69 @@ those of the run table in ``runs/README.rst``.
      - n/a
      - n/a
      - n/a
+
+Release 1.5
+-----------
+
+Release 1.5 (signed off at 6720e4a) lays the speed grade
+out again with spare cells on a planned clock tree, checks ``REVISION``
+across a core reset and shortens the README. The frozen, kit-update ECO,
+gated, compact and metal databases are unchanged.
+
+- The speed grade runs the compact spare step under the compact settings
+  (21 clusters, 336 spare cells, 1.03% of 32,640 placed cells, farthest
+  function gate 16.8 um from a cluster). Every script and setting that one
+  of its stages reads is among that stage's inputs.
+- Its tree stage sets the leaves: at most 32 registers within 30 um on a
+  ``BUFx12f``, derived in the plan from the register density and the slew
+  limit. The register clock slew at SS fell from 59 to 35 ps at the tree
+  stage, and the register latency at sign-off from 222.1 to 209.7 ps.
+- After the repair on global routes, the hold cells on the ISP and fabric
+  inputs step down in size, or are taken out, as far as the 6 ps hold
+  margin allows in every scene (33 steps and one removal).
+- A port-register report gives each ISP and fabric register's clock
+  arrival and check edges against the port delays' reference at SS, TT and
+  FF. On release 1.4 it found no credit for a shared clock path on port
+  paths and about 10% of latency between a register's early and late
+  arrivals, so the plan now budgets clock OCV on port paths
+  (``runs/port_arrivals.rst``).
+- ``isp_ready`` still binds, at +24.8 ps against +6.8 ps. The next path off
+  the ISP inputs keeps +48.9 ps (``runs/fast_spares.rst``).
+- The metal revision's testbench patch reads ``REVISION`` during a core
+  reset alone, in the first ring cycle after it and in the first allowed
+  ring cycle after a ring reset that ends inside a core reset. A
+  ``REVISION`` taken from the core's status copy and one reloaded from it
+  fail, and run with the metal level's sign-off
+  (``runs/testbench_metal.rst``).
+- The release accounts moved from the README to these notes, and the
+  design review has rows S1 to S3.
+
+``make signoff`` gave SIGNOFF PASS on all six (28, 29, 29, 28, 28 and 29
+checks), ``make release`` passed the release bars on all six (29, 30, 30,
+29, 29 and 30) and ``make handoff`` wrote six view sets, each passing its 88
+model rows, without a layout stage (runs signoff-frozen-1.5 to
+signoff-metal-1.5, release-1.5 and handoff-1.5, ``runs/release_1_5.rst``).
+The frozen, kit-update ECO, gated, compact and metal DEFs and netlists equal
+those of release 1.4 byte for byte, and the speed grade's equal those of
+the development run fast-dev-1.5. CI (``.ci/run``) passed in a clean clone
+of b3e516e with an empty HOME in 13 min 9 s.
+
+Left open:
+
+- ``isp_ready`` gained 18 ps, not the plan's 73. What is left is clock OCV
+  (about 38 ps at SS and 26 ps at FF) and one hold cell that its own hold
+  needs at FF.
+- Against release 1.4 the speed grade lost 0.3 ps of hold at FF (+5.0 ps),
+  gained 107 hold cells (1,343, of them 626 at macro inputs) and 0.41 mW of
+  power (94.50 mW), 0.36 mW of it in the clock tree.
+- With the planned leaves the tree stage's register latency moved by 34 ps
+  between three placed databases, through the macro clock taps, while the
+  builder's own latency stayed within 190 to 209 ps.
+- The port registers have no clock path of the reference's make-up, since
+  the reference is a different register at each corner. One fabric input
+  register stands 10.4 ps from the reference at SS.
+- The read of ``LINK_STATUS`` as 0 during the core reset in the metal
+  revision's testbench has no bad input that fails it.
 
 Release 1.4
 -----------

@@ -409,3 +409,13 @@ commit that it was made from and its record.
      - --
      - ten of ten runs; both new bad designs pass the old patch and fail the new one; 99.8% lines, 98.7% branches, 26 of 30 and 19 of 20 mutants as before
      - `Testbench of the metal revision <testbench_metal.rst>`_
+   * - flow-1.5, eco-1.5, gated-1.5, compact-1.5, fast-1.5, metal-1.5, signoff-frozen-1.5 to signoff-metal-1.5, release-1.5, handoff-1.5
+     - 6720e4a, clean clone beside the locked limits and testbench (release 1.5)
+     - GDS of six databases, whole sign-off (six PASS), release bars and views with their model check
+     - +39.2 frozen, +29.2 ECO, +31.6 gated, +27.4 compact, +24.8 speed grade at 0.800 ns, +27.2 metal (sign-off, SS)
+     - 0
+     - +7.4 frozen, +7.5 ECO and gated, +5.2 compact and metal, +5.0 speed grade (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - five DEFs of release 1.4; speed grade 32,640 cells with 336 spare cells, 94.5 mW
+     - `Release 1.5 <release_1_5.rst>`_
