@@ -20,7 +20,7 @@ those of the run table in ``runs/README.rst``.
      - Speed grade
      - Metal revision
    * - 1.5
-     - the records commit
+     - a4ec665
      - 6720e4a
      - 28
      - 29
@@ -95,7 +95,7 @@ those of the run table in ``runs/README.rst``.
 Release 1.5
 -----------
 
-Release 1.5 (signed off at 6720e4a) lays the speed grade
+Release 1.5 (commit a4ec665, signed off at 6720e4a) lays the speed grade
 out again with spare cells on a planned clock tree, checks ``REVISION``
 across a core reset and shortens the README. The frozen, kit-update ECO,
 gated, compact and metal databases are unchanged.
