@@ -136,7 +136,8 @@ signoff-metal-1.5, release-1.5 and handoff-1.5, ``runs/release_1_5.rst``).
 The frozen, kit-update ECO, gated, compact and metal DEFs and netlists equal
 those of release 1.4 byte for byte, and the speed grade's equal those of
 the development run fast-dev-1.5. CI (``.ci/run``) passed in a clean clone
-of b3e516e with an empty HOME in 13 min 9 s.
+of b3e516e with an empty HOME in 13 min 9 s, and in one of 8fe9b19 in 9
+min 29 s.
 
 Left open:
 

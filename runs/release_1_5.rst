@@ -157,5 +157,6 @@ What failed or went unchecked
 - The sign-off's DRC reads 36 of the die's 162 windows a run, so each
   layout's DRC rests on one draw.
 - CI (``.ci/run``) passed in a clean clone of b3e516e with an empty HOME
-  in 13 min 9 s, while the release sign-off ran beside it.
-  The later commits change only documents and run records.
+  in 13 min 9 s, while the release sign-off ran beside it, and again in a
+  clean clone of 8fe9b19 (the release commit with the README naming it) in
+  9 min 29 s. The later commits change only documents and run records.
