@@ -4,10 +4,10 @@ TX_SIM     ?= $(if $(SIM),$(SIM),poppy sim)
 SEED       ?= 1
 ASAP7_LIB  ?= /opt/orfs/flow/platforms/asap7/lib/NLDM
 
-TX_RTL := rtl/llb_tx_path.sv rtl/llb_cam_in.sv rtl/llb_tx_frame.sv rtl/llb_tx_mux.sv \
-          rtl/llb_replay.sv rtl/llb_link_ctrl.sv rtl/llb_crc16_64.sv \
-          rtl/llb_sram_128x64.sv rtl/llb_clock_gate.sv
-TX_MODELS := rtl/models/fakeregfile_128x64.sv rtl/models/ICGx1_ASAP7_75t_L.sv
+TX_RTL := $(REPAIR_RTL)/llb_tx_path.sv $(REPAIR_RTL)/llb_cam_in.sv $(REPAIR_RTL)/llb_tx_frame.sv $(REPAIR_RTL)/llb_tx_mux.sv \
+          $(REPAIR_RTL)/llb_replay.sv $(REPAIR_RTL)/llb_link_ctrl.sv $(REPAIR_RTL)/llb_crc16_64.sv \
+          $(REPAIR_RTL)/llb_sram_128x64.sv $(REPAIR_RTL)/llb_clock_gate.sv
+TX_MODELS := $(REPAIR_RTL)/models/fakeregfile_128x64.sv $(REPAIR_RTL)/models/ICGx1_ASAP7_75t_L.sv
 
 TX_CASES := framing throughput window credits credit_deficit nak timeout ack_same_cycle \
             ack_during_replay latency control restart link stale_restart
@@ -23,7 +23,7 @@ tx-check: tx-lint tx-test
 tx-test: $(addprefix poppy-tx-,$(TX_CASES)) $(addprefix verilator-tx-,$(TX_CASES))
 
 # A run passes only with exit status 0 and its own PASS line.
-$(addprefix poppy-tx-,$(TX_CASES)): poppy-tx-%:
+$(addprefix poppy-tx-,$(TX_CASES)): poppy-tx-%: $(REPAIR_RTL)/.patched
 	@mkdir -p $(TX_BUILD)
 	$(TX_SIM) --timescale 1ns/1ps --seed $(SEED) --top tb_llb_tx_path $(TX_RTL) $(TX_MODELS) \
 	  tests/unit/tb_llb_tx_path.sv +test=$* > $(TX_BUILD)/$*.poppy.log 2>&1; \
@@ -49,7 +49,7 @@ $(addprefix verilator-tx-,$(TX_CASES)): verilator-tx-%: $(TX_BINARY)
 # LINT
 # Every transmit unit on its own, then each read by Yosys against the
 # library's cells.
-tx-lint:
+tx-lint: $(REPAIR_RTL)/.patched
 	@set -e; for unit in llb_cam_in llb_tx_frame llb_tx_mux llb_replay llb_link_ctrl llb_tx_path; do \
 	  echo "lint $$unit"; \
 	  verilator --lint-only -Wall --top-module $$unit $(TX_RTL) $(TX_MODELS); \
