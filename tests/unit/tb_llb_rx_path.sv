@@ -53,6 +53,7 @@ module tb_llb_rx_path;
     .ctl_word        (ctl_word),
     .expected_seq    (expected_seq),
     .nak_request     (nak_request),
+    .nak_rearm       (2'b00),
     .duplicate       (duplicate),
     .credit_limit    (credit_limit),
     .stat_crc_error  (stat_crc_error),

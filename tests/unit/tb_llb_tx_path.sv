@@ -53,6 +53,7 @@ module tb_llb_tx_path;
   llb_tx_path dut (
     .clk                (clk),
     .reset              (reset),
+    .lane_reset         (reset),
     .scan_en            (1'b0),
     .cam_valid          (cam_valid),
     .cam_ready          (cam_ready),
@@ -67,6 +68,7 @@ module tb_llb_tx_path;
     .ctl_word           (ctl_word),
     .rx_expected_seq    (rx_expected_seq),
     .rx_nak_request     (rx_nak_request),
+    .rx_nak_rearm       (),
     .rx_duplicate       (rx_duplicate),
     .rx_credit_limit    (rx_credit_limit),
     .cfg_link_enable    (cfg_link_enable),
