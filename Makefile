@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 all: place
 
 # TOOLS
+include eco/repair.mk
 include tools/tools.mk
 include tools/layout.mk
 include flow/kit_update.mk
@@ -17,12 +18,14 @@ include flow/eco.mk
 include tools/unit.mk
 include tools/phy_unit.mk
 include tools/tx_unit.mk
+include tools/directed.mk
 include tools/checks.mk
 include tools/units.mk
 include tb/bench.mk
 include model/model.mk
 include proofs/proofs.mk
 include eco/gating.mk
+include eco/compact.mk
 include eco/fast.mk
 include tools/gated.mk
 include flow/gated.mk
@@ -40,7 +43,9 @@ include tools/metal_bench.mk
 # CONTINUOUS INTEGRATION
 # The checks that run on every landing: the sign-off command's function
 # groups, the bench against its stand-in with each bad input, the short
-# proofs of surviving mutants, the unit tests, the flow through global placement with its own
+# proofs of surviving mutants, the unit tests, the directed link-layer tests
+# on the repaired copy with the frozen RTL as their bad input, the flow
+# through global placement with its own
 # checks, equivalence of that netlist with the RTL, the early sign-off of
 # the placed design, the kit update with the banned-instance check's bad
 # input, and the clock-gated copy's bench in the four-state simulator with
@@ -62,10 +67,10 @@ test:
 ci: $(CI_GROUPS)
 
 ci-rtl:
-	$(MAKE) -j1 unit bench-all bench-selftest bench-selftest-faults own-checks
+	$(MAKE) -j1 unit directed directed-fails bench-all bench-selftest bench-selftest-faults own-checks
 
 ci-proofs:
-	$(MAKE) -j1 proofs-ci signoff-function
+	$(MAKE) -j1 proofs-ci signoff-function signoff-function-compact
 
 ci-layout:
 	$(MAKE) -j1 flow-global flow-checks flow-check-cases eq-placed early kit-update banned-check-fails \
@@ -90,9 +95,14 @@ checks: flow-checks flow-check-cases
 # empties the one it writes.
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
-.PHONY: signoff-function
+.PHONY: signoff-function signoff-function-compact
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff-function
+
+# The same groups on the repaired RTL, through the compact derivative's
+# design file.
+signoff-function-compact: $(COMPACT_DESIGN)
+	signoff run $(SIGNOFF_COMPACT_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff-function-compact
 
 eq-placed: flow-global
 	$(MAKE) eq EQ_NETLIST=$(FLOW)/$(DESIGN_NAME).stitched.v EQ_DIR=build/eq-placed

@@ -1,7 +1,7 @@
 # SPEED GRADE
-# The speed grade's RTL is the clock-gated copy with the filler pacing patch
-# applied after the clock-gating patch, under build/fast/rtl with a design
-# file of its own. The frozen RTL and the gated copy stay as they are.
+# The speed grade's RTL takes the repair, the clock-gating and the filler
+# pacing patches in that order, under build/fast/rtl with a design file of
+# its own. The frozen RTL and the gated copy stay as they are.
 FAST := build/fast
 FAST_RTL := $(FAST)/rtl
 FAST_PATCH := eco/filler_pacing.patch
@@ -11,9 +11,10 @@ FAST_DESIGN := $(FAST)/design.json
 
 fast-rtl: $(FAST_DESIGN)
 
-$(FAST_RTL)/.patched: $(GATED_PATCH) $(FAST_PATCH) $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
+$(FAST_RTL)/.patched: $(REPAIR_PATCH) $(GATED_PATCH) $(FAST_PATCH) $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
 	rm -rf $(FAST_RTL) && mkdir -p $(FAST)
 	cp -r rtl $(FAST_RTL)
+	patch -d $(FAST) -p1 --no-backup-if-mismatch --forward --quiet < $(REPAIR_PATCH)
 	patch -d $(FAST) -p1 --no-backup-if-mismatch --forward --quiet < $(GATED_PATCH)
 	patch -d $(FAST) -p1 --no-backup-if-mismatch --forward --quiet < $(FAST_PATCH)
 	@touch $@

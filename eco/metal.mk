@@ -1,7 +1,7 @@
 # METAL REVISION
-# The metal revision's RTL is the clock-gated copy with the revision patch
-# applied after the clock-gating patch, under build/metal/rtl. The filler
-# pacing patch belongs to the speed grade alone and is not applied.
+# The metal revision's RTL takes the repair, the clock-gating and the
+# revision patches in that order, under build/metal/rtl. The filler pacing
+# patch belongs to the speed grade alone and is not applied.
 METAL := build/metal
 METAL_RTL := $(METAL)/rtl
 METAL_PATCH := eco/revision.patch
@@ -11,9 +11,10 @@ METAL_DESIGN := $(METAL)/design.json
 
 metal-rtl: $(METAL_RTL)/.patched
 
-$(METAL_RTL)/.patched: $(GATED_PATCH) $(METAL_PATCH) $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
+$(METAL_RTL)/.patched: $(REPAIR_PATCH) $(GATED_PATCH) $(METAL_PATCH) $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
 	rm -rf $(METAL_RTL) && mkdir -p $(METAL)
 	cp -r rtl $(METAL_RTL)
+	patch -d $(METAL) -p1 --no-backup-if-mismatch --forward --quiet < $(REPAIR_PATCH)
 	patch -d $(METAL) -p1 --no-backup-if-mismatch --forward --quiet < $(GATED_PATCH)
 	patch -d $(METAL) -p1 --no-backup-if-mismatch --forward --quiet < $(METAL_PATCH)
 	@touch $@

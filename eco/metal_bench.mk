@@ -51,15 +51,15 @@ metal-bench: $(METAL_DESIGN)
 	status=$$?; grep -h '^FIGURE' $(METAL)/bench/logs/workload.log; exit $$status
 
 # BAD INPUT
-# The compact derivative's RTL (the clock-gated copy) has no REVISION. The
+# The compact derivative's RTL (repaired and clock-gated) has no REVISION. The
 # patched ring run must fail there, and its first error must be the read of
 # REVISION among the reset values.
 METAL_FAIL_DIR := $(METAL)/bench-compact
 METAL_FAIL_MESSAGE := ERROR register 0a reads 0000, expected 0001
 
-metal-bench-fails-compact: $(METAL_TB)/.patched $(GATED_RTL)/.patched
+metal-bench-fails-compact: $(METAL_TB)/.patched $(COMPACT_RTL)/.patched
 	@$(call expect_failure,$(MAKE) --no-print-directory metal-bench-all BENCH_JOBS=$(THREADS) BENCH_RUNS=ring \
-	  METAL_BENCH_DIR=$(METAL_FAIL_DIR) METAL_BENCH_RTL="$$(echo $(GATED_RTL)/*.sv $(GATED_RTL)/models/*.sv)")
+	  METAL_BENCH_DIR=$(METAL_FAIL_DIR) METAL_BENCH_RTL="$$(echo $(COMPACT_RTL)/*.sv $(COMPACT_RTL)/models/*.sv)")
 	@log=$(METAL_FAIL_DIR)/logs/ring.log; \
 	first=$$(grep -m 1 -E ' ERROR |ERROR:|%Error' $$log); echo "$$first"; \
 	echo "$$first" | grep -qF '$(METAL_FAIL_MESSAGE)' \
@@ -88,10 +88,10 @@ METAL_CASE_ERRORS := \
 # The metal revision's sign-off runs these with its other bench checks.
 signoff-metal: metal-bench-fails-revision
 
-metal-bench-fails-revision: $(METAL_TB)/.patched $(GATED_RTL)/.patched $(wildcard $(METAL_CASES)/*.patch)
+metal-bench-fails-revision: $(METAL_TB)/.patched $(COMPACT_RTL)/.patched $(wildcard $(METAL_CASES)/*.patch)
 	@status=0; for entry in $(METAL_CASE_ERRORS); do \
 	  name=$${entry%%,*}; pattern=$${entry#*,}; folder=$(METAL_CASE_DIR)/$$name; \
-	  rm -rf $$folder && mkdir -p $$folder && cp -r $(GATED_RTL) $$folder/rtl; \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r $(COMPACT_RTL) $$folder/rtl; \
 	  if ! patch -d $$folder -p1 --no-backup-if-mismatch --forward --quiet < $(METAL_CASES)/$$name.patch; then \
 	    echo "$$name: the bad input does not apply"; status=1; continue; \
 	  fi; \

@@ -223,9 +223,9 @@ compact-scan-shift: $(COMPACT_LAYOUT_NETLIST) $(COMPACT)/scan_chains_final.txt
 compact-bench-layout: $(COMPACT_LAYOUT_NETLIST)
 	$(MAKE) --no-print-directory gated-bench-netlist GATED_NETLIST=$(COMPACT_LAYOUT_NETLIST) GATED_NETLIST_DIR=$(COMPACT)/bench-layout
 
-compact-reset-check: $(GATED_DESIGN)
+compact-reset-check: $(COMPACT_DESIGN)
 	$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(COMPACT)/reset_check \
-	  CHECK_RTL="$$(echo $(GATED_RTL)/*.sv $(GATED_RTL)/models/*.sv $(GATED_MODELS))"
+	  CHECK_RTL="$$(echo $(COMPACT_RTL)/*.sv $(COMPACT_RTL)/models/*.sv $(GATED_MODELS))"
 
 # MACRO CLOCK SLEW
 # As on the gated database: macro clock pins and gate clock inputs at TT in

@@ -1,5 +1,5 @@
 include = ["signoff/llb_bridge_compact.limits.toml", "signoff/llb_bridge.common.toml", "signoff/llb_bridge.modes.toml"]
-design = "build/gated/design.json"
+design = "build/compact/design.json"
 
 [files]
 synth = "build/compact/synth/llb_bridge.v"
