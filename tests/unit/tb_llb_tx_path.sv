@@ -277,6 +277,55 @@ module tb_llb_tx_path;
     send_next[class_index] = (seq + 1) % 32;
   endtask
 
+  // FRAME STARTS
+  // A frame has started leaving once the row output takes its header. Outside
+  // UP, and while the lanes are in reset, every start whose header has not
+  // left is dropped, because that frame stays in its window and goes again
+  // after the rewind on reaching UP. No header may leave outside UP. A header
+  // taken outside UP is counted before the drop, so that its frame is still
+  // followed after the error.
+  int starts_waiting[2] = '{0, 0};      // newest starts whose header has not left
+
+  always @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      if (!reset && dut.frame_start[index]) begin
+        start_cycles[index].push_back(cycle);
+        starts_waiting[index]++;
+      end
+    end
+
+    if (!reset && row_valid && row_ready) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [63:0] word;
+        int          class_index;
+        word = row_data[64*half +: 64];
+        if (!row_fill[half] && row_ctrl[8*half] && word[7:0] == 8'hFB) begin
+          class_index = int'(word[13]);
+          if (link_state != UP) begin
+            fail($sformatf("header of class %0d frame %0d left in link state %0d", class_index,
+                           word[12:8], link_state));
+          end
+          if (starts_waiting[class_index] == 0) begin
+            fail($sformatf("header of class %0d frame %0d left without a frame start", class_index,
+                           word[12:8]));
+          end
+          else begin
+            starts_waiting[class_index]--;
+          end
+        end
+      end
+    end
+
+    if (reset || dut.lane_reset || link_state != UP) begin
+      for (int index = 0; index < 2; index++) begin
+        repeat (starts_waiting[index]) begin
+          void'(start_cycles[index].pop_back());
+        end
+        starts_waiting[index] = 0;
+      end
+    end
+  end
+
   // After a restart the camera bytes up to the first packet that reaches
   // the partner are dropped. Every dropped packet must have started before
   // the restart, and the packet found must start where the frame does.
@@ -662,9 +711,6 @@ module tb_llb_tx_path;
     for (int index = 0; index < 2; index++) begin
       if (!reset && stat_replay[index]) begin
         send_events[index].push_back('{cycle: cycle - 1, ack: -1, rewind: 1'b1});
-      end
-      if (!reset && dut.frame_start[index]) begin
-        start_cycles[index].push_back(cycle);
       end
     end
   end
