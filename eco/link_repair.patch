@@ -35,7 +35,7 @@ index e42b6f2..5520bbf 100644
      .rx_credit_limit  (rx_credit_limit),
      .cfg_link_enable  (cfg_link_enable),
 diff --git a/rtl/llb_link_ctrl.sv b/rtl/llb_link_ctrl.sv
-index bdec640..65bfce0 100644
+index bdec640..02e5400 100644
 --- a/rtl/llb_link_ctrl.sv
 +++ b/rtl/llb_link_ctrl.sv
 @@ -12,6 +12,7 @@ module llb_link_ctrl (
@@ -46,17 +46,27 @@ index bdec640..65bfce0 100644
    input  logic [1:0]       rx_duplicate,
    input  logic [1:0][10:0] rx_credit_limit,
  
-@@ -235,6 +236,9 @@ module llb_link_ctrl (
+@@ -35,6 +36,8 @@ module llb_link_ctrl (
+   output logic             ctl_pending,
+   output logic [63:0]      ctl_tx_word,
+   input  logic             ctl_taken,
++  input  logic             tx_nak_sent,         // a NAK went into the lane FIFOs
++  input  logic [1:0]       tx_nak_dropped,      // taken NAKs that never reached them
+   input  logic             row_load,
+ 
+   // status events
+@@ -235,6 +238,10 @@ module llb_link_ctrl (
    // NAK requests wait until they are sent, or are withdrawn when the
    // expected frame is stored. The sent word clears only the demands that
    // it carried.
 +  // A NAK still due, or requested late, when the link is out of UP is
-+  // dropped unsent. Its class is re-armed so that it can NAK the next
-+  // damaged frame, since the receive side disarmed it at the request.
++  // dropped unsent, and so is one that the scheduler drops before the lane
++  // FIFOs. Its class is re-armed so that it can NAK the next damaged frame,
++  // since the receive side disarmed it at the request.
    logic [1:0]       nak_due;
    logic             duplicate_due;
    logic             refresh_due;        // first control word after reaching UP
-@@ -260,6 +264,7 @@ module llb_link_ctrl (
+@@ -260,6 +267,7 @@ module llb_link_ctrl (
    always_ff @(posedge clk) begin
      if (reset) begin
        nak_due         <= '0;
@@ -64,15 +74,17 @@ index bdec640..65bfce0 100644
        duplicate_due   <= 1'b0;
        refresh_due     <= 1'b0;
        answer_due      <= 1'b0;
-@@ -274,6 +279,7 @@ module llb_link_ctrl (
+@@ -273,7 +281,8 @@ module llb_link_ctrl (
+     end
      else begin
        expected_before <= rx_expected_seq;
-       stat_nak_sent   <= taken_control & (ctl_tx_word[13] | ctl_tx_word[30]);
-+      rx_nak_rearm    <= {2{~in_up}} & (nak_due | rx_nak_request);
+-      stat_nak_sent   <= taken_control & (ctl_tx_word[13] | ctl_tx_word[30]);
++      stat_nak_sent   <= tx_nak_sent;
++      rx_nak_rearm    <= ({2{~in_up}} & (nak_due | rx_nak_request)) | tx_nak_dropped;
  
        if (~in_up) begin
          nak_due       <= '0;
-@@ -321,6 +327,25 @@ module llb_link_ctrl (
+@@ -321,6 +330,25 @@ module llb_link_ctrl (
      end
    end
  
@@ -98,7 +110,7 @@ index bdec640..65bfce0 100644
    // CONTROL WORD SCHEDULE
    // The word and its pending flag are registered together from the same
    // state, so the word taken always matches the demand that raised it.
-@@ -371,7 +396,7 @@ module llb_link_ctrl (
+@@ -371,7 +399,7 @@ module llb_link_ctrl (
        word_is_init <= 1'b0;
      end
      else begin
@@ -356,10 +368,10 @@ index 1a6e2e8..52006f0 100644
    // settled. The word's wires need a delay bound below two dst_clk periods.
    logic request_seen;
 diff --git a/rtl/llb_tx_mux.sv b/rtl/llb_tx_mux.sv
-index 04ae1aa..d40cada 100644
+index 04ae1aa..6426a2c 100644
 --- a/rtl/llb_tx_mux.sv
 +++ b/rtl/llb_tx_mux.sv
-@@ -4,6 +4,7 @@ module llb_tx_mux #(
+@@ -4,12 +4,15 @@ module llb_tx_mux #(
  ) (
    input  logic                    clk,
    input  logic                    reset,
@@ -367,7 +379,15 @@ index 04ae1aa..d40cada 100644
  
    // link control
    input  logic [1:0]              link_state,
-@@ -71,6 +72,7 @@ module llb_tx_mux #(
+   input  logic                    ctl_pending,
+   input  logic [63:0]             ctl_word,
+   output logic                    ctl_taken,
++  output logic                    nak_sent,        // a control word with a NAK went to the lane FIFOs
++  output logic [1:0]              nak_dropped,     // NAKs of a control word that never reached them
+   output logic                    row_load,
+   input  logic [1:0]              credit_ok,
+   output logic [1:0]              new_start,
+@@ -71,6 +74,7 @@ module llb_tx_mux #(
    logic [2:0]           bank_step;
    logic                 offset_carry;
    logic                 row_pop;
@@ -375,7 +395,7 @@ index 04ae1aa..d40cada 100644
  
    assign room           = outstanding < CountBits'(ROW_SLOTS);
    assign replay_request = has_replay & {2{link_up}};
-@@ -157,7 +159,7 @@ module llb_tx_mux #(
+@@ -157,7 +161,7 @@ module llb_tx_mux #(
        outstanding <= '0;
      end
      else begin
@@ -384,7 +404,7 @@ index 04ae1aa..d40cada 100644
      end
    end
  
-@@ -266,10 +268,10 @@ module llb_tx_mux #(
+@@ -266,10 +270,10 @@ module llb_tx_mux #(
                                    data: {mux_high, mux_low}};
          buffer_write         <= (buffer_write == PointerBits'(ROW_SLOTS - 1)) ? '0 : buffer_write + 1'b1;
        end
@@ -397,7 +417,7 @@ index 04ae1aa..d40cada 100644
      end
    end
  
-@@ -283,10 +285,50 @@ module llb_tx_mux #(
+@@ -283,10 +287,52 @@ module llb_tx_mux #(
      end
    end
  
@@ -406,12 +426,14 @@ index 04ae1aa..d40cada 100644
 +  // A frame has started leaving once its header has gone to the gearbox.
 +  // Outside UP, and from the cycle after the lane FIFOs enter reset, every
 +  // other frame is dropped: a header waiting in the output register is taken
-+  // back, and the buffered rows of the frame are popped without a load. The
++  // back, even in a cycle in which the gearbox is ready, and the buffered
++  // rows of the frame are popped without a load. The
 +  // frame stays in its replay window and goes again after the rewind on
 +  // reaching UP. Between frames the head row is a header, so a frame is
 +  // dropped whole.
 +  logic in_frame;                   // a frame is being loaded, its last row not yet
 +  logic dropping;                   // the rows at the head belong to a dropped frame
++  logic row_full;                   // the output register holds a row
 +  logic row_header;                 // the output register holds a header
 +  logic lane_hold;                  // lane FIFOs in reset in the last cycle
 +  logic frames_open;
@@ -428,9 +450,9 @@ index 04ae1aa..d40cada 100644
 +  end
 +
 +  assign frames_open = link_up & ~lane_hold;
-+  assign head_valid  = (buffer_count != '0) & (in_frame | (frames_open & ~dropping));
++  assign head_valid  = (buffer_count != '0) & ((in_frame & ~header_drop) | (frames_open & ~dropping));
 +  assign head_drop   = (buffer_count != '0) & (dropping | (~in_frame & ~frames_open));
-+  assign header_drop = row_valid & row_header & ~row_ready & ~frames_open;
++  assign header_drop = row_full & row_header & ~frames_open;
 +  assign head_pop    = row_pop | head_drop;
 +
 +  always_ff @(posedge clk) begin
@@ -450,7 +472,7 @@ index 04ae1aa..d40cada 100644
    logic [9:0] marker_count;          // rows since the last marker
    logic [9:0] marker_count_next;
    logic [9:0] marker_limit;
-@@ -340,7 +382,10 @@ module llb_tx_mux #(
+@@ -340,7 +386,10 @@ module llb_tx_mux #(
        idle_count   <= '0;
      end
      else begin
@@ -462,7 +484,7 @@ index 04ae1aa..d40cada 100644
          in_frame <= ~head.last;
        end
        marker_count <= marker_count_next;
-@@ -355,6 +400,11 @@ module llb_tx_mux #(
+@@ -355,6 +404,11 @@ module llb_tx_mux #(
    end
  
    // OUTPUT REGISTER
@@ -474,15 +496,19 @@ index 04ae1aa..d40cada 100644
    logic [127:0] frame_data;
    logic [15:0]  frame_ctrl;
    logic [1:0]   frame_fill;
-@@ -379,13 +429,17 @@ module llb_tx_mux #(
+@@ -377,15 +431,21 @@ module llb_tx_mux #(
+     end
+   end
  
++  assign row_valid = row_full & ~header_drop;
++
    always_ff @(posedge clk) begin
      if (reset) begin
 -      row_valid <= 1'b0;
 -      row_data  <= '0;
 -      row_ctrl  <= '0;
 -      row_fill  <= '0;
-+      row_valid  <= 1'b0;
++      row_full   <= 1'b0;
 +      row_data   <= '0;
 +      row_ctrl   <= '0;
 +      row_fill   <= '0;
@@ -491,29 +517,51 @@ index 04ae1aa..d40cada 100644
      end
      else if (row_load) begin
 -      row_valid <= 1'b1;
-+      row_valid  <= 1'b1;
++      row_full   <= 1'b1;
 +      row_header <= load_frame & head.first;
 +      row_framed <= {load_frame & ~(head.last & head.half), load_frame};
        if (load_marker) begin
          row_data <= {16{SymbolMarker}};
          row_ctrl <= 16'hFFFF;
-@@ -407,9 +461,13 @@ module llb_tx_mux #(
+@@ -407,8 +467,34 @@ module llb_tx_mux #(
          row_fill <= 2'b11;
        end
      end
 -    else if (row_ready) begin
+-      row_valid <= 1'b0;
 +    else if (row_ready | header_drop) begin
-       row_valid <= 1'b0;
-     end
++      row_full <= 1'b0;
++    end
 +    else if (lane_hold) begin
 +      row_ctrl <= row_ctrl & {{8{row_framed[1]}}, {8{row_framed[0]}}};
 +      row_fill <= row_fill | ~row_framed;
 +    end
++  end
++
++  // NAKS IN THE OUTPUT REGISTER
++  // A NAK counts as sent once its control word has gone into the lane FIFOs.
++  // One that becomes filler above, or that the gearbox hands to FIFOs in
++  // reset, is reported dropped so that its class can NAK again.
++  logic [1:0] row_naks;
++  logic       row_lost;
++
++  assign row_naks = ({row_data[30], row_data[13]} & {2{~row_framed[0] & row_ctrl[0] & ~row_ctrl[1]}})
++                  | ({row_data[94], row_data[77]} & {2{~row_framed[1] & row_ctrl[8] & ~row_ctrl[9]}});
++  assign row_lost = (row_full & lane_hold & ~row_ready) | (row_valid & row_ready & lane_reset);
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      nak_sent    <= 1'b0;
++      nak_dropped <= '0;
++    end
++    else begin
++      nak_sent    <= row_valid & row_ready & ~lane_reset & (|row_naks);
++      nak_dropped <= row_naks & {2{row_lost}};
+     end
    end
  
- endmodule
 diff --git a/rtl/llb_tx_path.sv b/rtl/llb_tx_path.sv
-index 4387bbb..d681a0a 100644
+index 4387bbb..2a9b5e2 100644
 --- a/rtl/llb_tx_path.sv
 +++ b/rtl/llb_tx_path.sv
 @@ -2,6 +2,7 @@
@@ -532,7 +580,16 @@ index 4387bbb..d681a0a 100644
    input  logic [1:0]       rx_duplicate,
    input  logic [1:0][10:0] rx_credit_limit,
  
-@@ -119,6 +121,7 @@ module llb_tx_path (
+@@ -106,6 +108,8 @@ module llb_tx_path (
+   logic             ctl_pending;
+   logic [63:0]      ctl_tx_word;
+   logic             ctl_taken;
++  logic             nak_sent;
++  logic [1:0]       nak_dropped;
+   logic             row_load;
+ 
+   llb_link_ctrl u_link_ctrl (
+@@ -119,6 +123,7 @@ module llb_tx_path (
      .ctl_word        (ctl_word),
      .rx_expected_seq (rx_expected_seq),
      .rx_nak_request  (rx_nak_request),
@@ -540,7 +597,16 @@ index 4387bbb..d681a0a 100644
      .rx_duplicate    (rx_duplicate),
      .rx_credit_limit (rx_credit_limit),
      .link_state      (link_state),
-@@ -194,6 +197,7 @@ module llb_tx_path (
+@@ -136,6 +141,8 @@ module llb_tx_path (
+     .ctl_pending     (ctl_pending),
+     .ctl_tx_word     (ctl_tx_word),
+     .ctl_taken       (ctl_taken),
++    .tx_nak_sent     (nak_sent),
++    .tx_nak_dropped  (nak_dropped),
+     .row_load        (row_load),
+     .stat_nak_sent   (stat_nak_sent),
+     .stat_restart    (stat_restart)
+@@ -194,10 +201,13 @@ module llb_tx_path (
    llb_tx_mux u_tx_mux (
      .clk          (clk),
      .reset        (reset),
@@ -548,3 +614,9 @@ index 4387bbb..d681a0a 100644
      .link_state   (link_state),
      .ctl_pending  (ctl_pending),
      .ctl_word     (ctl_tx_word),
+     .ctl_taken    (ctl_taken),
++    .nak_sent     (nak_sent),
++    .nak_dropped  (nak_dropped),
+     .row_load     (row_load),
+     .credit_ok    (credit_ok),
+     .new_start    (new_start),
