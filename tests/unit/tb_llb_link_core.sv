@@ -16,9 +16,15 @@ module tb_llb_link_core;
   localparam logic [31:0] MARKER_LANE = 32'hBCBC_BCBC;
 
   // CLOCK AND RESET
+  // The lane reset is the core reset or a PHY reset, as the bridge brings
+  // both to the core side of the lane FIFOs and to the deskew.
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic phy_reset = 1'b0;
+  logic lane_reset;
   int   cycle = 0;
+
+  assign lane_reset = reset | phy_reset;
 
   always #1 clk = ~clk;
 
@@ -39,7 +45,7 @@ module tb_llb_link_core;
 
   llb_deskew #(.DEPTH(24)) u_deskew (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (lane_reset),
     .lane_valid (lane_valid),
     .lane_word  (lane_word),
     .lane_count (lane_count),
@@ -53,16 +59,13 @@ module tb_llb_link_core;
 
   // Ports between the receive and transmit paths are wired as the top wires
   // them. The NAK re-arm flag and the lane reset are connected by name (.*),
-  // so the frozen RTL, which has neither, still builds as the bad input. The
-  // transmit lanes here have no reset of their own.
+  // so the frozen RTL, which has neither, still builds as the bad input.
   logic             link_up;
   logic             partner_restart;
   logic [1:0]       rx_nak_rearm;
   logic [1:0]       nak_rearm;
-  logic             lane_reset;
 
-  assign nak_rearm  = rx_nak_rearm;
-  assign lane_reset = reset;
+  assign nak_rearm = rx_nak_rearm;
 
   logic             ctl_valid;
   logic             ctl_is_init;
@@ -261,12 +264,15 @@ module tb_llb_link_core;
 
   // TRANSMIT LANES
   // Eight rows of lane FIFO, one row leaving every 3.77 core cycles, and no
-  // row taken in two cycles running, as the transmit gearbox does.
+  // row taken in two cycles running, as the transmit gearbox does. The
+  // FIFOs' full flag is registered and set in reset, so a row can still be
+  // taken in the first cycle of a lane reset, and is then lost.
   int lane_level = 0;
   int lane_phase = 0;
   bit row_taken = 1'b0;
+  bit lane_full = 1'b0;
 
-  assign tx_row_ready = ~row_taken & (lane_level < 8);
+  assign tx_row_ready = ~row_taken & ~lane_full & (lane_level < 8);
 
   always @(posedge clk) begin
     int level;
@@ -283,8 +289,9 @@ module tb_llb_link_core;
     if (tx_row_valid & tx_row_ready) begin
       level++;
     end
-    lane_level <= level;
-    row_taken  <= tx_row_valid & tx_row_ready;
+    lane_level <= lane_reset ? 0 : level;
+    row_taken  <= ~lane_reset & tx_row_valid & tx_row_ready;
+    lane_full  <= lane_reset;
   end
 
   // PARTNER RECEIVER
@@ -298,6 +305,7 @@ module tb_llb_link_core;
   logged_word_t our_init[$];
   logged_word_t our_control[$];
   int           nak_cycles[2][$];
+  int           nak_words = 0;
   int           our_headers = 0;
   bit           partner_up = 1'b0;
   int           partner_expected[2] = '{0, 0};
@@ -331,6 +339,9 @@ module tb_llb_link_core;
       end
       SYMBOL_CONTROL: begin
         our_control.push_back('{cycle: cycle, word: word});
+        if (word[13] | word[30]) begin
+          nak_words++;
+        end
         if (word[13]) begin
           nak_cycles[0].push_back(cycle);
         end
@@ -354,13 +365,23 @@ module tb_llb_link_core;
     endcase
   endtask
 
+  // Only rows that go into the lane FIFOs out of reset are sent.
   always @(posedge clk) begin
-    if (!reset && tx_row_valid && tx_row_ready) begin
+    if (!lane_reset && tx_row_valid && tx_row_ready) begin
       for (int half = 0; half < 2; half++) begin
         if (!tx_row_fill[half]) begin
           take_word(tx_row_data[64*half +: 64], tx_row_ctrl[8*half +: 8]);
         end
       end
+    end
+  end
+
+  // NAKS_SENT EVENTS
+  int naks_counted = 0;
+
+  always @(posedge clk) begin
+    if (!reset && stat_nak_sent === 1'b1) begin
+      naks_counted++;
     end
   end
 
@@ -820,6 +841,149 @@ module tb_llb_link_core;
     end
   endtask
 
+  // NAK AT A PHY RESET
+  // A PHY reset reaches the core side of the lanes `offset` cycles after the
+  // receive side requests the NAK of a damaged frame, and lasts 16 cycles.
+  // A control word taken in the last cycles of UP can then turn into filler
+  // or go to lane FIFOs in reset. Either its NAK went into the FIFOs before
+  // the exit, or the class must NAK the replay. The replay arrives damaged
+  // twice, and the frame gets exactly one NAK over the case.
+  task automatic nak_phy_reset_case(int offset, int class_index, bit busy);
+    string       name;
+    int          seq;
+    int          headers;
+    int          naks_first;
+    int          naks_at_exit;
+    int          naks_replay;
+    int          naks_repeat;
+    int          counted_first;
+    int          words_first;
+    int          isp_first;
+    int          waited;
+    link_word_t  frame[$];
+    logic [63:0] payload[$];
+    row_t        bad_rows[$];
+    row_t        good_rows[$];
+
+    name = $sformatf("PHY reset %0d cycles after the NAK request, class %0d, %s", offset, class_index,
+                     busy ? "our frame in flight" : "our transmitter idle");
+    cases_run++;
+    send_marker();
+    partner_control();
+    tick(8);
+    if (link_state != UP) begin
+      fail($sformatf("%s: link not UP before the frame", name));
+      return;
+    end
+
+    if (busy) begin
+      headers = our_headers;
+      queue_cam_packet(0, 3 * 272);
+      waited = 0;
+      while (our_headers == headers && waited < 600) begin
+        tick();
+        waited++;
+      end
+      if (our_headers == headers) begin
+        fail($sformatf("%s: our frame did not start", name));
+        return;
+      end
+    end
+
+    counted_first = naks_counted;
+    words_first   = nak_words;
+    seq = partner_seq[class_index];
+    build_frame(class_index, seq, 1'b1, 1'b1, 2, 1'b1, frame, payload);
+    frame_rows(frame, bad_rows);
+    naks_first = nak_cycles[class_index].size();
+    foreach (bad_rows[index]) begin
+      push_row(bad_rows[index]);
+      if (index < bad_rows.size() - 1) begin
+        tick(4);
+      end
+    end
+    waited = 0;
+    while (rx_nak_request[class_index] !== 1'b1 && waited < 100) begin
+      tick();
+      waited++;
+    end
+    if (rx_nak_request[class_index] !== 1'b1) begin
+      fail($sformatf("%s: damaged frame %0d raised no NAK request", name, seq));
+    end
+
+    // The receive lane FIFOs empty in the PHY reset.
+    tick(offset);
+    phy_reset = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_queue[lane].delete();
+    end
+    partner_up = 1'b0;
+    tick(16);
+    if (link_state == UP) begin
+      fail($sformatf("%s: link still UP in the PHY reset", name));
+    end
+    phy_reset = 1'b0;
+    relock(name);
+    partner_visit(1'b0, name);
+    naks_at_exit = nak_cycles[class_index].size() - naks_first;
+
+    // Replay and a second replay, both damaged
+    naks_first = nak_cycles[class_index].size();
+    send_rows(bad_rows, 4);
+    tick(500);
+    naks_replay = nak_cycles[class_index].size() - naks_first;
+    naks_first  = nak_cycles[class_index].size();
+    send_rows(bad_rows, 4);
+    tick(500);
+    naks_repeat = nak_cycles[class_index].size() - naks_first;
+    $display("%s: %0d NAK before the exit, %0d for the replay, %0d for the second replay", name,
+             naks_at_exit, naks_replay, naks_repeat);
+    if (naks_at_exit == 0 && naks_replay == 0) begin
+      fail($sformatf("%s: no NAK of class %0d for damaged frame %0d received in UP, and none went into the lane FIFOs before the link left UP",
+                     name, class_index, seq));
+    end
+    if (naks_at_exit + naks_replay + naks_repeat > 1) begin
+      fail($sformatf("%s: class %0d sent %0d NAKs for frame %0d (%0d before the exit, %0d and %0d for the replays)",
+                     name, class_index, naks_at_exit + naks_replay + naks_repeat, seq, naks_at_exit, naks_replay,
+                     naks_repeat));
+    end
+
+    // The frame at last arrives whole.
+    isp_first = isp_log[class_index].size();
+    build_frame(class_index, seq, 1'b1, 1'b1, 2, 1'b0, frame, payload);
+    frame_rows(frame, good_rows);
+    send_rows(good_rows, 4);
+    tick(200);
+    if (!same_payload(class_index, isp_first, payload)) begin
+      fail($sformatf("%s: frame %0d not stored when it arrived whole", name, seq));
+    end
+    partner_seq[class_index] = (seq + 1) % 32;
+
+    waited = 0;
+    while (cam_queue.size() != 0 && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    tick(600);
+    partner_control();
+
+    // A NAKS_SENT event only for a control word whose NAK went into the
+    // lane FIFOs
+    if (naks_counted - counted_first != nak_words - words_first) begin
+      fail($sformatf("%s: %0d NAKS_SENT events for %0d control words with a NAK sent", name,
+                     naks_counted - counted_first, nak_words - words_first));
+    end
+  endtask
+
+  task automatic test_nak_phy_reset();
+    power_up();
+    for (int busy = 0; busy < 2; busy++) begin
+      for (int offset = 0; offset <= 10; offset++) begin
+        nak_phy_reset_case(offset, offset % 2, 1'(busy));
+      end
+    end
+  endtask
+
   // INIT FIELDS AFTER A PARTNER RESTART
   // Traffic raises both credit limits above 512, the ISP drains it, then
   // the partner has a core reset: no marker for 2,048 rows, then INIT words
@@ -919,6 +1083,7 @@ module tb_llb_link_core;
       "frame_end":      test_frame_end();
       "nak_exit":       test_nak_exit();
       "restart_fields": test_restart_fields();
+      "nak_phy_reset":  test_nak_phy_reset();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     tick(20);
