@@ -15,7 +15,7 @@ DIRECTED_CORE   = $(addprefix $(DIRECTED_RTL)/, \
                     models/ICGx1_ASAP7_75t_L.sv models/fakeregfile_128x64.sv)
 
 DIRECTED_LEAVE_UP_CASES := frame_phy_reset init_phy_reset init_frame_end
-DIRECTED_CORE_CASES     := frame_end nak_exit restart_fields
+DIRECTED_CORE_CASES     := frame_end nak_exit restart_fields nak_phy_reset
 DIRECTED_TESTS          := directed-config-resets $(addprefix directed-leave-up-,$(DIRECTED_LEAVE_UP_CASES)) \
                            $(addprefix directed-core-,$(DIRECTED_CORE_CASES))
 
