@@ -94,14 +94,20 @@ latency-fast:
 # FOUR-STATE RESET CHECK
 # The whole bridge from unknown state, with the link partner and traffic,
 # through every reset alone and together, once with isp_ready held low.
+# The core period comes from the level's functional constraints, in ps
+# there and in ns in the bench.
 RESET_CHECK_DIR := build/reset_check
+RESET_CHECK_SDC ?= constraints/func.sdc
+RESET_CHECK_PERIOD = $(shell awk '$$1 == "create_clock" && / -name core_clk / \
+                       { for (i = 1; i < NF; i++) if ($$i == "-period") printf "%.3f", $$(i + 1) / 1000 }' $(RESET_CHECK_SDC))
 RESET_CHECK_RUN  = $(CHECK_SIM) --timescale 1ns/1ps $(CHECK_RTL) $(CHECK_TB) tests/reset_check/llb_reset_check_tb.sv \
-                   --top llb_reset_check_tb --seed $(CHECK_SEED) +seed=$(CHECK_SEED)
+                   --top llb_reset_check_tb --seed $(CHECK_SEED) +seed=$(CHECK_SEED) +period_ns=$(RESET_CHECK_PERIOD)
 
 reset-check:
+	@test -n "$(RESET_CHECK_PERIOD)" || { echo "reset-check: no core_clk period in $(RESET_CHECK_SDC)"; exit 1; }
 	@mkdir -p $(RESET_CHECK_DIR)
 	@$(RESET_CHECK_RUN) > $(RESET_CHECK_DIR)/reset_check.log 2>&1; \
-	status=$$?; grep -E 'unknown|known|ERROR|RESET CHECK' $(RESET_CHECK_DIR)/reset_check.log; \
+	status=$$?; grep -E 'core period|unknown|known|ERROR|RESET CHECK' $(RESET_CHECK_DIR)/reset_check.log; \
 	test $$status -eq 0 && grep -q '^RESET CHECK PASS$$' $(RESET_CHECK_DIR)/reset_check.log
 
 # isp_keep seen through a register without reset must fail the check.
