@@ -229,9 +229,30 @@ fast-bench-layout: $(FAST_LAYOUT_NETLIST)
 	$(MAKE) --no-print-directory gated-bench-netlist GATED_NETLIST=$(FAST_LAYOUT_NETLIST) GATED_NETLIST_DIR=$(FAST)/bench-layout \
 	  BENCH_PERIOD=0.800
 
+# At the speed grade's own period, where the filler hold acts.
 fast-reset-check: $(FAST_DESIGN)
-	$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(FAST)/reset_check \
+	$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(FAST)/reset_check RESET_CHECK_SDC=$(FAST_DESIGN_SDC) \
 	  CHECK_RTL="$$(echo $(FAST_RTL)/*.sv $(FAST_RTL)/models/*.sv $(GATED_MODELS))"
+	grep -q 'core period $(FAST_PERIOD)0* ns' $(FAST)/reset_check/reset_check.log
+
+# BAD INPUT
+# A copy whose lane FIFO backlog flag never leaves its power-on unknown must
+# fail the check at the speed grade's period.
+FAST_RESET_FAULT := $(FAST)/reset_fault
+
+.PHONY: fast-reset-check-fails
+
+fast-reset-check-fails: $(FAST_DESIGN)
+	rm -rf $(FAST_RESET_FAULT) && mkdir -p $(FAST_RESET_FAULT)
+	cp -r $(FAST_RTL) $(FAST_RESET_FAULT)/rtl
+	sed -i -e 's/wr_backlog <= 1.b1;/wr_backlog <= wr_backlog;/' \
+	  -e 's/wr_backlog <= unread >= BacklogWords;/wr_backlog <= wr_backlog;/' $(FAST_RESET_FAULT)/rtl/llb_tx_lane_fifo.sv
+	! cmp -s $(FAST_RTL)/llb_tx_lane_fifo.sv $(FAST_RESET_FAULT)/rtl/llb_tx_lane_fifo.sv
+	! $(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(FAST_RESET_FAULT) RESET_CHECK_SDC=$(FAST_DESIGN_SDC) \
+	  CHECK_RTL="$$(echo $(FAST_RESET_FAULT)/rtl/*.sv $(FAST_RESET_FAULT)/rtl/models/*.sv $(GATED_MODELS))"
+	grep -q 'core period $(FAST_PERIOD)0* ns' $(FAST_RESET_FAULT)/reset_check.log
+	grep -q '^RESET CHECK FAIL$$' $(FAST_RESET_FAULT)/reset_check.log
+	@echo "fast-reset-check-fails: the check failed on the unknown backlog flag at $(FAST_PERIOD) ns, as it must"
 
 # MACRO CLOCK SLEW
 # As on the compact derivative: 60 ps at TT in both modes, and a 40 ps
@@ -256,7 +277,7 @@ SIGNOFF_FAST_CONFIG := signoff/$(DESIGN_NAME)_fast.toml
 .PHONY: signoff-fast fast-early
 
 signoff-fast: signoff-compact fast-route fast-checks fast-final-checks fast-clock-slew fast-clock-slew-fails \
-  fast-scan-shift fast-bench-layout fast-reset-check latency-fast fast-tree-report $(FAST_NETLIST)
+  fast-scan-shift fast-bench-layout fast-reset-check fast-reset-check-fails latency-fast fast-tree-report $(FAST_NETLIST)
 	signoff run $(SIGNOFF_FAST_CONFIG) --out build/signoff-fast $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory port-arrivals port-arrivals-fails
 
@@ -268,7 +289,31 @@ fast-early: $(FAST_DEF)
 
 $(eval $(call view_rules,$(FAST),$(FAST)/11_finish.odb,$(KIT_UPDATE)/rcx_patterns.rules,$(FAST)/scan_chains_final.txt,fast-views,fast-model-check))
 
-handoff: fast-model-check
+handoff: fast-model-check fast-model-check-period-fails
+
+# BAD INPUT
+# The reset group's tolerance counts from the speed grade's own period. A
+# model whose functional reset slack at SS lies 1 ps beyond it, and within
+# the tolerance that the product's 909 ps would give, must be refused.
+FAST_PERIOD_FAULT := $(FAST)/model_check/period_fault
+
+.PHONY: fast-model-check-period-fails
+
+fast-model-check-period-fails: $(FAST)/model_check/model_func_slow.txt $(FAST)/model_check/block_func_slow.txt \
+  $(FAST)/model_check/bounds_func_slow.txt scripts/compare_models.py | fast-model-check
+	@mkdir -p $(FAST_PERIOD_FAULT)
+	@block=$$(awk '$$1 == "reset" && $$2 == "setup" { print $$3 }' $(FAST)/model_check/block_func_slow.txt); \
+	  low=$$(awk '$$1 == "reset" && $$2 == "setup" { print $$3 }' $(FAST)/model_check/bounds_func_slow.txt); \
+	  test -n "$$block" && test -n "$$low" || { echo "no reset setup figure"; exit 1; }; \
+	  awk -v block=$$block -v low=$$low -v period=$(FAST_PERIOD) \
+	    'BEGIN { offset = block - low - 1000 * period; exit !(offset > -0.01 && offset < 0.01) }' \
+	    || { echo "reset tolerance $$low is not block slack $$block less $(FAST_PERIOD) ns"; exit 1; }; \
+	  awk -v block=$$block -v low=$$low '$$1 == "reset" && $$2 == "setup" { $$3 = sprintf("%.2f", block + low - 1) } { print }' \
+	    $(FAST)/model_check/model_func_slow.txt > $(FAST_PERIOD_FAULT)/model_func_slow.txt; \
+	  echo "reset setup: block $$block ps, tolerance from $$low ps, bad model $$(awk '$$1 == "reset" && $$2 == "setup" { print $$3 }' $(FAST_PERIOD_FAULT)/model_func_slow.txt) ps"
+	@$(call expect_failure,python3 scripts/compare_models.py --label fast_period_fault --block $(FAST)/model_check/block_func_slow.txt \
+	  --model $(FAST_PERIOD_FAULT)/model_func_slow.txt --bounds $(FAST)/model_check/bounds_func_slow.txt)
+	@echo "fast-model-check-period-fails: the model 1 ps beyond the reset tolerance at $(FAST_PERIOD) ns was refused"
 
 # The documents' picture of the speed grade's spare cells.
 .PHONY: fast-spare-doc-picture

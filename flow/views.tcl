@@ -25,6 +25,7 @@ file mkdir $reports
 # ports' into every latency. The extraction rules hold one process model, so
 # both corners' parasitics are the same, each written in its own session.
 read_tree_constraints
+set core_period [get_property [get_clocks core_clk] period]
 if {$::env(VIEW_PARASITICS)} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef [file join $views ${design}_$corner.spef]
@@ -99,7 +100,7 @@ proc write_bounds {block_slack spread file} {
     lassign $line group check slack
     set direction [get_property [lindex [dict get [port_groups] $group] 0] direction]
     if {$group eq "reset" && $::mode eq "func"} {
-      set low [expr {$slack eq "none" ? 0.0 : $slack - 909.0}]
+      set low [expr {$slack eq "none" ? 0.0 : $slack - $::core_period}]
     } elseif {$direction eq "output"} {
       set low [expr {-$spread}]
     } else {
@@ -123,13 +124,13 @@ proc write_reset_budgets {scene file} {
     set inside 0.0
     foreach path [find_timing_paths -from [get_ports $port] -to [get_cells *release_chain*] \
                     -path_delay max -scenes $scene -group_path_count 1000 -endpoint_path_count 1] {
-      set inside [expr {max($inside, 909.0 - [get_property $path slack])}]
+      set inside [expr {max($inside, $::core_period - [get_property $path slack])}]
     }
     if {$inside == 0.0} {
       error "no bounded path from $port to a release chain"
     }
     puts $out [format "set_max_delay %.2f -ignore_clock_latency -to \[get_pins \$block_instance/%s\]" \
-      [expr {909.0 - $inside}] $port]
+      [expr {$::core_period - $inside}] $port]
     puts $out "set_false_path -hold -to \[get_pins \$block_instance/$port\]"
   }
   close $out

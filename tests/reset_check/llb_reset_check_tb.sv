@@ -4,7 +4,6 @@ module llb_reset_check_tb;
   import llb_ref_pkg::*;
 
   // CLOCKS
-  localparam realtime CORE_PERIOD = 0.909;
   localparam realtime PHY_PERIOD  = 3.430;
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime DRIVE_DELAY = 0.1;
@@ -131,6 +130,7 @@ module llb_reset_check_tb;
   llb_random   random;
   string       step = "power-on";
   string       fault;
+  realtime     core_period;
 
   task automatic run_clock(ref logic clock, input realtime period, input realtime phase);
     clock = 0;
@@ -346,6 +346,12 @@ module llb_reset_check_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($value$plusargs("fault=%s", fault));
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      $display("ERROR no core period given (+period_ns)");
+      $display("RESET CHECK FAIL");
+      $fatal(1);
+    end
+    note($sformatf("core period %0.3f ns", core_period));
     random = new(seed);
     u_partner.seed(seed);
     u_cam.seed(seed);
@@ -357,7 +363,7 @@ module llb_reset_check_tb;
     if (fault != "")
       note($sformatf("bad input: %s", fault));
     fork
-      run_clock(core_clk, CORE_PERIOD, (random.next() % 1000) * CORE_PERIOD / 1000.0);
+      run_clock(core_clk, core_period, (random.next() % 1000) * core_period / 1000.0);
       run_clock(phy_clk, PHY_PERIOD, (random.next() % 1000) * PHY_PERIOD / 1000.0);
       run_clock(ring_clk, RING_PERIOD, (random.next() % 1000) * RING_PERIOD / 1000.0);
     join_none
