@@ -23,7 +23,7 @@ compact-synth: $(COMPACT_SYNTH_NETLIST)
 # EQUIVALENCE
 # The derivative's synthesized netlist against the patched RTL.
 compact-eq: $(COMPACT_SYNTH_NETLIST)
-	$(MAKE) --no-print-directory eq EQ_NETLIST=$(COMPACT_SYNTH_NETLIST) EQ_STAGES=$(COMPACT_SYNTH_DIR)/stages EQ_DIR=build/eq-compact \
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(COMPACT_SYNTH_NETLIST) EQ_STAGES=$(COMPACT_SYNTH_DIR)/stages EQ_DIR=$(EQ_PREFIX)-compact \
 	  RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(COMPACT_DESIGN))"
 
 # HIERARCHY

@@ -27,7 +27,7 @@ fast-synth: $(FAST_NETLIST)
 # EQUIVALENCE
 # The speed grade's synthesized netlist against its patched RTL.
 fast-eq: $(FAST_NETLIST)
-	$(MAKE) --no-print-directory eq EQ_NETLIST=$(FAST_NETLIST) EQ_STAGES=$(FAST_SYNTH_DIR)/stages EQ_DIR=build/eq-fast \
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(FAST_NETLIST) EQ_STAGES=$(FAST_SYNTH_DIR)/stages EQ_DIR=$(EQ_PREFIX)-fast \
 	  RTL_FILES="$(FAST_FILES)"
 
 # HIERARCHY

@@ -24,7 +24,7 @@ metal-synth: $(METAL_NETLIST)
 # EQUIVALENCE
 # The metal revision's synthesized netlist against its patched RTL.
 metal-eq: $(METAL_NETLIST)
-	$(MAKE) --no-print-directory eq EQ_NETLIST=$(METAL_NETLIST) EQ_STAGES=$(METAL_SYNTH_DIR)/stages EQ_DIR=build/eq-metal \
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(METAL_NETLIST) EQ_STAGES=$(METAL_SYNTH_DIR)/stages EQ_DIR=$(EQ_PREFIX)-metal \
 	  RTL_FILES="$(METAL_FILES)"
 
 # CONE

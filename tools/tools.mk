@@ -32,6 +32,8 @@ synth: $(SYNTH_NETLIST)
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_DIR ?= build/eq
+EQ_PREFIX ?= build/eq
+EQ_GOLDEN_X ?= dont_care
 EQ_LIBS := $(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(foreach vt,LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(ASAP7_LIB)/asap7sc7p5t_$(group).lib.gz)) \
   $(ASAP7_LIB)/fakeregfile_128x64.lib
@@ -46,9 +48,22 @@ eq: $(EQ_NETLIST)
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
 	tclsh tools/remove_port.tcl $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
-	sed -e 's|@LIBS@|$(foreach lib,$(EQ_LIBS),"$(lib)",)|' -e 's|,\]|]|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	sed -e 's|@LIBS@|$(foreach lib,$(EQ_LIBS),"$(lib)",)|' -e 's|,\]|]|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e 's|@GOLDEN_X@|$(EQ_GOLDEN_X)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && /usr/bin/time -f 'eqcheck %e s' $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; tail -5 eqcheck.out; exit $$status
+
+# STRICT UNKNOWNS
+# The proofs of the synthesized netlists with every unknown of the RTL as a
+# free input, outside CI. At DESKEW_DEPTH 24 each ends without an answer,
+# which fails the target.
+.PHONY: eq-strict
+eq-strict:
+	@status=0; \
+	$(MAKE) --no-print-directory eq EQ_GOLDEN_X=free EQ_DIR=build/eq-strict || status=1; \
+	for level in compact fast metal; do \
+	  $(MAKE) --no-print-directory $$level-eq EQ_GOLDEN_X=free EQ_PREFIX=build/eq-strict || status=1; \
+	done; exit $$status
 
 # SIMULATION
 # Four-state, compiled and run in one step. A netlist runs with cell models
