@@ -178,9 +178,15 @@ release:
 
 # HAND-OFF
 # GDS, abstract, timing models and parasitics at SS and FF, netlist, both
-# modes' constraints and the scan chains of each database, in the views
-# folder of its build folder.
-handoff: flow-views eco-views gated-views compact-views fast-views metal-views
+# modes' constraints and the scan chains of each database that carries the
+# link-layer repair, in the views folder of its build folder. The frozen,
+# kit-update ECO and clock-gated databases keep the frozen RTL, and their
+# views are written apart.
+.PHONY: handoff-unrepaired
+
+handoff: compact-views fast-views metal-views
+
+handoff-unrepaired: flow-views eco-views gated-views
 
 clean:
 	rm -rf build/*

@@ -261,7 +261,7 @@ compact-early: $(COMPACT_DEF)
 
 $(eval $(call view_rules,$(COMPACT),$(COMPACT)/11_finish.odb,$(KIT_UPDATE)/rcx_patterns.rules,$(COMPACT)/scan_chains_final.txt,compact-views,compact-model-check))
 
-handoff: compact-model-check
+handoff: compact-model-check compact-model-check-fails
 
 # The documents' picture of the spare cells, drawn on the routed layout.
 .PHONY: compact-spare-doc-picture

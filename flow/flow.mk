@@ -276,4 +276,4 @@ $(eval $(call view_rules,$(FLOW),$(FLOW)/11_finish.odb,$(RCX_RULES),$(FLOW)/scan
 
 # The hand-off also times every model against its block, and shows the
 # comparison refusing a model without parasitics.
-handoff: flow-model-check flow-model-check-fails eco-model-check
+handoff-unrepaired: flow-model-check flow-model-check-fails eco-model-check

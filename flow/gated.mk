@@ -110,7 +110,7 @@ gated-banned-check: $(GATED_LAYOUT_NETLIST) $(GATED_DEF)
 
 $(eval $(call view_rules,$(GATED),$(GATED)/3_gate_finish.odb,$(KIT_UPDATE)/rcx_patterns.rules,$(FLOW)/scan_chains_final.txt,gated-views,gated-model-check))
 
-handoff: gated-model-check
+handoff-unrepaired: gated-model-check
 
 # The documents' picture of the gated layout.
 .PHONY: gated-doc-picture
