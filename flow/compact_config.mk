@@ -77,6 +77,12 @@ $(COMPACT_STAGES): private export SPARE_CLOCK = core_clk
 # are routed again, at most three times.
 $(COMPACT_STAGES): private export DRT_REPAIR_ROUNDS = 3
 
+# The first call reaches a few violations within about ten iterations. Where
+# they are vias of neighbouring macro pins on one M5 track, it only trades
+# them from then on, at minutes an iteration, while the repair rounds route
+# those nets again without the blockages. It therefore ends after 24.
+$(COMPACT_STAGES): private export DRT_END_ITERATION = 24
+
 # CHECKS
 # The outline that 65% gives the synthesized netlist, and the placed
 # utilization (macros counted) that the repaired placement may reach.
