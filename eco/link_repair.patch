@@ -337,7 +337,7 @@ index a418389..f4851ad 100644
      .stat_crc_error  (frame_crc_error),
      .stat_dropped    (stat_dropped)
 diff --git a/rtl/llb_toggle_crossing.sv b/rtl/llb_toggle_crossing.sv
-index 1a6e2e8..52006f0 100644
+index 1a6e2e8..809ebf7 100644
 --- a/rtl/llb_toggle_crossing.sv
 +++ b/rtl/llb_toggle_crossing.sv
 @@ -31,16 +31,23 @@ module llb_toggle_crossing #(
@@ -352,9 +352,9 @@ index 1a6e2e8..52006f0 100644
 +    end
 +  end
 +
-+  // The held word has no reset. The destination may still take a toggle
-+  // sent before a reset until that reset reaches its own domain, and must
-+  // then find the word that the toggle announced, not a cleared one.
++  // The held word has no reset. A source reset clears the request toggle,
++  // and until the reset reaches the destination that step can be taken as a
++  // transfer, which must then find the last word sent, not a cleared one.
 +  always_ff @(posedge src_clk) begin
 +    if (src_send & ~src_reset) begin
 +      held <= src_data;
