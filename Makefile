@@ -39,6 +39,7 @@ include eco/metal_bench.mk
 include flow/metal.mk
 include tools/metal.mk
 include tools/metal_bench.mk
+include tools/extra_bench.mk
 
 # CONTINUOUS INTEGRATION
 # The checks that run on every landing: the sign-off command's function
