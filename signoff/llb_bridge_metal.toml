@@ -61,3 +61,16 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 30
+
+# EXTRA BENCH
+# A link partner that checks every transmitted frame, with camera packets at
+# full rate, INIT words answered in UP and frames continued across PHY
+# resets. It catches two mutants of the repaired RTL's draw that the
+# testbench does not reach (rtl/llb_tx_lane_fifo.sv entry 0's write enable,
+# the INIT-state term of the entry to UP). The sign-off does not count it
+# at a release.
+[[extra_bench]]
+top = "llb_stream_tb"
+files = ["rtl/models/ICGx1_ASAP7_75t_L.sv", "eco/models/ICGx4_ASAP7_75t_L.sv", "eco/models/ICGx5_ASAP7_75t_L.sv",
+  "tests/extra/llb_stream_tb.sv"]
+plusargs = ["+case=stream", "+case=init_answer", "+case=phy_reset"]
