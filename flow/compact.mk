@@ -38,7 +38,8 @@ $(COMPACT)/7_detail_place.sum: flow/detail_place.tcl $(COMPACT)/6_repair.odb $(S
 $(COMPACT)/8_cts.sum: flow/compact_cts.tcl flow/compact_leaf_slew.tcl flow/scan_reorder.tcl flow/scan_common.tcl \
   $(COMPACT)/7_detail_place.odb $(COMPACT)/wrappers.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
 $(COMPACT)/9_global_route.sum: flow/global_route.tcl flow/macro_pins.tcl $(COMPACT)/8_cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
-$(COMPACT)/10_detail_route.sum: flow/compact_detail_route.tcl flow/detail_route.tcl $(COMPACT)/9_global_route.odb $(SDC_FILE)
+$(COMPACT)/10_detail_route.sum: flow/compact_detail_route.tcl flow/detail_route.tcl tools/eco_hooks.tcl $(COMPACT)/9_global_route.odb \
+  $(SDC_FILE) $(SHIFT_SDC_FILE)
 $(COMPACT)/11_finish.sum: flow/finish.tcl $(COMPACT)/10_detail_route.odb $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 $(COMPACT)/9_global_route.odb $(COMPACT)/10_detail_route.odb $(COMPACT)/11_finish.odb: private override NUM_CORES = $(ROUTE_THREADS)

@@ -33,6 +33,41 @@ for {set round 1} {$round <= $::env(DRT_REPAIR_ROUNDS) && $count > 0} {incr roun
   set count [route_violations [stage_file route_drc_repair$round.rpt]]
   puts "ROUTE repair round $round: [llength $nets] nets routed again, $count violations"
 }
+# LIMITS ON EXTRACTED PARASITICS
+# The last hold repair on global routes can leave a weak hold buffer on a
+# long net, such as write data shared by a bank group of register files,
+# that breaks the slew and load limits once routed. Where extraction shows
+# such a pin, the routed design is repaired on extracted parasitics in both
+# modes, with the hold margin of the flow, and the changed nets are routed
+# again. The clock nets and their drivers stay as they are.
+source $::env(ECO_HOOKS)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [stage_file routed.spef]
+read_spef [stage_file routed.spef]
+set limit_pins [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ROUTE limits: $limit_pins slew and load violations on extracted parasitics"
+if {$limit_pins > 0} {
+  read_shift_mode
+  lassign [clock_nets] trunks leaves gated
+  foreach net [concat $trunks $leaves $gated] {
+    set_dont_touch [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+      }
+    }
+  }
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_extracted $::env(RCX_RULES) 0 $::env(HOLD_MARGIN_FUNC)
+  set_dont_use $::env(HOLD_CELLS)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef [stage_file limits.spef]
+  read_spef [stage_file limits.spef]
+  set limit_pins [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "ROUTE limits: $limit_pins slew and load violations after the repair"
+  report_corner_slack limits
+}
+
 puts "ROUTE detailed violations [close_route]"
 puts "ROUTE wiring faults [wiring_faults]"
 

@@ -43,7 +43,8 @@ $(FAST)/7_detail_place.sum: flow/detail_place.tcl $(FAST)/6_repair.odb $(FAST_SD
 $(FAST)/8_cts.sum: flow/fast_cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(FAST)/7_detail_place.odb \
   $(FAST)/wrappers.txt $(FAST_SDC) $(FAST_SHIFT_SDC)
 $(FAST)/9_global_route.sum: flow/fast_global_route.tcl flow/global_route.tcl flow/macro_pins.tcl $(FAST)/8_cts.odb $(FAST_SDC) $(FAST_SHIFT_SDC)
-$(FAST)/10_detail_route.sum: flow/compact_detail_route.tcl flow/detail_route.tcl $(FAST)/9_global_route.odb $(FAST_SDC)
+$(FAST)/10_detail_route.sum: flow/compact_detail_route.tcl flow/detail_route.tcl tools/eco_hooks.tcl $(FAST)/9_global_route.odb \
+  $(FAST_SDC) $(FAST_SHIFT_SDC)
 $(FAST)/11_finish.sum: flow/finish.tcl $(FAST)/10_detail_route.odb $(FAST_SDC) $(FAST_SHIFT_SDC)
 
 $(FAST)/9_global_route.odb $(FAST)/10_detail_route.odb $(FAST)/11_finish.odb: private override NUM_CORES = $(ROUTE_THREADS)
