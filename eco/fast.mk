@@ -44,3 +44,29 @@ fast-bench: $(FAST_DESIGN)
 	    BENCH_RTL="$$(echo $(FAST_RTL)/*.sv $(FAST_RTL)/models/*.sv)" BENCH_CHECKS="$(GATED_BENCH_CHECKS)" || status=1; \
 	  grep -h '^FIGURE' $(FAST_BENCH_DIR)/$$period/logs/workload.log; \
 	done; exit $$status
+
+# MARKER SPACING WITH TRAFFIC
+# The largest lane-row spacing between two marker rows in UP, over the ten
+# runs of the testbench with a monitor bound to the transmit lanes: the
+# compact derivative's RTL at 0.909 ns and the speed grade's at 0.800 ns.
+# The monitor prints each new largest spacing, so a run's verdict is read
+# from its BENCH PASS line and not from its last line.
+MARKER_DIR := build/marker-spacing
+MARKER_CHECKS := tb/llb_config_bound.sv tests/marker_spacing/llb_marker_spacing.sv
+
+.PHONY: marker-spacing
+
+marker-spacing: $(COMPACT_DESIGN) $(FAST_DESIGN)
+	@mkdir -p $(MARKER_DIR)
+	@status=0; for level in compact:0.909 fast:$(FAST_PERIOD); do \
+	  name=$${level%%:*}; period=$${level##*:}; folder=$(MARKER_DIR)/$$name-$$period; \
+	  $(MAKE) --no-print-directory bench-all BENCH_DIR=$$folder BENCH_JOBS=$(THREADS) BENCH_PERIOD=$$period \
+	    BENCH_RTL="$$(echo build/$$name/rtl/*.sv build/$$name/rtl/models/*.sv $(GATED_MODELS))" \
+	    BENCH_CHECKS="$(MARKER_CHECKS)" > $$folder.log 2>&1; \
+	  for run in $(BENCH_RUNS); do \
+	    grep -q '^BENCH PASS$$' $$folder/logs/$$run.log || { echo "$$name $$run: no BENCH PASS"; status=1; }; \
+	  done; \
+	  widest=$$(cat $$folder/logs/*.log | awk '$$1 == "FIGURE" && $$2 == "marker_spacing_up_rows" && $$3 > m { m = $$3 } END { print m + 0 }'); \
+	  echo "$$name at $$period ns: largest marker spacing in UP $$widest lane rows"; \
+	  [ $$widest -gt 0 ] || status=1; \
+	done; exit $$status
