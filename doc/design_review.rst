@@ -10,8 +10,10 @@ E5 from the review of the closure and kit-update ECO plan after the RTL
 freeze, rows G1 to G3 from the review of the clock-gating power ECO plan
 rows D1 to D3 from the review of the compact derivative plan, rows F1 to
 F3 from the review of the speed grade plan, rows M1 to M6 from the review
-of the spare-cell and metal-revision plan and rows S1 to S3 from the review
-of the plan for the speed grade with spare cells. The last five reviews each
+of the spare-cell and metal-revision plan, rows S1 to S3 from the review
+of the plan for the speed grade with spare cells and rows L1 to L4 from the
+review of the link-layer repair, which worked cases cycle by cycle through
+the repaired RTL and simulated the first. The last five reviews each
 read the plan once against the requirements, the
 implemented RTL and flow and the kit's Liberty and LEF, taking the budgets
 first and then limits and mode changes. The compact review also recomputed
@@ -154,10 +156,10 @@ argument.
        while undefined, and the plan proposed an RTL change after freeze to
        define it.
      - low
-     - No change. The read value never reaches a port, and sign-off's
-       equivalence matches an X of the RTL with either value, so it needs
-       none. The equivalence job keeps its option for unknowns, with the
-       read named as its reason.
+     - No change after freeze. The read was already defined for every
+       pointer code before the freeze (commit 30a5e8b). The equivalence
+       job's option for unknowns serves another read, that of the deskew
+       FIFO past entry 23 (``runs/link_repair.rst``).
      - sign-off ``equiv`` and ``rtl`` on both databases
    * - E2
      - A ban of the weakest AOI and OAI cells by name alone misses the
@@ -462,6 +464,42 @@ argument.
      - a trial edit to the spare step reran the speed grade's placement in
        a development build (run s3-spare-edit); the release from a clean
        clone
+   * - L1
+     - A NAK taken into the scheduler's output register in the last cycles
+       of UP, and turned into filler there because the PHY reset had
+       reached the lane side, never left, and its class stayed disarmed.
+       The partner's damaged replay then got no NAK (3 of 18 offsets).
+     - medium
+     - The scheduler reports the NAKs of a control word that it turns into
+       filler or hands to lane FIFOs in reset, and link control re-arms
+       those classes. ``NAKS_SENT`` counts a NAK when its word goes into the
+       lane FIFOs.
+     - ``make directed`` (``directed-core-nak_phy_reset``, which fails on
+       the first version of the repair and on the frozen RTL)
+   * - L2
+     - A header waiting in the output register could be accepted in the
+       first cycle after the link left UP, when the gearbox was ready, and
+       its frame then left whole outside UP.
+     - low
+     - The header drop masks the output register's valid in any cycle
+       outside UP.
+     - transmit unit test ``stale_restart`` with the header check
+   * - L3
+     - "A reset holds every crossing that it touches idle" is false while
+       the reset has reached only one side: the other can still take the
+       toggle that the reset causes as a transfer.
+     - low
+     - The transfer now repeats the last word, never a cleared one, and the
+       specification says so.
+     - ``make directed`` (``directed-config-resets``)
+   * - L4
+     - A NAK that left in UP can reach a partner that has already left UP,
+       which ignores it. The class stays disarmed, so the partner's damaged
+       replay gets no NAK until its replay timer runs.
+     - low
+     - No change. The NAK counts as sent, the partner's replay timer
+       recovers the frame, and the README lists the case.
+     - none
 
 The timing preview measured 28.1 to 43.6 ps of hold at the macro inputs at
 FF on the kit-update ECO database, not single picoseconds, because the

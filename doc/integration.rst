@@ -79,18 +79,23 @@ Physical
 Views
 -----
 
-``make handoff`` writes the views of the three databases: the frozen
-database into ``build/flow/views``, the kit-update ECO database into
-``build/eco/views`` and the clock-gated database (``llb_bridge_gated``) into
-``build/gated/views``. Each set holds the GDS, an abstract LEF, timing models of
+``make handoff`` writes the views of the three databases that carry the
+link-layer repair of release 1.6: the compact derivative into
+``build/compact/views``, the speed grade into ``build/fast/views`` and the
+metal revision into ``build/metal/views``. The chip takes one of these sets.
+The frozen, kit-update ECO and clock-gated databases keep the frozen RTL,
+which has the five link-layer defects that the repair mends (release notes,
+release 1.6), and ``make handoff-unrepaired`` writes their views into
+``build/flow/views``, ``build/eco/views`` and ``build/gated/views`` for
+reference only. The paragraphs below describe those three sets as released,
+and the sections that follow the changes of each later database. Each set
+holds the GDS, an abstract LEF, timing models of
 both modes and parasitics at SS and at FF (each corner from a session of
 its own), the top constraints and reset budgets of each corner, the routed
 netlist, the block's constraints of both modes and the chains file. The
 parasitics and timing models of both ECO databases come from the updated
 extraction rules, with 12% more wire capacitance on M2 and M3 and 8% more on
-M4 and M5. The chip takes the gated set. The kit-update ECO set remains for
-a chip that does not take the clock-gating ECO, and the frozen set is for a
-chip without the updated kit.
+M4 and M5.
 
 The ECO changes nothing at the boundary: ports, pin shapes and their order,
 the outline and the clock tree are those of the frozen database, as the
@@ -140,7 +145,8 @@ from the gated set's timing models as before.
 - The models leave out the functional bound from each reset pin to its
   release chains. ``llb_bridge_resets_<corner>.sdc``, read after
   ``block_instance`` is set to the block's instance name, bounds the chip's
-  path to each reset pin by 909 ps less the block's own path from the pin,
+  path to each reset pin by the core period (909 ps, 800 ps for the speed
+  grade) less the block's own path from the pin,
   and sets removal at the pin false. The timer also takes the model's setup
   figure at the pin off that bound, so the budget is conservative by up to
   80 ps at SS. In shift the reset pins are timed inputs of the shift model.
@@ -162,8 +168,8 @@ Compact database (release 1.2)
 ------------------------------
 
 ``llb_bridge_compact`` is the clock-gated design laid out anew on a smaller
-outline with the updated kit. A chip that takes it uses its views in place
-of the gated set. At the boundary it behaves as the gated database does:
+outline with the updated kit, and from release 1.6 on with the link-layer
+repair. A chip that takes it uses its views in place of the gated set. At the boundary it behaves as the gated database does:
 the ports, the pin sides and the order of the pins along every edge are
 those of the released databases, and so are the block's constraints with
 their port budgets and the assumptions on clocks, resets, packet ports,
@@ -349,3 +355,22 @@ layout, clock tree, scan chains and views are new. Its port registers now
 stand within 4.2 ps of the port delays' reference register at every corner
 on the ISP side and within 10.4 ps on the fabric side, so the ISP keeps its
 share of the period with +24.8 ps to spare at SS.
+
+Link-layer repair (release 1.6)
+-------------------------------
+
+From release 1.6 the compact derivative, the speed grade and the metal
+revision carry the link-layer repair, and these are the databases that we
+hand over. Each was laid out again from its repaired RTL. Die, ports, pin
+shapes and positions, constraints and port budgets are those of release
+1.5, and the layouts, clock trees, scan chains and views are new. The metal
+revision is again the revision patch in the metal layers of the compact
+layout, on the same spare cells.
+
+At the ports the repair changes only what the interface specification now
+states: events are taken in lane order at the exit from UP, a NAK not sent
+at that exit is sent for the next damaged frame, no new header leaves once
+the link has left UP, and ``CONTROL`` and ``REPLAY_TIMEOUT`` never take a
+value other than the written or reset ones when a core reset and a ring
+reset meet. The frozen, kit-update ECO and clock-gated databases keep the
+frozen RTL, and a chip should not take them.

@@ -38,9 +38,10 @@ Clocks and resets
 The three clocks are asynchronous to each other. Each domain has an
 active-low reset (``core_rst_n``, ``phy_rst_n``, ``ring_rst_n``) that asserts
 asynchronously and is released synchronously to its own clock. A reset also
-holds every crossing that it touches idle, so each reset reaches the other
-domains asynchronously and is released in each of them by that domain's own
-synchronizer.
+holds every crossing that it touches idle once it has reached both sides of
+it, so each reset reaches the other domains asynchronously and is released
+in each of them by that domain's own synchronizer. Until then a crossing may
+deliver its last word again, never a cleared one.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -94,11 +95,13 @@ What a reset of one domain alone does
        sent to the core again once both domains are out of reset, so
        configuration written over the ring survives a core reset. Status registers read 0 until the core
        sends new values. After the reset the link announces a restart
-       (INIT with the restart flag).
+       (INIT with the restart flag). The ring node passes and serves flits
+       during a core reset.
    * - ``phy_rst_n``
      - Clears the lane registers and both lane FIFO directions.
        ``phy_tx_valid`` is 0 during the reset, and also during a core
-       reset. The receiver loses lock and the
+       reset. Before the reset reaches the PHY side, up to two rows of
+       unflagged words may leave, as for a core reset. The receiver loses lock and the
        link goes to DOWN, but sequence numbers, credits, the replay buffer and
        the receive buffer are kept. The link trains again and resumes without
        a restart.
@@ -109,6 +112,12 @@ What a reset of one domain alone does
        configuration is loaded from the core with the next status copy, so
        reads return the configuration in use. A ring write that arrives
        before that copy wins over it.
+
+If a core reset and a ring reset are low together, or the second falls
+before the configuration has moved between the two copies after the first
+(the next status copy after a ring reset, the send to the core after a core
+reset), ``CONTROL`` and ``REPLAY_TIMEOUT`` keep their written values or
+return to their reset values, depending on the cycle.
 
 Ports
 -----
@@ -275,8 +284,7 @@ cycle; the bridge pairs the n-th valid word of each lane.
 Scan
 ~~~~
 
-Every flop except the first three stages of each reset synchronizer is on a
-scan chain. A chain holds the flops of one clock only, and at most 400 of
+Every flop except those of the reset synchronizers is on a scan chain. A chain holds the flops of one clock only, and at most 400 of
 them:
 
 .. list-table::
@@ -434,7 +442,8 @@ Transmit order
 
 Between frames the transmitter sends, in this order of priority: a marker row
 when one is due, a pending control or INIT word, a replayed frame, a new
-frame. Classes take turns (round robin) for replays and for new frames. A
+frame. A replayed frame of either class goes before a new frame of either
+class. Classes take turns (round robin) for replays and for new frames. A
 frame is never cut, so a marker row that falls due during a frame waits for
 its end. A new frame leaves only when it is covered by credits.
 
@@ -442,7 +451,9 @@ Marker rows
 ~~~~~~~~~~~
 
 In TRAIN and INIT a marker row is sent once every 64 rows, with no other
-marker row between. In UP one is sent every 1,024 rows. A marker is
+marker row between. In UP one is sent every 1,024 rows. The marker count
+restarts on entry to TRAIN, so across a visit to DOWN a partner may lose
+lock. A marker is
 therefore always isolated: the rows before and after it on each lane are not
 markers. The receiver locks only on isolated markers, so a partner that is
 already sending when the receiver starts, with any skew up to the tolerance,
@@ -493,10 +504,13 @@ reach UP before it. Both bounds count rows on the lanes (3.430 ns each).
 A frame that has started leaving when the link leaves UP is finished, whole
 and with its CRC, before the filler rows, since a frame is never cut. This
 holds across a PHY reset alone too: the frame continues into the transmit
-lanes once the PHY side leaves its reset.
+lanes once the PHY side leaves its reset. A frame has started leaving once
+its header has gone into the transmit lane FIFOs. After a PHY reset its rest
+may arrive without its header.
 
 After a core reset an end sends filler rows, with no marker, for a quiet
-period of 2,304 rows, and ignores its receive lanes until the period ends.
+period of 2,304 rows. During the quiet period the receiver deskews and may
+lock, and every word it receives is ignored.
 The partner's last marker was at most 1,024 rows before the reset, so the
 partner finds no marker for 2,048 rows, loses lock and starts a new INIT
 visit. Every word sent before the reset, by either end, has then arrived or
@@ -513,9 +527,8 @@ of each class, the NAK flags as 0, and three flags:
 - restart seen (bit [44]) is 1 once a partner restart has been applied in
   this visit to INIT. It is 0 in INIT words sent in UP.
 
-An INIT word received outside INIT and UP, including during the quiet
-period, changes nothing: it neither clears the restart flag nor counts as
-seen.
+An INIT word received outside INIT and UP changes nothing: it neither
+clears the restart flag nor counts as seen.
 
 The first good INIT word with restart set in each visit to INIT is applied as
 a partner restart. Later ones in the same visit are ignored. An end reaches
@@ -569,7 +582,9 @@ Receiving frames
 ~~~~~~~~~~~~~~~~
 
 Frames and control words are taken only in UP. A frame is checked at its
-trailer. For each class the receiver keeps the next expected sequence.
+trailer. Events are taken in lane order: a frame whose trailer arrives
+before the word or row that takes the link out of UP was received in UP. For
+each class the receiver keeps the next expected sequence.
 
 .. list-table::
    :header-rows: 1
@@ -590,7 +605,8 @@ trailer. For each class the receiver keeps the next expected sequence.
      - acknowledge and discard (part of a packet cut by a restart)
 
 A NAK is sent once. The class then sends no further NAK until the expected
-frame has been stored. A control word with a CRC or symbol error is
+frame has been stored. A NAK not yet sent when the link leaves UP is
+dropped, and the class NAKs the next damaged frame. A control word with a CRC or symbol error is
 discarded; because its fields are cumulative, the next one supersedes it.
 Such words are counted in ``CRC_ERRORS`` in every link state. Flags on bytes
 1 to 7 of a control or INIT word are a symbol error.
@@ -611,7 +627,8 @@ The following cases complete the table:
   makes the receiver robust.
 - A frame of a class whose abort entry is still waiting does not fit.
 - A frame that is open when the link leaves UP, or at a partner restart, is
-  discarded with no NAK and no count.
+  discarded with no NAK and no count. An INIT word that cuts a frame ends it
+  first, as a flagged word of another type.
 
 The buffer writer never passes the words that the ISP has not yet read. A
 frame's words are written as they arrive, and the write pointer moves past
@@ -641,9 +658,9 @@ One credit is one 64-bit word of a class's receive buffer, which holds 512.
 A frame costs its payload words plus one descriptor word. The cumulative
 credit limit is the count of words that the ISP has drained from the class,
 plus 512, modulo 2,048. A word counts as drained when it is read from the
-buffer, descriptor and abort words included, so up to seven words of a class
-(descriptor, four prefetched, output and skid registers) may count before the
-ISP takes them. The sender counts the words of new frames that it has sent,
+buffer, descriptor and abort words included, so the words in the four
+prefetch entries and the output and skid registers, and the descriptors of
+their frames, may count before the ISP takes them. The sender counts the words of new frames that it has sent,
 modulo 2,048, and sends a frame of n payload words only when the limit less
 that count, modulo 2,048, is at least n + 1 and at most 512. A difference
 above 512 is the deficit left by a waiting abort entry after a partner
@@ -719,7 +736,7 @@ lanes at both periods.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, link idle
+   * - Figure, link idle unless noted
      - 0.909 ns
      - 0.800 ns
    * - issued filler rows
@@ -740,6 +757,10 @@ lanes at both periods.
    * - keepalive control word (992 issued rows), on the lanes
      - about 1,052 rows
      - about 992 rows
+   * - marker spacing in UP with traffic, on the lanes, largest seen in the
+       ten runs of the testbench (run marker-spacing-1.6)
+     - 1,081 rows
+     - 1,041 rows
    * - acknowledgement to replay, into the lane FIFOs
      - 9 cycles (limit 11)
      - 9 cycles (limit 11)
@@ -748,9 +769,11 @@ lanes at both periods.
      - 27 cycles
 
 The latency figures come from the latency test on the speed grade's RTL
-(``make latency-fast``). A longest frame that delays a due marker adds up to
-18 rows to the marker spacing at either period, which leaves more than 900
-rows below the partner's loss of lock.
+(``make latency-fast``), and the marker spacing with traffic from ``make
+marker-spacing``. A longest frame that delays a due marker adds up to 18
+rows to the marker spacing at either period, and with traffic the lane FIFO
+queue and the PHY side's filler rows add more, which still leaves more than
+900 rows below the partner's loss of lock.
 
 At 0.800 ns the 1,024 issued rows after an INIT answer in UP take at least
 1,024 lane rows (3.51 us), not 4,096 core cycles (3.28 us), because no idle
@@ -870,7 +893,8 @@ Registers
      - ``CRC_ERRORS``
      - RO
      - 0
-     - frames and control words discarded for a CRC or symbol error
+     - frames discarded for a CRC, symbol or length error, and control and
+       INIT words discarded for a CRC or symbol error
    * - 0x05
      - ``NAKS_SENT``
      - RO

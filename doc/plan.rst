@@ -1388,3 +1388,32 @@ The hold cells that repair puts on the ISP and fabric inputs are sized on
 placement estimates. On global routes, the stage steps each one down a
 size at a time, and takes it out from the smallest size, while every scene
 keeps the 6 ps hold margin. It then times and repairs setup and hold again.
+
+Link-layer repair (release 1.6)
+-------------------------------
+
+Release 1.6 mends five link-layer defects of the frozen RTL with one patch,
+``eco/link_repair.patch``, which the copies of the compact derivative, the
+speed grade and the metal revision take ahead of their own patches. The
+frozen RTL, its flow and the frozen, kit-update ECO and clock-gated
+databases stay as they are, so ``make`` still builds release 1.0's
+database. A functional change of this size, in the receive framing, the
+transmit scheduler and link control, cannot be made in the metal layers,
+so the compact derivative and the speed grade are laid out again from
+synthesis on, with their released die, pins, macro sites, grid,
+constraints and settings. The metal revision is again the revision patch
+in the metal layers of the new compact layout, on the same spare cells,
+and its ECO script finds them by query as before.
+
+The repair adds about 20 flops: the link state of each receive gearbox
+entry through the framing stages, the NAK re-arm and restart hold in link
+control, and the drop state of the transmit scheduler. No path through an
+ISP or fabric port was changed.
+
+Two settings of the compact route change with the new placement. The
+router's first call ends after 24 iterations, since a few vias of
+neighbouring macro pins on one M5 track are routed again without the pin
+column blockages afterwards, while the call itself only traded them. The
+route stage then extracts the routed design and repairs slew and load on
+extracted parasitics where a hold buffer on a long net breaks them. The
+speed grade runs the same stage script, and its route had no such pin.

@@ -321,7 +321,7 @@ partner must see every core reset. We fixed it with a quiet period after a
 core reset:
 
 - After a core reset an end sends filler rows, without markers, for 2,304
-  rows before it enters TRAIN, and ignores its receive lanes until then.
+  rows before it enters TRAIN, and ignores every word it receives until then.
 - The transmit lanes are idle during the reset itself, so the partner's
   count of rows without a marker only runs once the reset ends. It reaches
   2,048 within the quiet period, the partner loses lock and starts a new INIT
