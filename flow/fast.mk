@@ -288,7 +288,8 @@ fast-early: $(FAST_DEF)
 # HAND-OFF VIEWS
 .PHONY: fast-views fast-doc-pictures
 
-$(eval $(call view_rules,$(FAST),$(FAST)/11_finish.odb,$(KIT_UPDATE)/rcx_patterns.rules,$(FAST)/scan_chains_final.txt,fast-views,fast-model-check))
+# The views come from the speed grade's own constraints at 0.800 ns.
+$(eval $(call view_rules,$(FAST),$(FAST)/11_finish.odb,$(KIT_UPDATE)/rcx_patterns.rules,$(FAST)/scan_chains_final.txt,fast-views,fast-model-check,$(FAST_SDC),$(FAST_SHIFT_SDC)))
 
 handoff: fast-model-check fast-model-check-period-fails
 

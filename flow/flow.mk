@@ -165,9 +165,10 @@ flow-clean:
 # HAND-OFF VIEWS
 # The routed block as chip integration takes it, for the frozen database
 # here and for the ECO's in flow/eco.mk:
-# $(call view_rules,FOLDER,DATABASE,RULES,CHAINS,TARGET,CHECK) writes
-# FOLDER/views from DATABASE, extracted with RULES, makes TARGET build them
-# all and CHECK time each timing model against the block.
+# $(call view_rules,FOLDER,DATABASE,RULES,CHAINS,TARGET,CHECK[,FUNC_SDC,SHIFT_SDC])
+# writes FOLDER/views from DATABASE, extracted with RULES, makes TARGET build
+# them all and CHECK time each timing model against the block. The SDCs are
+# the product's unless a level gives its own.
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
@@ -181,8 +182,8 @@ $(5): $(1)/views/$(DESIGN_NAME).lef $(VIEW_CORNERS:%=$(1)/views/$(DESIGN_NAME)_%
 
 # The view sessions read run-time copies of the SDCs with every
 # set_driving_cell line taken out. A call left in any other form stops here.
-$(1)/views_func.sdc: $(SDC_FILE)
-$(1)/views_shift.sdc: $(SHIFT_SDC_FILE)
+$(1)/views_func.sdc: $(if $(7),$(7),$(SDC_FILE))
+$(1)/views_shift.sdc: $(if $(8),$(8),$(SHIFT_SDC_FILE))
 $(1)/views_func.sdc $(1)/views_shift.sdc:
 	@mkdir -p $$(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
