@@ -19,6 +19,15 @@ those of the run table in ``runs/README.rst``.
      - Compact
      - Speed grade
      - Metal revision
+   * - 1.6
+     - (this release)
+     - 7dc656a
+     - 28
+     - 29
+     - 29
+     - 28
+     - 28
+     - 29
    * - 1.5
      - a4ec665
      - 6720e4a
@@ -91,6 +100,78 @@ those of the run table in ``runs/README.rst``.
      - n/a
      - n/a
      - n/a
+
+Release 1.6
+-----------
+
+Release 1.6 (the commit that adds its release record, signed off at 7dc656a) mends five link-layer
+defects of the frozen RTL with one patch, ``eco/link_repair.patch``, and
+lays the compact derivative, the speed grade and the metal revision out
+again with it. These three are the databases that we hand over. The frozen,
+kit-update ECO and clock-gated databases keep the frozen RTL and its
+defects, and are rebuilt as they were.
+
+- A ring reset followed 3 or 4 ring cycles later by a core reset no longer
+  sets ``CONTROL`` and ``REPLAY_TIMEOUT`` to 0: the toggle crossing's held
+  word has no reset, so a transfer that a reset causes repeats the last
+  word.
+- Once the link has left UP, only the frame whose header has gone into the
+  transmit lane FIFOs continues. Other frames are dropped whole and
+  replayed on reaching UP, and a marker, control or INIT word held through
+  a PHY reset becomes filler.
+- Each receive gearbox entry carries the link state at its arrival, so a
+  frame whose trailer comes before the word or row that ends UP is stored.
+- A NAK dropped unsent at leaving UP, or by the scheduler before the lane
+  FIFOs, re-arms its class, and ``NAKS_SENT`` counts NAKs as they go into
+  the lane FIFOs.
+- Control and INIT words wait four cycles after a partner restart, so the
+  first word with restart seen carries the restarted fields.
+- Seven directed tests, written from the specification, fail on the frozen
+  RTL and pass on the repaired copy, in CI (``runs/link_repair.rst``). A
+  review of the first version of the patch found two more faults, mended
+  here, and two points that the specification now states or the README
+  lists (design review rows L1 to L4).
+- The speed grade's model check and four-state reset check use its own
+  period, each with a bad input. Equivalence keeps RTL unknowns as
+  don't-care, for the deskew FIFO's read past entry 23, since the strict
+  proofs end without an answer.
+- The compact route ends its router's first call after 24 iterations and
+  repairs slew and load on extracted parasitics where a hold buffer on a
+  long net breaks them (7 pins on the new compact layout).
+- The transmit stream testbench is an extra bench of the three repaired
+  levels' sign-offs, for two mutants of the new draw that the testbench
+  does not reach at 0.909 ns.
+
+``make signoff`` gave SIGNOFF PASS on all six (28, 29, 29, 28, 28 and 29
+checks) in 108 minutes (runs signoff-frozen-1.6 to signoff-metal-1.6,
+``runs/release_1_6.rst``). The frozen, kit-update ECO and clock-gated
+figures equal those of release 1.5. Against release 1.5, setup at SS rose
+from +27.4 to +48.6 ps on the compact derivative, from +24.8 to +40.2 ps
+on the speed grade and from +27.2 to +50.6 ps on the metal revision, and
+hold at FF from +5.2 to +7.9 ps and from +5.0 to +5.3 ps. The speed
+grade's views are now written from its own constraints at 0.800 ns; up to
+release 1.5 they came from the product's at 0.909 ns. ``make release`` passed on the frozen database and the speed grade. The
+compact derivative and the metal revision miss the mutant bar there with
+25 of 30 (bar 26), without the extra bench, and pass every other release
+bar. The kit-update ECO and clock-gated databases were not run again.
+``make handoff`` wrote the three repaired view sets, each passing its 88
+model rows.
+CI
+(``.ci/run``) passed with an empty HOME in clean clones of 3f6f2a6, whose
+files equal those of 813fb0d, in 10 min 35 s, and of 4b06961 in 15 min.
+
+Left open:
+
+- The strict equivalence proofs end without an answer (the deskew FIFO's
+  read past entry 23).
+- The compact derivative's new layout holds 2,005 hold cells at macro
+  inputs, above the plan's 1,241.
+- NAKs lost in flight after they have gone into the lane FIFOs, which the
+  partner's replay timer recovers.
+- The frozen, kit-update ECO and clock-gated databases keep the five
+  defects.
+- At a release the compact derivative and the metal revision miss the
+  mutant bar with 25 of 30, since the sign-off counts no extra bench there.
 
 Release 1.5
 -----------

@@ -419,3 +419,33 @@ commit that it was made from and its record.
      - 0 router, 0 deck markers outside the stock rules
      - five DEFs of release 1.4; speed grade 32,640 cells with 336 spare cells, 94.5 mW
      - `Release 1.5 <release_1_5.rst>`_
+   * - directed-frozen, directed-repaired, tx-unit-restart, review-nak-phy-reset, signoff-function-compact, eq-strict-synth, eq-strict-synth2, eq-strict-depth16, eq-strict-compact, eq-strict-fast
+     - a287a44 to a9135e5 and c37138c (from their working trees), main build folder
+     - directed and unit tests on the frozen RTL and the repaired copy; the sign-off's function groups on the compact derivative's repaired RTL; equivalence with RTL unknowns free
+     - --
+     - --
+     - --
+     - --
+     - --
+     - every directed test failing on the frozen RTL and passing on the repaired copy; mutants 25 of 30 without the extra bench; strict proofs without an answer after 1,478 to 1,736 s, 13 s at depth 16
+     - `Link-layer repair <link_repair.rst>`_
+   * - compact-1.6-route1, signoff-fast-dev, signoff-compact-dev, limits-trial, marker-spacing-1.6, latency-compact-1.6
+     - c87236a to 0a2fe92 (from their working trees), main build folder
+     - the repaired compact derivative and speed grade to GDS and whole sign-off; the route stage's limit repair on the compact's routed database; marker spacing with traffic
+     - +40.2 speed grade (SS); +50.4 compact, failing electrical
+     - 0
+     - +5.3 speed grade, +7.6 compact (FF)
+     - 0
+     - 0 router markers; compact route stopped once at 2 to 15 violations
+     - 7 pins over slew or load on the compact, 0 after the limit repair; 1,081 and 1,041 lane rows between markers
+     - `Link-layer repair <link_repair.rst>`_
+   * - flow-1.6, eco-1.6, gated-1.6, compact-1.6, fast-1.6, metal-1.6, signoff-frozen-1.6 to signoff-metal-1.6, release-1.6, handoff-1.6
+     - 7dc656a, clean clone beside the locked limits and testbench (release 1.6); release and hand-off at 4b06961
+     - GDS of six databases, whole sign-off (six PASS), release bars and views of the three repaired databases with their model check
+     - +39.2 frozen, +29.2 ECO, +31.6 gated, +48.6 compact, +40.2 speed grade at 0.800 ns, +50.6 metal (sign-off, SS)
+     - 0
+     - +7.4 frozen, +7.5 ECO and gated, +7.9 compact and metal, +5.3 speed grade (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - compact 34,274 cells with 336 spares and 3,304 hold cells (2,005 at macro inputs); speed grade 32,926 cells, 1,417 hold cells
+     - `Release 1.6 <release_1_6.rst>`_
