@@ -20,7 +20,7 @@ those of the run table in ``runs/README.rst``.
      - Speed grade
      - Metal revision
    * - 1.6
-     - (this release)
+     - 35a6815
      - 7dc656a
      - 28
      - 29
@@ -104,7 +104,7 @@ those of the run table in ``runs/README.rst``.
 Release 1.6
 -----------
 
-Release 1.6 (the commit that adds its release record, signed off at 7dc656a) mends five link-layer
+Release 1.6 (commit 35a6815, signed off at 7dc656a) mends five link-layer
 defects of the frozen RTL with one patch, ``eco/link_repair.patch``, and
 lays the compact derivative, the speed grade and the metal revision out
 again with it. These three are the databases that we hand over. The frozen,
