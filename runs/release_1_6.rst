@@ -104,3 +104,10 @@ model check passed, and both bad inputs were refused::
 
 The speed grade's reset budgets now count from 800 ps (``set_max_delay
 652.37`` at ``core_rst_n`` at SS).
+
+CI
+--
+
+``.ci/run`` passed with an empty HOME in clean clones of 3f6f2a6 (the files
+of 813fb0d) in 10 min 35 s, of 4b06961 in 15 min 0 s, and of 2e8de46, the
+commit that names the release in the README, in 10 min 9 s.
