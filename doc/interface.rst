@@ -757,10 +757,9 @@ lanes at both periods.
    * - keepalive control word (992 issued rows), on the lanes
      - about 1,052 rows
      - about 992 rows
-   * - marker spacing in UP with traffic, on the lanes, largest seen in the
-       ten runs of the testbench (run marker-spacing-1.6)
-     - 1,081 rows
-     - 1,041 rows
+   * - marker spacing in UP with traffic, on the lanes
+     - fewer than 1,148 rows
+     - fewer than 1,148 rows
    * - acknowledgement to replay, into the lane FIFOs
      - 9 cycles (limit 11)
      - 9 cycles (limit 11)
@@ -769,8 +768,7 @@ lanes at both periods.
      - 27 cycles
 
 The latency figures come from the latency test on the speed grade's RTL
-(``make latency-fast``), and the marker spacing with traffic from ``make
-marker-spacing``. A longest frame that delays a due marker adds up to 18
+(``make latency-fast``). A longest frame that delays a due marker adds up to 18
 rows to the marker spacing at either period, and with traffic the lane FIFO
 queue and the PHY side's filler rows add more, which still leaves more than
 900 rows below the partner's loss of lock.
