@@ -8,10 +8,10 @@ COMPACT_DESIGN := build/compact/design.json
 
 compact-rtl: $(COMPACT_DESIGN)
 
-$(COMPACT_RTL)/.patched: $(REPAIR_PATCH) $(GATED_PATCH) $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
+$(COMPACT_RTL)/.patched: $(REPAIR_PATCHES) $(GATED_PATCH) $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
 	rm -rf $(COMPACT_RTL) && mkdir -p $(dir $(COMPACT_RTL))
 	cp -r rtl $(COMPACT_RTL)
-	patch -d $(dir $(COMPACT_RTL)) -p1 --no-backup-if-mismatch --forward --quiet < $(REPAIR_PATCH)
+	$(call APPLY_REPAIR,$(dir $(COMPACT_RTL)))
 	patch -d $(dir $(COMPACT_RTL)) -p1 --no-backup-if-mismatch --forward --quiet < $(GATED_PATCH)
 	@touch $@
 

@@ -11,10 +11,10 @@ FAST_DESIGN := $(FAST)/design.json
 
 fast-rtl: $(FAST_DESIGN)
 
-$(FAST_RTL)/.patched: $(REPAIR_PATCH) $(GATED_PATCH) $(FAST_PATCH) $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
+$(FAST_RTL)/.patched: $(REPAIR_PATCHES) $(GATED_PATCH) $(FAST_PATCH) $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
 	rm -rf $(FAST_RTL) && mkdir -p $(FAST)
 	cp -r rtl $(FAST_RTL)
-	patch -d $(FAST) -p1 --no-backup-if-mismatch --forward --quiet < $(REPAIR_PATCH)
+	$(call APPLY_REPAIR,$(FAST))
 	patch -d $(FAST) -p1 --no-backup-if-mismatch --forward --quiet < $(GATED_PATCH)
 	patch -d $(FAST) -p1 --no-backup-if-mismatch --forward --quiet < $(FAST_PATCH)
 	@touch $@

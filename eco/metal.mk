@@ -11,10 +11,10 @@ METAL_DESIGN := $(METAL)/design.json
 
 metal-rtl: $(METAL_RTL)/.patched
 
-$(METAL_RTL)/.patched: $(REPAIR_PATCH) $(GATED_PATCH) $(METAL_PATCH) $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
+$(METAL_RTL)/.patched: $(REPAIR_PATCHES) $(GATED_PATCH) $(METAL_PATCH) $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
 	rm -rf $(METAL_RTL) && mkdir -p $(METAL)
 	cp -r rtl $(METAL_RTL)
-	patch -d $(METAL) -p1 --no-backup-if-mismatch --forward --quiet < $(REPAIR_PATCH)
+	$(call APPLY_REPAIR,$(METAL))
 	patch -d $(METAL) -p1 --no-backup-if-mismatch --forward --quiet < $(GATED_PATCH)
 	patch -d $(METAL) -p1 --no-backup-if-mismatch --forward --quiet < $(METAL_PATCH)
 	@touch $@

@@ -1,20 +1,36 @@
 # LINK-LAYER REPAIR
-# The frozen RTL stays as it is. The repair patch goes onto copies, first of
-# the patches that each copy takes: alone under build/repair/rtl for the
-# repair tests, and ahead of the clock-gating patch for the compact
-# derivative, the speed grade and the metal revision.
+# The frozen RTL stays as it is. The repair patches go onto copies, in this
+# order and first of the patches that each copy takes: alone under
+# build/repair/rtl for the repair tests, and ahead of the clock-gating patch
+# for the compact derivative, the speed grade and the metal revision. The
+# second patch counts a NAK as sent only once its control word has left the
+# transmit lane FIFOs.
 REPAIR := build/repair
 REPAIR_RTL := $(REPAIR)/rtl
-REPAIR_PATCH := eco/link_repair.patch
+REPAIR_PATCHES := eco/link_repair.patch eco/nak_departure.patch
+APPLY_REPAIR = for patch in $(REPAIR_PATCHES); do \
+                 patch -d $(1) -p1 --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; \
+               done
 
 .PHONY: repair-rtl
 
 repair-rtl: $(REPAIR_RTL)/.patched
 
-$(REPAIR_RTL)/.patched: $(REPAIR_PATCH) $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
+$(REPAIR_RTL)/.patched: $(REPAIR_PATCHES) $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
 	rm -rf $(REPAIR_RTL) && mkdir -p $(REPAIR)
 	cp -r rtl $(REPAIR_RTL)
-	patch -d $(REPAIR) -p1 --no-backup-if-mismatch --forward --quiet < $(REPAIR_PATCH)
+	$(call APPLY_REPAIR,$(REPAIR))
+	@touch $@
+
+# The first patch alone, as release 1.6 carried it, is the bad input of the
+# NAK departure test.
+FIRST_REPAIR := build/first-repair
+FIRST_REPAIR_RTL := $(FIRST_REPAIR)/rtl
+
+$(FIRST_REPAIR_RTL)/.patched: eco/link_repair.patch $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
+	rm -rf $(FIRST_REPAIR_RTL) && mkdir -p $(FIRST_REPAIR)
+	cp -r rtl $(FIRST_REPAIR_RTL)
+	patch -d $(FIRST_REPAIR) -p1 --no-backup-if-mismatch --forward --quiet < eco/link_repair.patch
 	@touch $@
 
 # The copy's files come with it.
