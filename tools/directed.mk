@@ -1,7 +1,8 @@
 # DIRECTED LINK-LAYER TESTS
 # In the four-state simulator, on the repaired copy of the RTL. DIRECTED_RTL
-# names the folder that holds the RTL and its models, so the frozen RTL can
-# be run the same way: there every test must fail.
+# names the folder that holds the RTL and its models, so other copies can be
+# run the same way. Every test must fail on the frozen RTL, and the NAK
+# departure test also on the link-layer repair alone.
 DIRECTED_RTL   ?= $(REPAIR_RTL)
 DIRECTED_BUILD ?= build/directed
 DIRECTED_SIM   ?= $(if $(SIM),$(SIM),poppy sim)
@@ -17,9 +18,9 @@ DIRECTED_CORE   = $(addprefix $(DIRECTED_RTL)/, \
 DIRECTED_LEAVE_UP_CASES := frame_phy_reset init_phy_reset init_frame_end
 DIRECTED_CORE_CASES     := frame_end nak_exit restart_fields nak_phy_reset
 DIRECTED_TESTS          := directed-config-resets $(addprefix directed-leave-up-,$(DIRECTED_LEAVE_UP_CASES)) \
-                           $(addprefix directed-core-,$(DIRECTED_CORE_CASES))
+                           $(addprefix directed-core-,$(DIRECTED_CORE_CASES)) directed-nak-departure
 
-.PHONY: directed directed-fails $(DIRECTED_TESTS)
+.PHONY: directed directed-fails directed-first-fails $(DIRECTED_TESTS)
 
 directed: $(DIRECTED_TESTS)
 
@@ -49,6 +50,19 @@ $(addprefix directed-core-,$(DIRECTED_CORE_CASES)): directed-core-%: \
 	status=$$?; grep -E "^(ERROR|FAIL)" $(DIRECTED_BUILD)/core_$*.log | head -n 20; tail -n 3 $(DIRECTED_BUILD)/core_$*.log; \
 	test $$status -eq 0 && grep -q "^PASS tb_llb_link_core $*$$" $(DIRECTED_BUILD)/core_$*.log
 
+# NAK DEPARTURE
+# NAK_PERIOD is the core clock period in ns. At 0.800 the product RTL runs
+# at the speed grade's period, without its filler pacing.
+NAK_PERIOD ?= 0.909
+
+directed-nak-departure: $(if $(filter $(REPAIR_RTL),$(DIRECTED_RTL)),$(REPAIR_RTL)/.patched)
+	@mkdir -p $(DIRECTED_BUILD)
+	@test -f $(DIRECTED_RTL)/llb_bridge.sv || { echo "FAIL llb_nak_departure_tb: no $(DIRECTED_RTL)/llb_bridge.sv"; exit 1; }
+	$(DIRECTED_SIM) --timescale 1ns/1ps --seed $(SEED) --top llb_nak_departure_tb $(DIRECTED_BRIDGE) \
+	  tests/directed/llb_nak_departure_tb.sv +period_ns=$(NAK_PERIOD) > $(DIRECTED_BUILD)/nak_departure.log 2>&1; \
+	status=$$?; grep -m 5 "^FAIL" $(DIRECTED_BUILD)/nak_departure.log; tail -n 5 $(DIRECTED_BUILD)/nak_departure.log; \
+	test $$status -eq 0 && grep -q "^PASS llb_nak_departure_tb$$" $(DIRECTED_BUILD)/nak_departure.log
+
 # BAD INPUT
 # The frozen RTL carries every defect that the repair mends, so each test
 # must fail there, each with a FAIL or ERROR line of its own.
@@ -62,3 +76,16 @@ directed-fails:
 	    echo "$$test stopped without a FAIL line on the frozen RTL"; tail -n 5 build/directed-frozen-$$test.log; status=1; \
 	  fi; \
 	done; test $$status -eq 0 && echo "directed-fails: every directed test failed on the frozen RTL, as it must"
+
+# Release 1.6 carried the link-layer repair alone, which counts a NAK once
+# its row is in the lane FIFOs, so the NAK departure test must fail there.
+directed-first-fails: $(FIRST_REPAIR_RTL)/.patched
+	@if $(MAKE) --no-print-directory directed-nak-departure DIRECTED_RTL=$(FIRST_REPAIR_RTL) \
+	     DIRECTED_BUILD=build/directed-first > build/directed-first.log 2>&1; then \
+	  echo "directed-nak-departure passed on $(FIRST_REPAIR_RTL)"; exit 1; \
+	elif grep -q '^FAIL' build/directed-first.log; then \
+	  echo "directed-nak-departure: $$(grep -m 1 '^FAIL' build/directed-first.log | cut -c 1-200)"; \
+	  echo "directed-first-fails: the NAK departure test failed on $(FIRST_REPAIR_RTL), as it must"; \
+	else \
+	  echo "directed-nak-departure stopped without a FAIL line on $(FIRST_REPAIR_RTL)"; tail -n 5 build/directed-first.log; exit 1; \
+	fi
