@@ -8,7 +8,7 @@ DIRECTED_BUILD ?= build/directed
 DIRECTED_SIM   ?= $(if $(SIM),$(SIM),poppy sim)
 SEED           ?= 1
 
-DIRECTED_BRIDGE = $(sort $(wildcard $(DIRECTED_RTL)/*.sv)) $(sort $(wildcard $(DIRECTED_RTL)/models/*.sv))
+DIRECTED_BRIDGE = $(sort $(wildcard $(DIRECTED_RTL)/*.sv)) $(sort $(wildcard $(DIRECTED_RTL)/models/*.sv)) $(DIRECTED_MODELS)
 DIRECTED_CORE   = $(addprefix $(DIRECTED_RTL)/, \
                     llb_crc16_64.sv llb_clock_gate.sv llb_sram_128x64.sv llb_deskew.sv \
                     llb_rx_gearbox.sv llb_rx_frame.sv llb_rx_buffer.sv llb_isp_out.sv llb_rx_path.sv \
@@ -22,7 +22,8 @@ DIRECTED_TESTS          := directed-config-resets $(addprefix directed-leave-up-
 
 .PHONY: directed directed-fails directed-first-fails $(DIRECTED_TESTS)
 
-directed: $(DIRECTED_TESTS)
+# The NAK departure test also runs on the speed grade's copy (tools/fast.mk).
+directed: $(DIRECTED_TESTS) directed-nak-departure-fast
 
 # A run passes only with exit status 0 and its own PASS line.
 directed-config-resets: $(if $(filter $(REPAIR_RTL),$(DIRECTED_RTL)),$(REPAIR_RTL)/.patched)
