@@ -45,7 +45,9 @@ include tools/extra_bench.mk
 # The checks that run on every landing: the sign-off command's function
 # groups, the bench against its stand-in with each bad input, the short
 # proofs of surviving mutants, the unit tests, the directed link-layer tests
-# on the repaired copy with the frozen RTL as their bad input, the flow
+# on the repaired copy with the frozen RTL as their bad input (and the
+# link-layer repair without the NAK departure patch for the NAK departure
+# test), the flow
 # through global placement with its own
 # checks, equivalence of that netlist with the RTL, the early sign-off of
 # the placed design, the kit update with the banned-instance check's bad
@@ -68,7 +70,7 @@ test:
 ci: $(CI_GROUPS)
 
 ci-rtl:
-	$(MAKE) -j1 unit directed directed-fails bench-all bench-selftest bench-selftest-faults own-checks
+	$(MAKE) -j1 unit directed directed-fails directed-first-fails bench-all bench-selftest bench-selftest-faults own-checks
 
 ci-proofs:
 	$(MAKE) -j1 proofs-ci signoff-function signoff-function-compact
