@@ -20,7 +20,7 @@ module llb_nak_departure_tb;
   localparam int      NAK_WAIT_ROWS   = 64;      // rows after the damaged row in which its NAK must appear
   localparam int      ACK_WAIT_ROWS   = 400;
   localparam int      STATUS_WAIT     = 80;      // ring cycles, above the status copy age of 64
-  localparam int      WINDOW_CYCLES   = 5;
+  localparam int      WINDOW_CYCLES   = 3;
   localparam int      LANE_ROUNDS_MIN = 10;
   localparam int      PASSES          = 3;       // sweeps of the fall, each shifted by a part of a step
 
@@ -591,7 +591,7 @@ module llb_nak_departure_tb;
     naks_sent_base = naks_sent_end;
 
     // CHECKS
-    // A fall within five core cycles after the NAK appeared may leave it
+    // A fall within three core cycles after the NAK appeared may leave it
     // taken as unsent. A fall ahead of its appearance is taken as inside
     // that window too, since the core side of the lane FIFOs is then in
     // reset before the read can be seen.
