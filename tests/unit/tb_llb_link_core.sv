@@ -58,8 +58,9 @@ module tb_llb_link_core;
   );
 
   // Ports between the receive and transmit paths are wired as the top wires
-  // them. The NAK re-arm flag and the lane reset are connected by name (.*),
-  // so the frozen RTL, which has neither, still builds as the bad input.
+  // them. The NAK re-arm flag, the lane reset and the core side's view of
+  // lane FIFO 0 are connected by name (.*), so the frozen RTL, which has none
+  // of them, still builds as the bad input.
   logic             link_up;
   logic             partner_restart;
   logic [1:0]       rx_nak_rearm;
@@ -127,6 +128,8 @@ module tb_llb_link_core;
   logic [127:0]     tx_row_data;
   logic [15:0]      tx_row_ctrl;
   logic [1:0]       tx_row_fill;
+  logic [2:0]       lane_address;
+  logic [3:0]       lane_read_gray;
 
   // Our own replay timer is off, so every replay of ours comes from a NAK or
   // from reaching UP.
@@ -266,33 +269,62 @@ module tb_llb_link_core;
   // Eight rows of lane FIFO, one row leaving every 3.77 core cycles, and no
   // row taken in two cycles running, as the transmit gearbox does. The
   // FIFOs' full flag is registered and set in reset, so a row can still be
-  // taken in the first cycle of a lane reset, and is then lost.
-  int lane_level = 0;
+  // taken in the first cycle of a lane reset, and is then lost. The FIFO is
+  // full while the core side has not yet seen the read of the oldest of
+  // eight rows.
+  int lane_level = 0;                   // rows in the FIFO as the core side sees it
   int lane_phase = 0;
   bit row_taken = 1'b0;
   bit lane_full = 1'b0;
 
   assign tx_row_ready = ~row_taken & ~lane_full & (lane_level < 8);
 
-  always @(posedge clk) begin
-    int level;
-    level = lane_level;
-    if (lane_phase + 100 >= 377) begin
-      lane_phase <= lane_phase + 100 - 377;
-      if (level > 0) begin
-        level--;
+  // LANE FIFO 0
+  // The core side sees the entry of the next write and the PHY side's read
+  // pointer in Gray code through two flops. About half of the reads, by the
+  // phase of the PHY clock, reach the first flop one cycle late, so the core
+  // side sees a read two or three cycles after it. Both are 0 while the
+  // lanes are in reset.
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0]  ctrl;
+    logic [1:0]   fill;
+  } lane_row_t;
+
+  lane_row_t   lane_rows[$];            // handed over, not yet read
+  logic [1:0]  rows_unseen[$];          // NAKs of the rows read that the core side has not seen
+  int          lane_writes = 0;
+  int          lane_reads = 0;
+  bit          read_before = 1'b0;      // a read in the last cycle
+  bit          read_late = 1'b0;
+  bit          lane_reset_before = 1'b0;
+  logic [3:0]  read_gray_phy = '0;
+  logic [3:0]  read_gray_first = '0;
+  logic [3:0]  read_gray_second = '0;
+  logic [3:0]  read_gray_sampled = '0;  // as the scheduler sampled it last
+
+  // A NAK read out but not yet seen by the core side when the lanes enter
+  // reset has reached the partner, and may still count as dropped.
+  int          window_words = 0;
+  int          window_naks[2] = '{0, 0};
+
+  assign lane_address   = lane_reset ? 3'd0 : 3'(lane_writes);
+  assign lane_read_gray = lane_reset ? 4'd0 : read_gray_second;
+
+  function automatic logic [3:0] to_gray(logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [1:0] row_nak_bits(lane_row_t row);
+    logic [1:0] naks;
+    naks = '0;
+    for (int half = 0; half < 2; half++) begin
+      if (!row.fill[half] && row.ctrl[8*half] && row.data[64*half +: 8] == SYMBOL_CONTROL) begin
+        naks = naks | {row.data[64*half + 30], row.data[64*half + 13]};
       end
     end
-    else begin
-      lane_phase <= lane_phase + 100;
-    end
-    if (tx_row_valid & tx_row_ready) begin
-      level++;
-    end
-    lane_level <= lane_reset ? 0 : level;
-    row_taken  <= ~lane_reset & tx_row_valid & tx_row_ready;
-    lane_full  <= lane_reset;
-  end
+    return naks;
+  endfunction
 
   // PARTNER RECEIVER
   // The partner takes our frames in sequence while it is UP and drains them
@@ -365,14 +397,73 @@ module tb_llb_link_core;
     endcase
   endtask
 
-  // Only rows that go into the lane FIFOs out of reset are sent.
+  // Only rows read out of the lane FIFOs reach the partner.
   always @(posedge clk) begin
-    if (!lane_reset && tx_row_valid && tx_row_ready) begin
-      for (int half = 0; half < 2; half++) begin
-        if (!tx_row_fill[half]) begin
-          take_word(tx_row_data[64*half +: 64], tx_row_ctrl[8*half +: 8]);
+    bit        drain;
+    bit        read;
+    int        phase;
+    lane_row_t row;
+
+    drain = lane_phase + 100 >= 377;
+    phase = drain ? lane_phase + 100 - 377 : lane_phase + 100;
+    lane_phase        <= phase;
+    row_taken         <= ~lane_reset & tx_row_valid & tx_row_ready;
+    lane_full         <= lane_reset;
+    lane_reset_before <= lane_reset;
+
+    if (lane_reset) begin
+      if (!lane_reset_before) begin
+        foreach (rows_unseen[index]) begin
+          window_words   += int'(rows_unseen[index] != 2'b00);
+          window_naks[0] += int'(rows_unseen[index][0]);
+          window_naks[1] += int'(rows_unseen[index][1]);
         end
       end
+      lane_rows.delete();
+      rows_unseen.delete();
+      lane_writes       <= 0;
+      lane_reads        <= 0;
+      read_before       <= 1'b0;
+      read_late         <= 1'b0;
+      read_gray_phy     <= '0;
+      read_gray_first   <= '0;
+      read_gray_second  <= '0;
+      read_gray_sampled <= '0;
+      lane_level        <= 0;
+    end
+    else begin
+      // read seen by the core side
+      if (lane_read_gray != read_gray_sampled && rows_unseen.size() > 0) begin
+        void'(rows_unseen.pop_front());
+      end
+      read_gray_sampled <= lane_read_gray;
+      read_gray_second  <= read_gray_first;
+      if (!(read_before && read_late)) begin
+        read_gray_first <= read_gray_phy;
+      end
+
+      // PHY side read
+      read = drain && lane_rows.size() > 0;
+      if (read) begin
+        row = lane_rows.pop_front();
+        for (int half = 0; half < 2; half++) begin
+          if (!row.fill[half]) begin
+            take_word(row.data[64*half +: 64], row.ctrl[8*half +: 8]);
+          end
+        end
+        rows_unseen.push_back(row_nak_bits(row));
+        lane_reads    <= lane_reads + 1;
+        read_gray_phy <= to_gray(4'(lane_reads + 1));
+        read_late     <= phase < 50;
+      end
+      read_before <= read;
+
+      // hand-off
+      if (tx_row_valid && tx_row_ready) begin
+        lane_rows.push_back('{data: tx_row_data, ctrl: tx_row_ctrl, fill: tx_row_fill});
+        lane_writes <= lane_writes + 1;
+      end
+      lane_level <= lane_rows.size() + rows_unseen.size();
     end
   end
 
@@ -844,10 +935,12 @@ module tb_llb_link_core;
   // NAK AT A PHY RESET
   // A PHY reset reaches the core side of the lanes `offset` cycles after the
   // receive side requests the NAK of a damaged frame, and lasts 16 cycles.
-  // A control word taken in the last cycles of UP can then turn into filler
-  // or go to lane FIFOs in reset. Either its NAK went into the FIFOs before
-  // the exit, or the class must NAK the replay. The replay arrives damaged
-  // twice, and the frame gets exactly one NAK over the case.
+  // A control word taken in the last cycles of UP can then turn into filler,
+  // go to lane FIFOs in reset or still be in them. Either its NAK left the
+  // FIFOs before the exit, or the class must NAK the replay. The replay
+  // arrives damaged twice, and the frame gets exactly one NAK over the case,
+  // or two if the first was read out within the few cycles before the reset
+  // that the core side needs to see it.
   task automatic nak_phy_reset_case(int offset, int class_index, bit busy);
     string       name;
     int          seq;
@@ -858,6 +951,9 @@ module tb_llb_link_core;
     int          naks_repeat;
     int          counted_first;
     int          words_first;
+    int          window_first;
+    int          window_words_first;
+    int          window;
     int          isp_first;
     int          waited;
     link_word_t  frame[$];
@@ -890,8 +986,10 @@ module tb_llb_link_core;
       end
     end
 
-    counted_first = naks_counted;
-    words_first   = nak_words;
+    counted_first      = naks_counted;
+    words_first        = nak_words;
+    window_first       = window_naks[class_index];
+    window_words_first = window_words;
     seq = partner_seq[class_index];
     build_frame(class_index, seq, 1'b1, 1'b1, 2, 1'b1, frame, payload);
     frame_rows(frame, bad_rows);
@@ -936,13 +1034,14 @@ module tb_llb_link_core;
     send_rows(bad_rows, 4);
     tick(500);
     naks_repeat = nak_cycles[class_index].size() - naks_first;
-    $display("%s: %0d NAK before the exit, %0d for the replay, %0d for the second replay", name,
-             naks_at_exit, naks_replay, naks_repeat);
+    window      = window_naks[class_index] - window_first;
+    $display("%s: %0d NAK before the exit, %0d for the replay, %0d for the second replay, %0d read out unseen at the reset",
+             name, naks_at_exit, naks_replay, naks_repeat, window);
     if (naks_at_exit == 0 && naks_replay == 0) begin
-      fail($sformatf("%s: no NAK of class %0d for damaged frame %0d received in UP, and none went into the lane FIFOs before the link left UP",
+      fail($sformatf("%s: no NAK of class %0d for damaged frame %0d received in UP, and none left the lane FIFOs before the link left UP",
                      name, class_index, seq));
     end
-    if (naks_at_exit + naks_replay + naks_repeat > 1) begin
+    if (naks_at_exit + naks_replay + naks_repeat > 1 + window) begin
       fail($sformatf("%s: class %0d sent %0d NAKs for frame %0d (%0d before the exit, %0d and %0d for the replays)",
                      name, class_index, naks_at_exit + naks_replay + naks_repeat, seq, naks_at_exit, naks_replay,
                      naks_repeat));
@@ -967,11 +1066,12 @@ module tb_llb_link_core;
     tick(600);
     partner_control();
 
-    // A NAKS_SENT event only for a control word whose NAK went into the
-    // lane FIFOs
-    if (naks_counted - counted_first != nak_words - words_first) begin
-      fail($sformatf("%s: %0d NAKS_SENT events for %0d control words with a NAK sent", name,
-                     naks_counted - counted_first, nak_words - words_first));
+    // A NAKS_SENT event for every control word with a NAK that left the
+    // lane FIFOs, except one that the reset caught unseen
+    if (naks_counted - counted_first > nak_words - words_first
+        || naks_counted - counted_first < nak_words - words_first - (window_words - window_words_first)) begin
+      fail($sformatf("%s: %0d NAKS_SENT events for %0d control words with a NAK sent, %0d of them read out unseen at the reset",
+                     name, naks_counted - counted_first, nak_words - words_first, window_words - window_words_first));
     end
   endtask
 
