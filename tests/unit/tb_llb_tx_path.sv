@@ -10,9 +10,15 @@ module tb_llb_tx_path;
   localparam int QUIET_CYCLES = 2304 * 4 + 200;
 
   // CLOCK AND RESET
+  // The lane reset is the core reset or a PHY reset, as the bridge brings
+  // both to the core side of the lane FIFOs.
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic phy_reset = 1'b0;
+  logic lane_reset;
   int   cycle = 0;
+
+  assign lane_reset = reset | phy_reset;
 
   always #1 clk = ~clk;
 
@@ -34,6 +40,7 @@ module tb_llb_tx_path;
   logic [63:0]      ctl_word = '0;
   logic [1:0][4:0]  rx_expected_seq = '0;
   logic [1:0]       rx_nak_request = '0;
+  logic [1:0]       rx_nak_rearm;
   logic [1:0]       rx_duplicate = '0;
   logic [1:0][10:0] rx_credit_limit = {11'd512, 11'd512};
   logic             cfg_link_enable = 1'b0;
@@ -49,11 +56,15 @@ module tb_llb_tx_path;
   logic [127:0]     row_data;
   logic [15:0]      row_ctrl;
   logic [1:0]       row_fill;
+  logic [2:0]       lane_address;
+  logic [3:0]       lane_read_gray;
 
+  // The lane FIFO ports are connected by name (.*), so that the first
+  // repair, which lacks them, still builds as the bad input of nak_lane_reset.
   llb_tx_path dut (
     .clk                (clk),
     .reset              (reset),
-    .lane_reset         (reset),
+    .lane_reset         (lane_reset),
     .scan_en            (1'b0),
     .cam_valid          (cam_valid),
     .cam_ready          (cam_ready),
@@ -68,7 +79,7 @@ module tb_llb_tx_path;
     .ctl_word           (ctl_word),
     .rx_expected_seq    (rx_expected_seq),
     .rx_nak_request     (rx_nak_request),
-    .rx_nak_rearm       (),
+    .rx_nak_rearm       (rx_nak_rearm),
     .rx_duplicate       (rx_duplicate),
     .rx_credit_limit    (rx_credit_limit),
     .cfg_link_enable    (cfg_link_enable),
@@ -83,7 +94,8 @@ module tb_llb_tx_path;
     .row_ready          (row_ready),
     .row_data           (row_data),
     .row_ctrl           (row_ctrl),
-    .row_fill           (row_fill)
+    .row_fill           (row_fill),
+    .*
   );
 
   int errors = 0;
@@ -135,8 +147,11 @@ module tb_llb_tx_path;
   endfunction
 
   // LANE SINK
-  // READY_LANES models the lane FIFOs: eight rows, one taken every 3.77
-  // core cycles.
+  // READY_LANES models the lane FIFOs: eight rows, one read every 3.77 core
+  // cycles, and full while the core side has not yet seen the read of the
+  // oldest of eight rows. In the other modes the PHY side reads a row as
+  // soon as one is there, at most one every two cycles, so the FIFO never
+  // fills.
   typedef enum {READY_ALWAYS, READY_LANES, READY_RANDOM} ready_mode_t;
 
   ready_mode_t ready_mode = READY_ALWAYS;
@@ -145,37 +160,189 @@ module tb_llb_tx_path;
   bit          random_ready = 1'b1;
 
   // As the lane gearbox, ready drops for one cycle after every row taken.
+  // The FIFOs' full flag is registered and set in reset, so a row can still
+  // be taken in the first cycle of a lane reset, and is then lost.
   bit row_taken = 1'b0;
+  bit lane_full = 1'b0;
 
   always_comb begin
     case (ready_mode)
-      READY_ALWAYS: row_ready = ~row_taken;
-      READY_LANES:  row_ready = ~row_taken & (lane_level < 8);
-      default:      row_ready = ~row_taken & random_ready;
+      READY_ALWAYS: row_ready = ~row_taken & ~lane_full;
+      READY_LANES:  row_ready = ~row_taken & ~lane_full & (lane_level < 8);
+      default:      row_ready = ~row_taken & ~lane_full & random_ready;
     endcase
   end
 
-  always @(posedge clk) begin
-    row_taken <= row_valid & row_ready;
-  end
+  // LANE FIFO 0
+  // The core side sees the entry of the next write and the PHY side's read
+  // pointer in Gray code through two flops. About half of the reads, by the
+  // phase of the PHY clock, reach the first flop one cycle late, so the core
+  // side sees a read two or three cycles after it. Both are 0 while the
+  // lanes are in reset.
+  logic [1:0]  lane_rows[$];            // NAKs of the rows handed over, not yet read
+  logic [1:0]  rows_unseen[$];          // and of those read, not yet seen by the core side
+  int          lane_writes = 0;
+  int          lane_reads = 0;
+  bit          read_before = 1'b0;      // a read in the last cycle
+  bit          read_late = 1'b0;
+  bit          lane_reset_before = 1'b0;
+  logic [3:0]  read_gray_phy = '0;
+  logic [3:0]  read_gray_first = '0;
+  logic [3:0]  read_gray_second = '0;
+  logic [3:0]  read_gray_sampled = '0;  // as the scheduler sampled it last
 
-  always @(posedge clk) begin
-    int level;
-    level = lane_level;
-    if (lane_phase + 100 >= 377) begin
-      lane_phase <= lane_phase + 100 - 377;
-      if (level > 0) begin
-        level--;
+  assign lane_address   = lane_reset ? 3'd0 : 3'(lane_writes);
+  assign lane_read_gray = lane_reset ? 4'd0 : read_gray_second;
+
+  function automatic logic [3:0] to_gray(logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [1:0] row_nak_bits(logic [127:0] data, logic [15:0] ctrl, logic [1:0] fill);
+    logic [1:0] naks;
+    naks = '0;
+    for (int half = 0; half < 2; half++) begin
+      if (!fill[half] && ctrl[8*half] && data[64*half +: 8] == 8'h5C) begin
+        naks = naks | {data[64*half + 30], data[64*half + 13]};
       end
     end
+    return naks;
+  endfunction
+
+  // NAK REFERENCE
+  // A NAK counts once the core side has seen its row read: NAKS_SENT follows
+  // within four cycles, and comes for no other row. A NAK whose row is still
+  // in the FIFO when the lanes enter reset is dropped and its class re-armed
+  // within four cycles. One whose row was read but not yet seen may count.
+  int stat_due[$];                      // last cycle for each count owed
+  int stat_optional[$];
+  int rearm_due[2][$];
+  int nak_row_written = -1;             // newest row with a NAK
+  int nak_row_read = -1;
+  int lane_reset_cycle = -1;
+
+  always @(posedge clk) begin
+    bit         drain;
+    bit         read;
+    int         phase;
+    logic [1:0] naks;
+
+    drain = lane_phase + 100 >= 377;
+    phase = drain ? lane_phase + 100 - 377 : lane_phase + 100;
+    lane_phase        <= phase;
+    random_ready      <= ($urandom_range(0, 2) != 0);
+    row_taken         <= ~lane_reset & row_valid & row_ready;
+    lane_full         <= lane_reset;
+    lane_reset_before <= lane_reset;
+
+    // counts and re-arms owed
+    if (reset) begin
+      stat_due.delete();
+      stat_optional.delete();
+      rearm_due[0].delete();
+      rearm_due[1].delete();
+    end
     else begin
-      lane_phase <= lane_phase + 100;
+      if (stat_nak_sent === 1'b1) begin
+        if (stat_due.size() > 0) begin
+          void'(stat_due.pop_front());
+        end
+        else if (stat_optional.size() > 0) begin
+          void'(stat_optional.pop_front());
+        end
+        else begin
+          fail("NAKS_SENT event without a NAK row seen read out of the lane FIFOs");
+        end
+      end
+      if (stat_due.size() > 0 && stat_due[0] < cycle) begin
+        fail("NAK row seen read out of the lane FIFOs without a NAKS_SENT event");
+        void'(stat_due.pop_front());
+      end
+      while (stat_optional.size() > 0 && stat_optional[0] < cycle) begin
+        void'(stat_optional.pop_front());
+      end
+      for (int index = 0; index < 2; index++) begin
+        if (rx_nak_rearm[index] === 1'b1) begin
+          rearm_due[index].delete();
+        end
+        else if (rearm_due[index].size() > 0 && rearm_due[index][0] < cycle) begin
+          fail($sformatf("class %0d not re-armed for a NAK dropped in the lane reset", index));
+          rearm_due[index].delete();
+        end
+      end
     end
-    if (row_valid & row_ready) begin
-      level++;
+
+    if (lane_reset) begin
+      if (!reset && !lane_reset_before) begin
+        lane_reset_cycle = cycle;
+        if (row_valid && row_ready) begin
+          lane_rows.push_back(row_nak_bits(row_data, row_ctrl, row_fill));
+        end
+        foreach (lane_rows[index]) begin
+          for (int class_index = 0; class_index < 2; class_index++) begin
+            if (lane_rows[index][class_index]) begin
+              rearm_due[class_index].push_back(cycle + 4);
+            end
+          end
+        end
+        foreach (rows_unseen[index]) begin
+          if (rows_unseen[index] != 2'b00) begin
+            stat_optional.push_back(cycle + 4);
+          end
+        end
+      end
+      lane_rows.delete();
+      rows_unseen.delete();
+      lane_writes       <= 0;
+      lane_reads        <= 0;
+      read_before       <= 1'b0;
+      read_late         <= 1'b0;
+      read_gray_phy     <= '0;
+      read_gray_first   <= '0;
+      read_gray_second  <= '0;
+      read_gray_sampled <= '0;
+      lane_level        <= 0;
     end
-    lane_level   <= level;
-    random_ready <= ($urandom_range(0, 2) != 0);
+    else begin
+      // read seen by the core side
+      if (lane_read_gray != read_gray_sampled && rows_unseen.size() > 0) begin
+        naks = rows_unseen.pop_front();
+        if (naks != 2'b00) begin
+          stat_due.push_back(cycle + 4);
+        end
+      end
+      read_gray_sampled <= lane_read_gray;
+      read_gray_second  <= read_gray_first;
+      if (!(read_before && read_late)) begin
+        read_gray_first <= read_gray_phy;
+      end
+
+      // PHY side read
+      read = lane_rows.size() > 0 && ((ready_mode == READY_LANES) ? drain : !read_before);
+      if (read) begin
+        naks = lane_rows.pop_front();
+        rows_unseen.push_back(naks);
+        if (naks != 2'b00) begin
+          nak_row_read = cycle;
+        end
+        lane_reads    <= lane_reads + 1;
+        read_gray_phy <= to_gray(4'(lane_reads + 1));
+        read_late     <= phase < 50;
+      end
+      read_before <= read;
+
+      // hand-off
+      if (row_valid && row_ready) begin
+        naks = row_nak_bits(row_data, row_ctrl, row_fill);
+        lane_rows.push_back(naks);
+        if (naks != 2'b00) begin
+          nak_row_written = cycle;
+          nak_row_read    = -1;
+        end
+        lane_writes <= lane_writes + 1;
+      end
+      lane_level <= lane_rows.size() + rows_unseen.size();
+    end
   end
 
   // ROW LOG
@@ -799,12 +966,15 @@ module tb_llb_tx_path;
   int restarts = 0;
   int replays_counted = 0;
   int naks_counted = 0;
+  int rearms_counted[2] = '{0, 0};
 
   always @(posedge clk) begin
     if (!reset) begin
-      restarts        += int'(stat_restart);
-      replays_counted += int'(stat_replay[0]) + int'(stat_replay[1]);
-      naks_counted    += int'(stat_nak_sent);
+      restarts          += int'(stat_restart);
+      replays_counted   += int'(stat_replay[0]) + int'(stat_replay[1]);
+      naks_counted      += int'(stat_nak_sent);
+      rearms_counted[0] += int'(rx_nak_rearm[0]);
+      rearms_counted[1] += int'(rx_nak_rearm[1]);
       if (partner_restart) begin
         restart_cycle = cycle;
       end
@@ -1776,6 +1946,123 @@ module tb_llb_tx_path;
     wait_delivered(20000);
   endtask
 
+  // CASE: NAK AT A LANE RESET
+  // A NAK is requested in UP, and a PHY reset reaches the core side of the
+  // lanes 1 to 44 cycles after its row went into them, for 16 cycles. A row
+  // still in the FIFO at the reset is dropped: no NAKS_SENT event, and its
+  // class is re-armed. A row read out more than 5 cycles before the reset
+  // counts once, and its class is not re-armed. In between, exactly one of
+  // the two. The transmitter is idle first, with the FIFO nearly empty, then
+  // sends frames that keep it full.
+  task automatic lane_reset_trial(int offset, int class_index, ref int outcomes[3]);
+    string name;
+    int    written;
+    int    naks_first;
+    int    rearms_first[2];
+    int    counted;
+    int    rearmed;
+    int    gap;
+
+    name = $sformatf("lane reset %0d cycles after the hand-off of a class %0d NAK", offset, class_index);
+    if (link_state != UP) begin
+      fail($sformatf("%s: link not UP before the NAK", name));
+      return;
+    end
+    written      = nak_row_written;
+    naks_first   = naks_counted;
+    rearms_first = rearms_counted;
+    @(negedge clk);
+    rx_nak_request[class_index] = 1'b1;
+    @(negedge clk);
+    rx_nak_request[class_index] = 1'b0;
+    for (int waited = 0; waited < 200 && nak_row_written == written; waited++) begin
+      @(negedge clk);
+    end
+    if (nak_row_written == written) begin
+      fail($sformatf("%s: no row with the NAK went into the lane FIFOs", name));
+      return;
+    end
+
+    // PHY reset, which also resets the deskew
+    repeat (offset - 1) begin
+      @(negedge clk);
+    end
+    phy_reset = 1'b1;
+    @(negedge clk);
+    rx_locked = 1'b0;
+    repeat (15) begin
+      @(negedge clk);
+    end
+    phy_reset = 1'b0;
+    clocks(40);
+    rx_locked = 1'b1;
+    wait_state(INIT, 40);
+    clocks(20);
+    send_init(1'b0, 1'b1);
+    wait_state(UP, 60);
+    clocks(60);
+
+    counted = naks_counted - naks_first;
+    rearmed = rearms_counted[class_index] - rearms_first[class_index];
+    gap     = lane_reset_cycle - nak_row_read;
+    if (lane_reset_cycle - nak_row_written != offset) begin
+      fail($sformatf("%s: the reset came %0d cycles after the hand-off", name, lane_reset_cycle - nak_row_written));
+    end
+    if (rearms_counted[1 - class_index] != rearms_first[1 - class_index]) begin
+      fail($sformatf("%s: class %0d re-armed", name, 1 - class_index));
+    end
+    if (nak_row_read < 0) begin
+      outcomes[0]++;
+      if (counted != 0 || rearmed == 0) begin
+        fail($sformatf("%s: row still in the lane FIFOs, %0d NAKS_SENT events, %0d re-arm cycles",
+                       name, counted, rearmed));
+      end
+    end
+    else if (gap > 5) begin
+      outcomes[2]++;
+      if (counted != 1 || rearmed != 0) begin
+        fail($sformatf("%s: row read %0d cycles before the reset, %0d NAKS_SENT events, %0d re-arm cycles",
+                       name, gap, counted, rearmed));
+      end
+    end
+    else begin
+      outcomes[1]++;
+      if (counted > 1 || (counted == 1) == (rearmed != 0)) begin
+        fail($sformatf("%s: row read %0d cycles before the reset, %0d NAKS_SENT events, %0d re-arm cycles",
+                       name, gap, counted, rearmed));
+      end
+    end
+  endtask
+
+  task automatic case_nak_lane_reset();
+    int outcomes[3];
+    outcomes = '{0, 0, 0};
+    bring_up(1'b0);
+    ready_mode = READY_LANES;
+    clocks(100);
+    for (int offset = 1; offset <= 12; offset++) begin
+      lane_reset_trial(offset, offset % 2, outcomes);
+      lane_reset_trial(offset, 1 - offset % 2, outcomes);
+    end
+
+    auto_control = 1'b1;
+    auto_period  = 40;
+    for (int index = 0; index < 60; index++) begin
+      queue_packet((index % 3 == 2) ? 1 : 0, 200);
+    end
+    clocks(400);
+    for (int offset = 1; offset <= 44; offset++) begin
+      lane_reset_trial(offset, offset % 2, outcomes);
+      lane_reset_trial(offset, 1 - offset % 2, outcomes);
+    end
+    $display("lane reset case: %0d NAK rows in the lane FIFOs at the reset, %0d read within 5 cycles before it, %0d read earlier",
+             outcomes[0], outcomes[1], outcomes[2]);
+    if (outcomes[0] == 0 || outcomes[2] == 0) begin
+      fail("the resets did not fall both before and well after the NAK rows were read");
+    end
+    wait_delivered(200000);
+  endtask
+
   task automatic wait_delivered(int limit);
     int start;
     start = cycle;
@@ -1805,6 +2092,7 @@ module tb_llb_tx_path;
       "stale_restart": case_stale_restart();
       "credit_deficit": case_credit_deficit();
       "ack_during_replay": case_ack_during_replay();
+      "nak_lane_reset": case_nak_lane_reset();
       default:      fail($sformatf("unknown case %s", name));
     endcase
   endtask
