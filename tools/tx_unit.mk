@@ -10,7 +10,7 @@ TX_RTL := $(REPAIR_RTL)/llb_tx_path.sv $(REPAIR_RTL)/llb_cam_in.sv $(REPAIR_RTL)
 TX_MODELS := $(REPAIR_RTL)/models/fakeregfile_128x64.sv $(REPAIR_RTL)/models/ICGx1_ASAP7_75t_L.sv
 
 TX_CASES := framing throughput window credits credit_deficit nak timeout ack_same_cycle \
-            ack_during_replay latency control restart link stale_restart
+            ack_during_replay latency control restart link stale_restart nak_lane_reset
 
 # ZERODLY: the testbench clocks and pulses take their delays from variables.
 TX_VERILATOR := verilator --binary --timing -O3 -j $(TX_THREADS) --timescale 1ns/1ps \
