@@ -13,7 +13,8 @@ F3 from the review of the speed grade plan, rows M1 to M6 from the review
 of the spare-cell and metal-revision plan, rows S1 to S3 from the review
 of the plan for the speed grade with spare cells and rows L1 to L4 from the
 review of the link-layer repair, which worked cases cycle by cycle through
-the repaired RTL and simulated the first. The last five reviews each
+the repaired RTL and simulated the first. Row L5 comes from simulation at
+the ports of the repaired databases. The last five reviews each
 read the plan once against the requirements, the
 implemented RTL and flow and the kit's Liberty and LEF, taking the budgets
 first and then limits and mode changes. The compact review also recomputed
@@ -472,8 +473,7 @@ argument.
      - medium
      - The scheduler reports the NAKs of a control word that it turns into
        filler or hands to lane FIFOs in reset, and link control re-arms
-       those classes. ``NAKS_SENT`` counts a NAK when its word goes into the
-       lane FIFOs.
+       those classes.
      - ``make directed`` (``directed-core-nak_phy_reset``, which fails on
        the first version of the repair and on the frozen RTL)
    * - L2
@@ -500,6 +500,21 @@ argument.
      - No change. The NAK counts as sent, the partner's replay timer
        recovers the frame, and the README lists the case.
      - none
+   * - L5
+     - A NAK whose control word a PHY reset cleared from the gearbox, the
+       lane FIFOs or the lane output registers had counted as sent when it
+       went into the FIFOs. ``NAKS_SENT`` counted it and its class stayed
+       disarmed, so the partner's damaged replay got no NAK (6 of 64 fall
+       times on the metal revision, 10 of 64 on the speed grade).
+     - medium
+     - A NAK counts as sent only when lane FIFO 0's read pointer, as the
+       core side sees it, passes the entry that holds its word. A NAK
+       still in the FIFOs when they enter reset re-arms its class. One
+       that left less than three core cycles before the reset can be
+       dropped too, and the specification says so.
+     - ``make directed`` (``directed-nak-departure`` at 0.909 ns and on the
+       speed grade's copy at 0.800 ns, which fails on the link-layer repair
+       alone in ``directed-first-fails``)
 
 The timing preview measured 28.1 to 43.6 ps of hold at the macro inputs at
 FF on the kit-update ECO database, not single picoseconds, because the

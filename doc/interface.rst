@@ -604,12 +604,21 @@ each class the receiver keeps the next expected sequence.
    * - start of packet clear while no packet of the class is open
      - acknowledge and discard (part of a packet cut by a restart)
 
-A NAK is sent once. The class then sends no further NAK until the expected
-frame has been stored. A NAK not yet sent when the link leaves UP is
-dropped, and the class NAKs the next damaged frame. A control word with a CRC or symbol error is
-discarded; because its fields are cumulative, the next one supersedes it.
-Such words are counted in ``CRC_ERRORS`` in every link state. Flags on bytes
-1 to 7 of a control or INIT word are a symbol error.
+A NAK is sent when its control word appears on ``phy_tx_data``, and it is
+sent once. The class then sends no further NAK until the expected frame has
+been stored. A NAK not yet sent when the link leaves UP is dropped, and the
+class NAKs the next damaged frame. A PHY reset therefore drops every NAK
+whose control word it clears from the transmit lane path before the word
+appears. It can also drop one whose control word appeared less than three
+``core_clk`` cycles before ``phy_rst_n`` fell, or while ``phy_rst_n`` was
+already low, because the core side sees the reset before it sees that the
+word has left. The class can then NAK the same expected frame a second
+time.
+
+A control word with a CRC or symbol error is discarded; because its fields
+are cumulative, the next one supersedes it. Such words are counted in
+``CRC_ERRORS`` in every link state. Flags on bytes 1 to 7 of a control or
+INIT word are a symbol error.
 
 The following cases complete the table:
 
@@ -897,7 +906,8 @@ Registers
      - ``NAKS_SENT``
      - RO
      - 0
-     - NAKs sent, both classes
+     - NAKs sent, both classes, counted as their control words leave on the
+       lanes; a dropped NAK is not counted
    * - 0x06
      - ``REPLAYS``
      - RO
