@@ -34,7 +34,7 @@
 -  input  logic             tx_nak_sent,         // a NAK went into the lane FIFOs
 -  input  logic [1:0]       tx_nak_dropped,      // taken NAKs that never reached them
 +  input  logic             tx_nak_sent,         // a NAK left the lane FIFOs
-+  input  logic [1:0]       tx_nak_dropped,      // taken NAKs that never left them
++  input  logic [1:0]       tx_nak_rearm,        // taken NAKs dropped, or not out when UP ended
    input  logic             row_load,
  
    // status events
@@ -45,13 +45,22 @@
 -  // dropped unsent, and so is one that the scheduler drops before the lane
 -  // FIFOs. Its class is re-armed so that it can NAK the next damaged frame,
 -  // since the receive side disarmed it at the request.
-+  // dropped unsent, and so is one that the scheduler reports as never
-+  // having left the lane FIFOs. Its class is re-armed so that it can NAK
-+  // the next damaged frame, since the receive side disarmed it at the
-+  // request.
++  // dropped unsent, and its class is re-armed so that it can NAK the next
++  // damaged frame, since the receive side disarmed it at the request. The
++  // scheduler asks for the same re-arm for a taken NAK that a lane reset
++  // drops, or that is still on its way out when the link leaves UP.
    logic [1:0]       nak_due;
    logic             duplicate_due;
    logic             refresh_due;        // first control word after reaching UP
+@@ -282,7 +283,7 @@
+     else begin
+       expected_before <= rx_expected_seq;
+       stat_nak_sent   <= tx_nak_sent;
+-      rx_nak_rearm    <= ({2{~in_up}} & (nak_due | rx_nak_request)) | tx_nak_dropped;
++      rx_nak_rearm    <= ({2{~in_up}} & (nak_due | rx_nak_request)) | tx_nak_rearm;
+ 
+       if (~in_up) begin
+         nak_due       <= '0;
 --- a/rtl/llb_tx_lane_fifo.sv
 +++ b/rtl/llb_tx_lane_fifo.sv
 @@ -12,6 +12,9 @@
@@ -91,11 +100,11 @@
 -  output logic                    nak_sent,        // a control word with a NAK went to the lane FIFOs
 -  output logic [1:0]              nak_dropped,     // NAKs of a control word that never reached them
 +  output logic                    nak_sent,        // a control word with a NAK left the lane FIFOs
-+  output logic [1:0]              nak_dropped,     // NAKs of a control word that never left them
++  output logic [1:0]              nak_rearm,       // NAKs dropped, or not out when UP ended
    output logic                    row_load,
    input  logic [1:0]              credit_ok,
    output logic [1:0]              new_start,
-@@ -476,25 +478,65 @@
+@@ -476,25 +478,71 @@
      end
    end
  
@@ -110,13 +119,17 @@
 +  // because a PHY reset clears the gearbox, the lane FIFOs and the lane
 +  // output registers. One that becomes filler above, that the gearbox hands
 +  // to FIFOs in reset, or that is still in the FIFOs when they enter reset
-+  // is reported dropped, so that its class can NAK again. All four FIFOs
-+  // are written and read together, so lane 0 stands for the row.
++  // is dropped, and its class is re-armed so that it can NAK again. All
++  // four FIFOs are written and read together, so lane 0 stands for the row.
++  // A NAK still on its way out when the link leaves UP re-arms its class
++  // too, because it was not sent in UP. It keeps its tag, so it still counts
++  // if its word leaves.
 +  logic [1:0]      row_naks;
 +  logic            row_lost;
 +  logic            row_taken;
 +  logic [7:0][1:0] entry_naks;      // NAKs in each entry of lane FIFO 0
 +  logic [1:0]      queued_naks;
++  logic [1:0]      waiting_naks;    // taken and not yet read out
 +  logic [3:0]      read_gray_before;
 +  logic            read_step;
 +  logic [2:0]      read_entry;
@@ -138,6 +151,8 @@
 -  assign row_naks = ({row_data[30], row_data[13]} & {2{~row_framed[0] & row_ctrl[0] & ~row_ctrl[1]}})
 -                  | ({row_data[94], row_data[77]} & {2{~row_framed[1] & row_ctrl[8] & ~row_ctrl[9]}});
 -  assign row_lost = (row_full & lane_hold & ~row_ready) | (row_valid & row_ready & lane_reset);
++  assign waiting_naks = queued_naks | (row_naks & {2{row_full}});
++
 +  always_comb begin
 +    queued_naks = '0;
 +    for (int entry = 0; entry < 8; entry++) begin
@@ -152,7 +167,7 @@
 +      entry_naks       <= '0;
 +      read_gray_before <= '0;
 +      nak_sent         <= 1'b0;
-+      nak_dropped      <= '0;
++      nak_rearm        <= '0;
      end
      else begin
 -      nak_sent    <= row_valid & row_ready & ~lane_reset & (|row_naks);
@@ -170,7 +185,7 @@
 +        end
 +      end
 +      nak_sent    <= ~lane_reset & (|naks_left);
-+      nak_dropped <= (row_naks & {2{row_lost}}) | (queued_naks & {2{lane_reset}});
++      nak_rearm   <= (row_naks & {2{row_lost}}) | (queued_naks & {2{lane_reset}}) | (waiting_naks & {2{~link_up}});
      end
    end
  
@@ -185,7 +200,25 @@
    input  logic             scan_en,
  
    // camera-control fabric
-@@ -202,6 +204,8 @@
+@@ -109,7 +111,7 @@
+   logic [63:0]      ctl_tx_word;
+   logic             ctl_taken;
+   logic             nak_sent;
+-  logic [1:0]       nak_dropped;
++  logic [1:0]       nak_rearm;
+   logic             row_load;
+ 
+   llb_link_ctrl u_link_ctrl (
+@@ -142,7 +144,7 @@
+     .ctl_tx_word     (ctl_tx_word),
+     .ctl_taken       (ctl_taken),
+     .tx_nak_sent     (nak_sent),
+-    .tx_nak_dropped  (nak_dropped),
++    .tx_nak_rearm    (nak_rearm),
+     .row_load        (row_load),
+     .stat_nak_sent   (stat_nak_sent),
+     .stat_restart    (stat_restart)
+@@ -202,12 +204,14 @@
      .clk          (clk),
      .reset        (reset),
      .lane_reset   (lane_reset),
@@ -194,3 +227,10 @@
      .link_state   (link_state),
      .ctl_pending  (ctl_pending),
      .ctl_word     (ctl_tx_word),
+     .ctl_taken    (ctl_taken),
+     .nak_sent     (nak_sent),
+-    .nak_dropped  (nak_dropped),
++    .nak_rearm    (nak_rearm),
+     .row_load     (row_load),
+     .credit_ok    (credit_ok),
+     .new_start    (new_start),
