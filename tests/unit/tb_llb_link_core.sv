@@ -308,6 +308,13 @@ module tb_llb_link_core;
   int          window_words = 0;
   int          window_naks[2] = '{0, 0};
 
+  // One NAK word of `track_class`, by the cycle in which it went into the
+  // FIFO and the cycle in which the core side saw it read
+  int          track_class = -1;
+  int          track_written = -1;
+  int          track_ahead = 0;
+  int          track_seen = -1;
+
   assign lane_address   = lane_reset ? 3'd0 : 3'(lane_writes);
   assign lane_read_gray = lane_reset ? 4'd0 : read_gray_second;
 
@@ -399,10 +406,11 @@ module tb_llb_link_core;
 
   // Only rows read out of the lane FIFOs reach the partner.
   always @(posedge clk) begin
-    bit        drain;
-    bit        read;
-    int        phase;
-    lane_row_t row;
+    bit         drain;
+    bit         read;
+    int         phase;
+    lane_row_t  row;
+    logic [1:0] naks;
 
     drain = lane_phase + 100 >= 377;
     phase = drain ? lane_phase + 100 - 377 : lane_phase + 100;
@@ -434,7 +442,10 @@ module tb_llb_link_core;
     else begin
       // read seen by the core side
       if (lane_read_gray != read_gray_sampled && rows_unseen.size() > 0) begin
-        void'(rows_unseen.pop_front());
+        naks = rows_unseen.pop_front();
+        if (track_class >= 0 && track_written >= 0 && track_seen < 0 && naks[track_class]) begin
+          track_seen = cycle;
+        end
       end
       read_gray_sampled <= lane_read_gray;
       read_gray_second  <= read_gray_first;
@@ -460,7 +471,13 @@ module tb_llb_link_core;
 
       // hand-off
       if (tx_row_valid && tx_row_ready) begin
-        lane_rows.push_back('{data: tx_row_data, ctrl: tx_row_ctrl, fill: tx_row_fill});
+        row  = '{data: tx_row_data, ctrl: tx_row_ctrl, fill: tx_row_fill};
+        naks = row_nak_bits(row);
+        if (track_class >= 0 && track_written < 0 && naks[track_class]) begin
+          track_written = cycle;
+          track_ahead   = lane_rows.size();
+        end
+        lane_rows.push_back(row);
         lane_writes <= lane_writes + 1;
       end
       lane_level <= lane_rows.size() + rows_unseen.size();
@@ -474,6 +491,30 @@ module tb_llb_link_core;
     if (!reset && stat_nak_sent === 1'b1) begin
       naks_counted++;
     end
+  end
+
+  // While `count_watch` is set, NAKS_SENT must never run ahead of the
+  // control words with a NAK read out of the lane FIFOs.
+  bit count_watch = 1'b0;
+  int counted_base = 0;
+  int words_base = 0;
+  int count_ahead_cycle = -1;
+
+  always @(posedge clk) begin
+    if (count_watch && count_ahead_cycle < 0 && naks_counted - counted_base > nak_words - words_base) begin
+      count_ahead_cycle = cycle;
+    end
+  end
+
+  // First cycle out of UP, as the core side samples the link state
+  int link_left_cycle = -1;
+  bit link_was_up = 1'b0;
+
+  always @(posedge clk) begin
+    if (link_was_up && link_state !== UP) begin
+      link_left_cycle <= cycle;
+    end
+    link_was_up <= link_state === UP;
   end
 
   // ISP SINK
@@ -1084,6 +1125,189 @@ module tb_llb_link_core;
     end
   endtask
 
+  // NAK IN THE LANE FIFOS WHEN THE LINK LEAVES UP
+  // Our frame keeps the lane FIFOs full, so the NAK of a damaged frame goes
+  // in behind queued rows. The partner's INIT word or a loss of lock follows
+  // `delay` cycles after that write, without a lane reset, so the word
+  // leaves the FIFOs in any case. The replay after UP arrives damaged. The
+  // class must NAK it if the link left UP before the word was read out, and
+  // must not if the core side had seen the read more than a cycle before.
+  // In between, either is allowed. NAKS_SENT must count every NAK word read
+  // out exactly once, and none before its read.
+  int lanes_before_read[2] = '{0, 0};
+
+  task automatic nak_in_lanes_case(bit lock_exit, int delay, int class_index);
+    string       name;
+    int          seq;
+    int          headers;
+    int          naks_first;
+    int          naks_replay;
+    int          read_cycle;
+    int          isp_first;
+    int          waited;
+    link_word_t  frame[$];
+    logic [63:0] payload[$];
+    row_t        bad_rows[$];
+    row_t        good_rows[$];
+
+    name = $sformatf("%s %0d cycles after the NAK went into the lane FIFOs, class %0d",
+                     lock_exit ? "loss of lock" : "INIT word", delay, class_index);
+    cases_run++;
+    send_marker();
+    partner_control();
+    tick(8);
+    if (link_state != UP) begin
+      fail($sformatf("%s: link not UP before the frame", name));
+      return;
+    end
+
+    headers = our_headers;
+    queue_cam_packet(0, 3 * 272);
+    waited = 0;
+    while (our_headers == headers && waited < 600) begin
+      tick();
+      waited++;
+    end
+    if (our_headers == headers) begin
+      fail($sformatf("%s: our frame did not start", name));
+      return;
+    end
+
+    counted_base      = naks_counted;
+    words_base        = nak_words;
+    count_ahead_cycle = -1;
+    count_watch       = 1'b1;
+    track_written     = -1;
+    track_seen        = -1;
+    track_class       = class_index;
+    seq = partner_seq[class_index];
+    build_frame(class_index, seq, 1'b1, 1'b1, 2, 1'b1, frame, payload);
+    frame_rows(frame, bad_rows);
+    naks_first = nak_cycles[class_index].size();
+    foreach (bad_rows[index]) begin
+      push_row(bad_rows[index]);
+      if (index < bad_rows.size() - 1) begin
+        tick(4);
+      end
+    end
+    waited = 0;
+    while (track_written < 0 && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (track_written < 0) begin
+      fail($sformatf("%s: the NAK of damaged frame %0d never went into the lane FIFOs", name, seq));
+      track_class = -1;
+      count_watch = 1'b0;
+      return;
+    end
+
+    // Exit without a lane reset
+    tick(delay);
+    link_left_cycle = -1;
+    if (lock_exit) begin
+      push_row(partial_marker_row());
+    end
+    else begin
+      push_row(make_row(partner_word(1'b1, 1'b0, 1'b0, 1'b0), 8'h01, FILLER, 8'h01));
+    end
+    partner_up = 1'b0;
+    tick(16);
+    if (link_left_cycle < 0) begin
+      fail($sformatf("%s: link still UP after the exit", name));
+    end
+    if (lock_exit) begin
+      relock(name);
+    end
+    partner_visit(1'b0, name);
+    track_class = -1;
+    if (nak_cycles[class_index].size() == naks_first) begin
+      fail($sformatf("%s: the NAK word of frame %0d never left the lane FIFOs", name, seq));
+      count_watch = 1'b0;
+      return;
+    end
+    read_cycle = nak_cycles[class_index][naks_first];
+
+    // The word counts once the core side has seen its read, also outside UP.
+    waited = 0;
+    while ((track_seen < 0 || cycle < track_seen + 4) && waited < 100) begin
+      tick();
+      waited++;
+    end
+    if (naks_counted - counted_base != nak_words - words_base) begin
+      fail($sformatf("%s: %0d NAKS_SENT events for %0d control words with a NAK read out, after the NAK word of frame %0d was read out at cycle %0d",
+                     name, naks_counted - counted_base, nak_words - words_base, seq, read_cycle));
+    end
+
+    // The partner replays the frame, and it arrives damaged again.
+    naks_first = nak_cycles[class_index].size();
+    send_rows(bad_rows, 4);
+    tick(500);
+    naks_replay = nak_cycles[class_index].size() - naks_first;
+    $display("%s: written at %0d behind %0d rows, link left UP at %0d, read out at %0d, seen at %0d, %0d NAK for the replay",
+             name, track_written, track_ahead, link_left_cycle, read_cycle, track_seen, naks_replay);
+    if (link_left_cycle >= 0 && link_left_cycle <= read_cycle) begin
+      lanes_before_read[lock_exit]++;
+      if (naks_replay != 1) begin
+        fail($sformatf("%s: the link left UP at cycle %0d before the NAK word of frame %0d was read out at %0d, and the damaged replay got %0d NAKs of class %0d",
+                       name, link_left_cycle, seq, read_cycle, naks_replay, class_index));
+      end
+    end
+    else if (track_seen >= 0 && link_left_cycle > track_seen + 1) begin
+      if (naks_replay != 0) begin
+        fail($sformatf("%s: class %0d sent a second NAK for frame %0d, whose NAK word was read out at %0d and seen at %0d before the link left UP at %0d",
+                       name, class_index, seq, read_cycle, track_seen, link_left_cycle));
+      end
+    end
+    else if (naks_replay > 1) begin
+      fail($sformatf("%s: %0d NAKs of class %0d for one damaged replay of frame %0d", name, naks_replay, class_index, seq));
+    end
+
+    // The frame at last arrives whole.
+    isp_first = isp_log[class_index].size();
+    build_frame(class_index, seq, 1'b1, 1'b1, 2, 1'b0, frame, payload);
+    frame_rows(frame, good_rows);
+    send_rows(good_rows, 4);
+    tick(200);
+    if (!same_payload(class_index, isp_first, payload)) begin
+      fail($sformatf("%s: frame %0d not stored when it arrived whole", name, seq));
+    end
+    partner_seq[class_index] = (seq + 1) % 32;
+
+    waited = 0;
+    while (cam_queue.size() != 0 && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    tick(600);
+    partner_control();
+    tick(20);
+    count_watch = 1'b0;
+
+    if (count_ahead_cycle >= 0) begin
+      fail($sformatf("%s: NAKS_SENT ran ahead of the NAK words read out at cycle %0d", name, count_ahead_cycle));
+    end
+    if (naks_counted - counted_base != nak_words - words_base) begin
+      fail($sformatf("%s: %0d NAKS_SENT events for %0d control words with a NAK read out", name,
+                     naks_counted - counted_base, nak_words - words_base));
+    end
+  endtask
+
+  task automatic test_nak_in_lanes();
+    power_up();
+    for (int lock_exit = 0; lock_exit < 2; lock_exit++) begin
+      for (int delay = 0; delay <= 40; delay++) begin
+        nak_in_lanes_case(1'(lock_exit), delay, delay % 2);
+      end
+    end
+    for (int lock_exit = 0; lock_exit < 2; lock_exit++) begin
+      if (lanes_before_read[lock_exit] < 3) begin
+        fail($sformatf("%s: only %0d cases left UP before the NAK word was read out",
+                       lock_exit ? "loss of lock" : "INIT word", lanes_before_read[lock_exit]));
+      end
+    end
+  endtask
+
   // INIT FIELDS AFTER A PARTNER RESTART
   // Traffic raises both credit limits above 512, the ISP drains it, then
   // the partner has a core reset: no marker for 2,048 rows, then INIT words
@@ -1184,6 +1408,7 @@ module tb_llb_link_core;
       "nak_exit":       test_nak_exit();
       "restart_fields": test_restart_fields();
       "nak_phy_reset":  test_nak_phy_reset();
+      "nak_in_lanes":   test_nak_in_lanes();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     tick(20);
