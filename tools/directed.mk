@@ -2,7 +2,8 @@
 # In the four-state simulator, on the repaired copy of the RTL. DIRECTED_RTL
 # names the folder that holds the RTL and its models, so other copies can be
 # run the same way. Every test must fail on the frozen RTL, and the NAK
-# departure test also on the link-layer repair alone.
+# departure test and the nak_in_lanes case also on the link-layer repair
+# alone.
 DIRECTED_RTL   ?= $(REPAIR_RTL)
 DIRECTED_BUILD ?= build/directed
 DIRECTED_SIM   ?= $(if $(SIM),$(SIM),poppy sim)
@@ -16,7 +17,7 @@ DIRECTED_CORE   = $(addprefix $(DIRECTED_RTL)/, \
                     models/ICGx1_ASAP7_75t_L.sv models/fakeregfile_128x64.sv)
 
 DIRECTED_LEAVE_UP_CASES := frame_phy_reset init_phy_reset init_frame_end
-DIRECTED_CORE_CASES     := frame_end nak_exit restart_fields nak_phy_reset
+DIRECTED_CORE_CASES     := frame_end nak_exit restart_fields nak_phy_reset nak_in_lanes
 DIRECTED_TESTS          := directed-config-resets $(addprefix directed-leave-up-,$(DIRECTED_LEAVE_UP_CASES)) \
                            $(addprefix directed-core-,$(DIRECTED_CORE_CASES)) directed-nak-departure
 
@@ -79,14 +80,18 @@ directed-fails:
 	done; test $$status -eq 0 && echo "directed-fails: every directed test failed on the frozen RTL, as it must"
 
 # Release 1.6 carried the link-layer repair alone, which counts a NAK once
-# its row is in the lane FIFOs, so the NAK departure test must fail there.
+# its row is in the lane FIFOs, so the NAK departure test and the
+# nak_in_lanes case must fail there.
+DIRECTED_FIRST_TESTS := directed-nak-departure directed-core-nak_in_lanes
+
 directed-first-fails: $(FIRST_REPAIR_RTL)/.patched
-	@if $(MAKE) --no-print-directory directed-nak-departure DIRECTED_RTL=$(FIRST_REPAIR_RTL) \
-	     DIRECTED_BUILD=build/directed-first > build/directed-first.log 2>&1; then \
-	  echo "directed-nak-departure passed on $(FIRST_REPAIR_RTL)"; exit 1; \
-	elif grep -q '^FAIL' build/directed-first.log; then \
-	  echo "directed-nak-departure: $$(grep -m 1 '^FAIL' build/directed-first.log | cut -c 1-200)"; \
-	  echo "directed-first-fails: the NAK departure test failed on $(FIRST_REPAIR_RTL), as it must"; \
-	else \
-	  echo "directed-nak-departure stopped without a FAIL line on $(FIRST_REPAIR_RTL)"; tail -n 5 build/directed-first.log; exit 1; \
-	fi
+	@status=0; for test in $(DIRECTED_FIRST_TESTS); do \
+	  if $(MAKE) --no-print-directory $$test DIRECTED_RTL=$(FIRST_REPAIR_RTL) \
+	       DIRECTED_BUILD=build/directed-first > build/directed-first-$$test.log 2>&1; then \
+	    echo "$$test passed on $(FIRST_REPAIR_RTL)"; status=1; \
+	  elif grep -qE '^(ERROR|FAIL)' build/directed-first-$$test.log; then \
+	    echo "$$test: $$(grep -m 1 -E '^(ERROR|FAIL)' build/directed-first-$$test.log | cut -c 1-200)"; \
+	  else \
+	    echo "$$test stopped without a FAIL line on $(FIRST_REPAIR_RTL)"; tail -n 5 build/directed-first-$$test.log; status=1; \
+	  fi; \
+	done; test $$status -eq 0 && echo "directed-first-fails: every test failed on $(FIRST_REPAIR_RTL), as it must"
