@@ -47,7 +47,7 @@ include tools/extra_bench.mk
 # proofs of surviving mutants, the unit tests, the directed link-layer tests
 # on the repaired copy with the frozen RTL as their bad input (and the
 # link-layer repair without the NAK departure patch for the NAK departure
-# test), the flow
+# test and the nak_in_lanes case), the flow
 # through global placement with its own
 # checks, equivalence of that netlist with the RTL, the early sign-off of
 # the placed design, the kit update with the banned-instance check's bad
