@@ -14,7 +14,8 @@ of the spare-cell and metal-revision plan, rows S1 to S3 from the review
 of the plan for the speed grade with spare cells and rows L1 to L4 from the
 review of the link-layer repair, which worked cases cycle by cycle through
 the repaired RTL and simulated the first. Row L5 comes from simulation at
-the ports of the repaired databases. The last five reviews each
+the ports of the repaired databases, and rows L6 and L7 from a review of
+its mend that worked the same way. The last five reviews each
 read the plan once against the requirements, the
 implemented RTL and flow and the kit's Liberty and LEF, taking the budgets
 first and then limits and mode changes. The compact review also recomputed
@@ -515,6 +516,25 @@ argument.
      - ``make directed`` (``directed-nak-departure`` at 0.909 ns and on the
        speed grade's copy at 0.800 ns, which fails on the link-layer repair
        alone in ``directed-first-fails``)
+   * - L6
+     - With a NAK counted only when its word leaves the lane FIFOs, a NAK
+       queued behind other rows when the link left UP without a PHY reset
+       left outside UP and was counted, and nothing re-armed its class. The
+       damaged replay after the return to UP got no NAK (4 of 4 delays).
+     - medium
+     - Out of UP the scheduler asks link control to re-arm every class
+       whose NAK is in its output register or tagged in lane FIFO 0. The
+       word still leaves and counts in ``NAKS_SENT``.
+     - ``make directed`` (``directed-core-nak_in_lanes``)
+   * - L7
+     - The specification said that only unflagged words leave once a core
+       or PHY reset has begun. A queued control word, a NAK among them, can
+       still leave in the first core cycles of the reset, before the core
+       side clears the FIFO entries.
+     - low
+     - The specification says which words can leave, and that such a NAK
+       is taken as not sent.
+     - ``directed-nak-departure`` (NAKs seen after the fall are dropped)
 
 The timing preview measured 28.1 to 43.6 ps of hold at the macro inputs at
 FF on the kit-update ECO database, not single picoseconds, because the

@@ -89,9 +89,11 @@ What a reset of one domain alone does
      - Clears link state, replay and receive buffers, counters and the core
        copy of the configuration. ``isp_valid`` and ``cam_ready`` are 0 during
        the reset. Both lane FIFO directions are cleared. ``phy_tx_valid``
-       is 0 during the reset. Before the reset reaches the PHY side, up to two
-       rows of unflagged words may leave, which a receiver discards as words
-       outside a frame. The ring copy of the configuration is kept and is
+       is 0 during the reset. Before the reset reaches the PHY side, up to
+       two rows may leave. Those in the first four ``core_clk`` cycles of
+       the reset can hold any words that were queued, and later ones hold
+       unflagged words, which a receiver discards as words outside a frame.
+       The ring copy of the configuration is kept and is
        sent to the core again once both domains are out of reset, so
        configuration written over the ring survives a core reset. Status registers read 0 until the core
        sends new values. After the reset the link announces a restart
@@ -100,9 +102,9 @@ What a reset of one domain alone does
    * - ``phy_rst_n``
      - Clears the lane registers and both lane FIFO directions.
        ``phy_tx_valid`` is 0 during the reset, and also during a core
-       reset. Before the reset reaches the PHY side, up to two rows of
-       unflagged words may leave, as for a core reset. The receiver loses lock and the
-       link goes to DOWN, but sequence numbers, credits, the replay buffer and
+       reset. Before the reset reaches the PHY side, up to two rows may
+       leave, as for a core reset. The receiver loses lock and the link
+       goes to DOWN, but sequence numbers, credits, the replay buffer and
        the receive buffer are kept. The link trains again and resumes without
        a restart.
    * - ``ring_rst_n``
@@ -604,16 +606,20 @@ each class the receiver keeps the next expected sequence.
    * - start of packet clear while no packet of the class is open
      - acknowledge and discard (part of a packet cut by a restart)
 
-A NAK is sent when its control word appears on ``phy_tx_data``, and it is
-sent once. The class then sends no further NAK until the expected frame has
-been stored. A NAK not yet sent when the link leaves UP is dropped, and the
-class NAKs the next damaged frame. A PHY reset therefore drops every NAK
-whose control word it clears from the transmit lane path before the word
-appears. It can also drop one whose control word appeared less than three
-``core_clk`` cycles before ``phy_rst_n`` fell, or while ``phy_rst_n`` was
-already low, because the core side sees the reset before it sees that the
-word has left. The class can then NAK the same expected frame a second
-time.
+A NAK is sent when its control word appears on ``phy_tx_data``. The class
+then sends no further NAK until the expected frame has been stored, except
+in the two cases below, in which it can NAK the same expected frame a
+second time.
+
+- When the link leaves UP, every class whose NAK has not been sent is
+  re-armed and NAKs the next damaged frame. A NAK that is still due is
+  dropped. One whose control word is already in the transmit lane path
+  still leaves and counts in ``NAKS_SENT``.
+- A PHY reset drops every NAK whose control word it clears from the
+  transmit lane path, and re-arms its class. It can also drop one whose
+  control word appeared less than three ``core_clk`` cycles before
+  ``phy_rst_n`` fell, or while ``phy_rst_n`` was already low, because the
+  core side sees the reset before it sees that the word has left.
 
 A control word with a CRC or symbol error is discarded; because its fields
 are cumulative, the next one supersedes it. Such words are counted in
