@@ -374,3 +374,14 @@ the link has left UP, and ``CONTROL`` and ``REPLAY_TIMEOUT`` never take a
 value other than the written or reset ones when a core reset and a ring
 reset meet. The frozen, kit-update ECO and clock-gated databases keep the
 frozen RTL, and a chip should not take them.
+
+NAK departure (release 1.7)
+---------------------------
+
+From release 1.7 the same three databases count a NAK as sent only once its
+control word has left on the lanes. At the ports, ``NAKS_SENT`` counts NAKs
+as their words leave, and a class can NAK the same expected frame a second
+time after a PHY reset, or when the link leaves UP before its NAK has been
+sent. Die, ports, pin shapes and positions, constraints and port budgets
+are unchanged, and the layouts, clock trees, scan chains and views are new.
+The metal revision is again the revision patch on the same spare cells.

@@ -1410,6 +1410,17 @@ entry through the framing stages, the NAK re-arm and restart hold in link
 control, and the drop state of the transmit scheduler. No path through an
 ISP or fabric port was changed.
 
+Release 1.7 adds a second patch, ``eco/nak_departure.patch``, applied
+after the first. Lane FIFO 0 gives the transmit scheduler the entry of its
+next write and its read pointer as the core side already sees it, after
+the FIFO's own synchronizer, so no new crossing is made. The scheduler
+keeps the NAK bits of the row in each of the eight entries, counts a NAK
+as sent when the read pointer passes its entry, and asks link control to
+re-arm the class of a NAK that a lane reset clears, or that is still
+queued when the link leaves UP. The four lane FIFOs are written and read
+together, so lane 0 stands for the row. This adds 20 flops, and the three
+databases were laid out again as for release 1.6.
+
 Two settings of the compact route change with the new placement. The
 router's first call ends after 24 iterations, since a few vias of
 neighbouring macro pins on one M5 track are routed again without the pin

@@ -19,6 +19,15 @@ those of the run table in ``runs/README.rst``.
      - Compact
      - Speed grade
      - Metal revision
+   * - 1.7
+     - (this release)
+     - 790da21
+     - 28
+     - 29
+     - 29
+     - 28
+     - 28
+     - 29
    * - 1.6
      - 35a6815
      - 7dc656a
@@ -100,6 +109,51 @@ those of the run table in ``runs/README.rst``.
      - n/a
      - n/a
      - n/a
+
+Release 1.7
+-----------
+
+Release 1.7 (this commit, signed off at 790da21) counts a NAK as
+sent only once its control word has left on the transmit lanes, with a
+second patch of the frozen RTL, ``eco/nak_departure.patch``, applied after
+the link-layer repair. The compact derivative, the speed grade and the
+metal revision carry both patches, were laid out again, and are the
+databases that we hand over. The frozen, kit-update ECO and clock-gated
+databases are rebuilt as they were.
+
+- A NAK whose control word a PHY reset clears from the gearbox, the lane
+  FIFOs or the lane output registers is no longer counted in
+  ``NAKS_SENT``, and its class NAKs the partner's damaged replay. Lane FIFO
+  0's read pointer, as the core side already sees it, tells the scheduler
+  when a NAK's word has left.
+- A NAK still queued when the link leaves UP without a PHY reset re-arms
+  its class. Its word still leaves and counts.
+- The interface specification states both cases, the three-cycle window
+  in which a NAK that appeared can still be dropped, and which words can
+  leave once a core or PHY reset has begun (design review rows L5 to L7).
+- The directed NAK departure test runs at 0.909 ns on the repaired copy
+  and at 0.800 ns on the speed grade's copy, and fails on the link-layer
+  repair alone, as does the link core test's new ``nak_in_lanes`` case.
+  Both unit benches that stand in for the lane side model lane FIFO 0's
+  pointers (``runs/nak_departure.rst``).
+- The interface specification gives the marker spacing with traffic as a
+  bound, fewer than 1,148 lane rows at each period, in place of the
+  largest spacing seen in one set of runs.
+
+``make signoff`` gave SIGNOFF PASS on all six (28, 29, 29, 28, 28 and 29
+checks) in 101 minutes (runs signoff-frozen-1.7 to signoff-metal-1.7,
+``runs/release_1_7.rst``). The frozen, kit-update ECO and clock-gated
+figures equal those of release 1.6. Against release 1.6, setup at SS fell
+from +48.6 to +34.1 ps on the compact derivative, from +40.2 to +25.7 ps on
+the speed grade and from +50.6 to +34.1 ps on the metal revision, and hold
+at FF moved from +7.9 to +8.1 ps and from +5.3 to +4.4 ps, with the new
+placements. The release bars ran on the three repaired databases, one by
+one. The speed grade passed, and the compact derivative and the metal
+revision miss the mutant bar there with 25 of 30 (bar 26), without the
+extra bench, and pass every other release bar. The frozen, kit-update ECO
+and clock-gated databases were not run again. ``make handoff`` wrote the
+three repaired view sets, each passing its 88 model rows, and both bad
+inputs were refused.
 
 Release 1.6
 -----------

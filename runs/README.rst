@@ -449,3 +449,23 @@ commit that it was made from and its record.
      - 0 router, 0 deck markers outside the stock rules
      - compact 34,274 cells with 336 spares and 3,304 hold cells (2,005 at macro inputs); speed grade 32,926 cells, 1,417 hold cells
      - `Release 1.6 <release_1_6.rst>`_
+   * - nak-departure-1.7, nak-departure-fast-1.7, nak-departure-first-1.7, nak-review, nak-in-lanes, nak-layout-1, nak-layout-2, latency-compact-1.7, latency-fast-1.7
+     - 080a618 to c6c25c6 (from their working trees), main build folder
+     - directed and unit tests on the repaired copy, the speed grade's copy and the link-layer repair alone; a review sweep of the mend; the compact derivative, the speed grade and the metal revision to GDS with the sign-off's slack and electrical groups, for both versions of the patch
+     - +47.0 and +34.1 compact, +11.9 and +25.7 speed grade at 0.800 ns (sign-off, SS)
+     - 0
+     - +9.2 and +8.1 compact, +2.3 and +4.4 speed grade (FF)
+     - 0
+     - 0 router markers
+     - the NAK departure test failing on the link-layer repair alone (108 errors) and passing at both periods; compact 2,696 hold cells (1,421 at macro inputs) with the second patch
+     - `NAK departure <nak_departure.rst>`_
+   * - flow-1.7, eco-1.7, gated-1.7, compact-1.7, fast-1.7, metal-1.7, signoff-frozen-1.7 to signoff-metal-1.7, release-1.7, handoff-1.7
+     - 790da21, clean clone beside the locked limits and testbench (release 1.7)
+     - GDS of six databases, whole sign-off (six PASS), release bars of the three repaired databases and their views with the model check
+     - +39.2 frozen, +29.2 ECO, +31.6 gated, +34.1 compact, +25.7 speed grade at 0.800 ns, +34.1 metal (sign-off, SS)
+     - 0
+     - +7.4 frozen, +7.5 ECO and gated, +8.1 compact and metal, +4.4 speed grade (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - compact 33,245 cells with 336 spares and 2,696 hold cells (1,421 at macro inputs); speed grade 32,650 cells, 1,260 hold cells
+     - `Release 1.7 <release_1_7.rst>`_
