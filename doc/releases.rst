@@ -20,7 +20,7 @@ those of the run table in ``runs/README.rst``.
      - Speed grade
      - Metal revision
    * - 1.7
-     - (this release)
+     - d54e4fd
      - 790da21
      - 28
      - 29
@@ -113,7 +113,7 @@ those of the run table in ``runs/README.rst``.
 Release 1.7
 -----------
 
-Release 1.7 (this commit, signed off at 790da21) counts a NAK as
+Release 1.7 (commit d54e4fd, signed off at 790da21) counts a NAK as
 sent only once its control word has left on the transmit lanes, with a
 second patch of the frozen RTL, ``eco/nak_departure.patch``, applied after
 the link-layer repair. The compact derivative, the speed grade and the
