@@ -153,7 +153,8 @@ revision miss the mutant bar there with 25 of 30 (bar 26), without the
 extra bench, and pass every other release bar. The frozen, kit-update ECO
 and clock-gated databases were not run again. ``make handoff`` wrote the
 three repaired view sets, each passing its 88 model rows, and both bad
-inputs were refused.
+inputs were refused. CI (``.ci/run``) passed with an empty HOME in a clean
+clone of bf8fb75, the commit that names the release, in 9 min 15 s.
 
 Release 1.6
 -----------

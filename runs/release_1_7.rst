@@ -144,3 +144,10 @@ each set's model check passed, and both bad inputs were refused::
 The documents' pictures of the compact derivative and the speed grade were
 drawn again from this clone's layouts (``make compact-doc-pictures
 compact-spare-doc-picture fast-doc-pictures fast-spare-doc-picture``).
+
+CI
+--
+
+``.ci/run`` passed with an empty HOME in a clean clone of bf8fb75, the
+commit that names the release in the README, in 9 min 15 s, with the NAK
+departure tests and their bad inputs among its checks.
