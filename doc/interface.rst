@@ -713,8 +713,9 @@ replay on reaching UP is not counted.
 
 A new frame is sent from its replay slot once all of it has been written.
 A slot freed while its frame is being sent is not written again until that
-frame's last row has been read. A NAK that is due but not yet sent is
-withdrawn when the expected frame is stored. A frame behind the expected
+frame's last row has been read. A NAK that is due and not yet taken into a
+control word is withdrawn when the expected frame is stored. One whose
+control word has been taken still leaves. A frame behind the expected
 sequence makes a control word due.
 
 Acknowledgement to replay takes at most 11 ``core_clk`` cycles when nothing

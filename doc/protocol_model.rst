@@ -391,8 +391,9 @@ The models needed these rules, which the specification leaves open:
   brings the end to UP.
 - Frames and control words received outside UP are ignored, and words
   received while not locked are dropped.
-- A NAK that is due but not yet sent is withdrawn when the expected frame is
-  stored.
+- A NAK that is due and not yet taken into a control word is withdrawn when
+  the expected frame is stored. One whose control word has been taken still
+  leaves.
 - An acknowledgement that passes the next-to-send pointer during a replay
   moves that pointer to the new oldest frame, and the replay goes on from
   there. A frame being sent is finished even if it has just been
