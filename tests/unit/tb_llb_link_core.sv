@@ -1398,6 +1398,475 @@ module tb_llb_link_core;
     end
   endtask
 
+  // TRANSMIT PORT
+  // A row that shows in the output register after an empty cycle or a
+  // hand-off was loaded in the cycle before. That is the cycle in which the
+  // scheduler took its control or INIT word.
+  typedef enum int {
+    LOAD_FRAME,
+    LOAD_HEADER,
+    LOAD_TRAILER,
+    LOAD_CONTROL,
+    LOAD_INIT,
+    LOAD_MARKER,
+    LOAD_FILLER
+  } load_kind_t;
+
+  int loads = 0;                        // rows loaded, as the port shows them
+  int header_loads = 0;
+  int last_header_load = -1;
+  int frame_ends[$];                    // first load other than a marker after each trailer row
+  bit frame_ending = 1'b0;
+  int answer_loads[$];                  // INIT words taken in UP, by cycle
+  int answer_rows[$];                   // and by row count
+  bit answer_watch = 1'b0;
+  int answer_trial = -1;
+  bit port_valid_before = 1'b0;
+  bit port_handoff_before = 1'b0;
+
+  function automatic load_kind_t load_kind(logic [127:0] data, logic [15:0] ctrl, logic [1:0] fill);
+    if (ctrl == 16'hFFFF) begin
+      return LOAD_MARKER;
+    end
+    if (fill == 2'b11) begin
+      return LOAD_FILLER;
+    end
+    if (fill == 2'b10 && ctrl == 16'h0001 && data[7:0] == SYMBOL_CONTROL) begin
+      return LOAD_CONTROL;
+    end
+    if (fill == 2'b10 && ctrl == 16'h0001 && data[7:0] == SYMBOL_INIT) begin
+      return LOAD_INIT;
+    end
+    if (ctrl[0] && data[7:0] == SYMBOL_HEADER) begin
+      return LOAD_HEADER;
+    end
+    if ((ctrl[0] && data[7:0] == SYMBOL_TRAILER) || (ctrl[8] && data[71:64] == SYMBOL_TRAILER)) begin
+      return LOAD_TRAILER;
+    end
+    return LOAD_FRAME;
+  endfunction
+
+  always @(posedge clk) begin
+    load_kind_t kind;
+    if (reset || lane_reset) begin
+      port_valid_before   = 1'b0;
+      port_handoff_before = 1'b0;
+      frame_ending        = 1'b0;
+    end
+    else begin
+      if (tx_row_valid === 1'b1 && (!port_valid_before || port_handoff_before)) begin
+        kind = load_kind(tx_row_data, tx_row_ctrl, tx_row_fill);
+        loads++;
+        if (frame_ending && kind != LOAD_MARKER) begin
+          frame_ends.push_back(cycle - 1);
+          frame_ending = 1'b0;
+        end
+        case (kind)
+          LOAD_HEADER: begin
+            header_loads++;
+            last_header_load = cycle - 1;
+          end
+          LOAD_TRAILER: begin
+            frame_ending = 1'b1;
+          end
+          LOAD_INIT: begin
+            if (link_state === UP) begin
+              if (answer_watch && answer_rows.size() > 0 && loads - answer_rows[$] < 1024) begin
+                fail($sformatf("trial %0d: INIT answers taken at cycles %0d and %0d, %0d issued rows apart, fewer than 1,024",
+                               answer_trial, answer_loads[$], cycle - 1, loads - answer_rows[$]));
+              end
+              answer_loads.push_back(cycle - 1);
+              answer_rows.push_back(loads);
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+      port_valid_before   = tx_row_valid === 1'b1;
+      port_handoff_before = tx_row_valid === 1'b1 && tx_row_ready && !lane_reset;
+    end
+  end
+
+  // RECEIVE SIDE EVENTS
+  // The cycle of the store is the first in which the expected sequence
+  // shows the new value.
+  logic [1:0][4:0] expected_sampled = '0;
+  int              init_arrivals[$];    // INIT words with partner seen set, in UP
+  int              withdraw_exchange = -1;
+  int              withdraw_class = -1;
+  int              withdraw_seq = 0;
+  int              withdraw_request = -1;
+  int              withdraw_store = -1;
+  int              withdraw_naks = 0;
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      for (int class_index = 0; class_index < 2; class_index++) begin
+        if (class_index == withdraw_class && rx_expected_seq[class_index] !== expected_sampled[class_index]
+            && withdraw_store < 0) begin
+          withdraw_store = cycle;
+        end
+        if (class_index == withdraw_class && rx_nak_request[class_index] === 1'b1 && withdraw_request < 0) begin
+          withdraw_request = cycle;
+        end
+      end
+      if (ctl_valid === 1'b1 && ctl_is_init === 1'b1 && ctl_word[43] === 1'b1 && link_state === UP) begin
+        init_arrivals.push_back(cycle);
+      end
+    end
+    expected_sampled <= rx_expected_seq;
+  end
+
+  // NAK WITHDRAWN BY THE STORE
+  // Our long frames keep the transmit side busy, so the NAK of a damaged
+  // frame waits for the end of the frame in progress. The partner then sends
+  // the same frame whole, timed so that its store lands `offset` cycles from
+  // the cycle in which our frame ends and the scheduler takes the next word.
+  // A NAK word of the class must carry the damaged frame's sequence. A NAK
+  // taken by the cycle of the store must leave, and one still due then must
+  // not.
+  int withdraw_span = 64;               // our header load to the end of that frame
+  int withdraw_latency = 20;            // last row pushed to the store
+  int withdraw_offsets[int];            // exchanges by store cycle less end cycle
+  int withdraw_hits = 0;
+
+  task automatic withdraw_word(int class_index, int seq);
+    string when;
+    when = (withdraw_store >= 0) ? $sformatf("after the store at cycle %0d", withdraw_store) : "before the store";
+    if (class_index != withdraw_class) begin
+      fail($sformatf("exchange %0d, class %0d: NAK word with expected sequence %0d, and no damaged frame of class %0d outstanding",
+                     withdraw_exchange, class_index, seq, class_index));
+      return;
+    end
+    withdraw_naks++;
+    if (seq != withdraw_seq) begin
+      fail($sformatf("exchange %0d, class %0d: NAK word with expected sequence %0d %s, the damaged frame is %0d",
+                     withdraw_exchange, class_index, seq, when, withdraw_seq));
+    end
+    else if (withdraw_naks > 1) begin
+      fail($sformatf("exchange %0d, class %0d: NAK word %0d for damaged frame %0d, %s",
+                     withdraw_exchange, class_index, withdraw_naks, withdraw_seq, when));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!reset && withdraw_exchange >= 0 && tx_row_valid === 1'b1 && tx_row_ready && !lane_reset) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [63:0] word;
+        word = tx_row_data[64*half +: 64];
+        if (!tx_row_fill[half] && tx_row_ctrl[8*half] && word[7:0] == SYMBOL_CONTROL) begin
+          for (int class_index = 0; class_index < 2; class_index++) begin
+            if (word[17*class_index+13]) begin
+              withdraw_word(class_index, int'(word[17*class_index+8 +: 5]));
+            end
+          end
+        end
+      end
+    end
+  end
+
+  function automatic int frame_end_after(int start);
+    foreach (frame_ends[index]) begin
+      if (frame_ends[index] > start) begin
+        return frame_ends[index];
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic nak_withdraw_exchange(int exchange, int class_index, int offset, int words);
+    string       name;
+    int          seq;
+    int          headers;
+    int          header;
+    int          first_row;
+    int          last_row;
+    int          frame_end;
+    int          distance;
+    int          expected_naks;
+    int          isp_first;
+    int          waited;
+    link_word_t  frame[$];
+    logic [63:0] payload[$];
+    row_t        bad_rows[$];
+    row_t        good_rows[$];
+
+    name = $sformatf("exchange %0d, class %0d", exchange, class_index);
+    cases_run++;
+    if (cam_queue.size() < 200) begin
+      queue_cam_packet(0, 16 * 272);
+    end
+    partner_control();
+    if (link_state != UP) begin
+      fail($sformatf("%s: link not UP", name));
+      return;
+    end
+
+    headers = header_loads;
+    waited = 0;
+    while (header_loads == headers && waited < 1000) begin
+      tick();
+      waited++;
+    end
+    if (header_loads == headers) begin
+      fail($sformatf("%s: none of our frames started", name));
+      return;
+    end
+    header = last_header_load;
+
+    // Damaged frame at the start of our frame
+    seq = partner_seq[class_index];
+    withdraw_exchange = exchange;
+    withdraw_seq      = seq;
+    withdraw_request  = -1;
+    withdraw_store    = -1;
+    withdraw_naks     = 0;
+    withdraw_class    = class_index;
+    build_frame(class_index, seq, 1'b1, 1'b1, words, 1'b1, frame, payload);
+    frame_rows(frame, bad_rows);
+    send_rows(bad_rows, 4);
+
+    // The same frame whole, timed for the store
+    build_frame(class_index, seq, 1'b1, 1'b1, words, 1'b0, frame, payload);
+    frame_rows(frame, good_rows);
+    first_row = header + withdraw_span + offset - withdraw_latency - 4 * (good_rows.size() - 1);
+    while (cycle < first_row) begin
+      tick();
+    end
+    isp_first = isp_log[class_index].size();
+    last_row  = cycle;
+    foreach (good_rows[index]) begin
+      push_row(good_rows[index]);
+      last_row = cycle;
+      if (index < good_rows.size() - 1) begin
+        tick(4);
+      end
+    end
+
+    waited = 0;
+    while ((withdraw_store < 0 || frame_end_after(header) < 0) && waited < 400) begin
+      tick();
+      waited++;
+    end
+    tick(120);
+    frame_end = frame_end_after(header);
+    if (withdraw_request < 0) begin
+      fail($sformatf("%s: damaged frame %0d raised no NAK request", name, seq));
+    end
+    if (withdraw_store < 0 || !same_payload(class_index, isp_first, payload)) begin
+      fail($sformatf("%s: frame %0d sent whole was not stored", name, seq));
+      withdraw_class = -1;
+      return;
+    end
+    if (frame_end < 0) begin
+      fail($sformatf("%s: our frame loaded at cycle %0d did not end", name, header));
+      withdraw_class = -1;
+      return;
+    end
+    partner_seq[class_index] = (seq + 1) % 32;
+
+    // Aim the next exchange by what this one measured.
+    withdraw_span    = frame_end - header;
+    withdraw_latency = withdraw_store - last_row;
+    distance         = withdraw_store - frame_end;
+    $display("%s, frame %0d of %0d words: NAK requested at %0d, stored at %0d, our frame ended at %0d, store %0d cycles from the end, %0d NAK words",
+             name, seq, words, withdraw_request, withdraw_store, frame_end, distance, withdraw_naks);
+
+    // The NAK was due before our frame ended, so it leaves if the store came
+    // no later than the end, and is withdrawn if the store came earlier.
+    if (withdraw_request >= 0 && withdraw_request + 2 <= frame_end) begin
+      if (withdraw_offsets.exists(distance)) begin
+        withdraw_offsets[distance]++;
+      end
+      else begin
+        withdraw_offsets[distance] = 1;
+      end
+      if (distance == -1) begin
+        withdraw_hits++;
+      end
+      expected_naks = (frame_end <= withdraw_store) ? 1 : 0;
+      if (withdraw_naks != expected_naks) begin
+        fail($sformatf("%s: %0d NAK words for damaged frame %0d stored at cycle %0d, our frame ended at %0d, %0d expected",
+                       name, withdraw_naks, seq, withdraw_store, frame_end, expected_naks));
+      end
+    end
+    withdraw_class = -1;
+
+    if (naks_counted - counted_base != nak_words - words_base) begin
+      fail($sformatf("%s: %0d NAKS_SENT events for %0d NAK words read out of the lane FIFOs since the case began",
+                     name, naks_counted - counted_base, nak_words - words_base));
+    end
+  endtask
+
+  task automatic test_nak_withdraw();
+    int exchange;
+    power_up();
+    counted_base = naks_counted;
+    words_base   = nak_words;
+    exchange     = 0;
+    for (int pass = 0; pass < 6; pass++) begin
+      for (int offset = -8; offset <= 8; offset++) begin
+        for (int class_index = 0; class_index < 2; class_index++) begin
+          nak_withdraw_exchange(exchange, class_index, offset, 1 + exchange % 3);
+          exchange++;
+        end
+      end
+    end
+    withdraw_exchange = -1;
+
+    foreach (withdraw_offsets[distance]) begin
+      $display("store %0d cycles from the end of our frame: %0d exchanges", distance, withdraw_offsets[distance]);
+    end
+    $display("%0d of %0d exchanges stored the frame in the cycle before our frame ended", withdraw_hits, exchange);
+    if (withdraw_hits < 5) begin
+      fail($sformatf("only %0d exchanges stored the frame in the cycle before our frame ended, at least 5 needed",
+                     withdraw_hits));
+    end
+    for (int distance = -6; distance <= 6; distance++) begin
+      if (!withdraw_offsets.exists(distance)) begin
+        fail($sformatf("no exchange stored the frame %0d cycles from the end of our frame", distance));
+      end
+    end
+  endtask
+
+  // INIT ANSWER SPACING
+  // An INIT word with partner seen set is answered two cycles after it
+  // arrives while our transmitter is idle, or at the end of the frame in
+  // progress while it is busy. A second one follows, so that over the trials
+  // it arrives before, in and after the cycle in which the answer is taken.
+  // Each pair gets exactly one answer. The idle trials step the second word
+  // by `gap` cycles on the lanes, the busy ones aim it `offset` cycles from
+  // the end of our frame.
+  int answer_offsets[int];              // trials by second arrival less answer cycle
+  int answer_span = 64;                 // our header load to the answer take
+  int answer_latency = 6;               // row pushed to its arrival
+
+  task automatic answer_take_trial(int trial, bit busy, int step, int phase);
+    string name;
+    int    arrivals_first;
+    int    answers_first;
+    int    arrivals;
+    int    answers;
+    int    headers;
+    int    header;
+    int    second_row;
+    int    offset;
+    int    waited;
+    row_t  init_row;
+
+    name = busy ? $sformatf("trial %0d, second INIT word aimed %0d cycles from the end of our frame", trial, step)
+                : $sformatf("trial %0d, second INIT word %0d cycles after the first", trial, step);
+    cases_run++;
+
+    // The gap reopens 1,024 rows after the last answer.
+    waited = 0;
+    while (answer_rows.size() > 0 && loads - answer_rows[$] < 1100 && waited < 20000) begin
+      tick();
+      waited++;
+    end
+    if (link_state != UP) begin
+      fail($sformatf("%s: link not UP", name));
+      return;
+    end
+    header = -1;
+    if (busy) begin
+      partner_control();
+      queue_cam_packet(0, 3 * 272);
+      headers = header_loads;
+      waited = 0;
+      while (header_loads == headers && waited < 1000) begin
+        tick();
+        waited++;
+      end
+      if (header_loads == headers) begin
+        fail($sformatf("%s: none of our frames started", name));
+        return;
+      end
+      header = last_header_load;
+    end
+    tick(phase);
+
+    answer_trial   = trial;
+    arrivals_first = init_arrivals.size();
+    answers_first  = answer_loads.size();
+    init_row = make_row(partner_word(1'b1, 1'b0, 1'b1, 1'b0), 8'h01, FILLER, 8'h01);
+    push_row(init_row);
+    if (busy) begin
+      while (cycle < header + answer_span + step - answer_latency) begin
+        tick();
+      end
+    end
+    else begin
+      tick(step);
+    end
+    second_row = cycle;
+    push_row(init_row);
+    tick(busy ? 400 : 200);
+    arrivals = init_arrivals.size() - arrivals_first;
+    answers  = answer_loads.size() - answers_first;
+    if (link_state != UP) begin
+      fail($sformatf("%s: link left UP", name));
+    end
+    if (arrivals != 2) begin
+      fail($sformatf("%s: %0d INIT words arrived, 2 sent", name, arrivals));
+      return;
+    end
+    if (answers == 0) begin
+      fail($sformatf("%s: no answer to the INIT word at cycle %0d", name, init_arrivals[arrivals_first]));
+      return;
+    end
+    offset = init_arrivals[arrivals_first + 1] - answer_loads[answers_first];
+    $display("%s: INIT words at cycles %0d and %0d, answer taken at %0d, %0d answers",
+             name, init_arrivals[arrivals_first], init_arrivals[arrivals_first + 1], answer_loads[answers_first], answers);
+    if (answer_offsets.exists(offset)) begin
+      answer_offsets[offset]++;
+    end
+    else begin
+      answer_offsets[offset] = 1;
+    end
+    if (answers != 1) begin
+      fail($sformatf("%s: %0d answers taken, at cycles %0d and %0d, for INIT words at cycles %0d and %0d",
+                     name, answers, answer_loads[answers_first], answer_loads[answers_first + 1],
+                     init_arrivals[arrivals_first], init_arrivals[arrivals_first + 1]));
+    end
+    if (busy) begin
+      answer_span    = answer_loads[answers_first] - header;
+      answer_latency = init_arrivals[arrivals_first + 1] - second_row;
+    end
+  endtask
+
+  task automatic test_answer_take();
+    int trial;
+    power_up();
+    trial = 0;
+    answer_watch = 1'b1;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int gap = 0; gap <= 4; gap++) begin
+        answer_take_trial(trial, 1'b0, gap, phase);
+        trial++;
+      end
+    end
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int offset = -4; offset <= 4; offset++) begin
+        answer_take_trial(trial, 1'b1, offset, 0);
+        trial++;
+      end
+    end
+    answer_watch = 1'b0;
+
+    foreach (answer_offsets[offset]) begin
+      $display("second INIT word %0d cycles from the answer take: %0d trials", offset, answer_offsets[offset]);
+    end
+    $display("%0d of %0d trials had the second INIT word arrive in the cycle in which the answer was taken",
+             answer_offsets.exists(0) ? answer_offsets[0] : 0, trial);
+    for (int offset = -1; offset <= 1; offset++) begin
+      if (!answer_offsets.exists(offset)) begin
+        fail($sformatf("no trial had the second INIT word arrive %0d cycles from the answer take", offset));
+      end
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "frame_end";
@@ -1409,6 +1878,8 @@ module tb_llb_link_core;
       "restart_fields": test_restart_fields();
       "nak_phy_reset":  test_nak_phy_reset();
       "nak_in_lanes":   test_nak_in_lanes();
+      "nak_withdraw":   test_nak_withdraw();
+      "answer_take":    test_answer_take();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     tick(20);
