@@ -1,9 +1,10 @@
 # DIRECTED LINK-LAYER TESTS
 # In the four-state simulator, on the repaired copy of the RTL. DIRECTED_RTL
 # names the folder that holds the RTL and its models, so other copies can be
-# run the same way. Every test must fail on the frozen RTL, and the NAK
+# run the same way. Every test must fail on the frozen RTL, the NAK
 # departure test and the nak_in_lanes case also on the link-layer repair
-# alone.
+# alone, and the nak_withdraw and answer_take cases also on the first two
+# patches.
 DIRECTED_RTL   ?= $(REPAIR_RTL)
 DIRECTED_BUILD ?= build/directed
 DIRECTED_SIM   ?= $(if $(SIM),$(SIM),poppy sim)
@@ -17,11 +18,11 @@ DIRECTED_CORE   = $(addprefix $(DIRECTED_RTL)/, \
                     models/ICGx1_ASAP7_75t_L.sv models/fakeregfile_128x64.sv)
 
 DIRECTED_LEAVE_UP_CASES := frame_phy_reset init_phy_reset init_frame_end
-DIRECTED_CORE_CASES     := frame_end nak_exit restart_fields nak_phy_reset nak_in_lanes
+DIRECTED_CORE_CASES     := frame_end nak_exit restart_fields nak_phy_reset nak_in_lanes nak_withdraw answer_take
 DIRECTED_TESTS          := directed-config-resets $(addprefix directed-leave-up-,$(DIRECTED_LEAVE_UP_CASES)) \
                            $(addprefix directed-core-,$(DIRECTED_CORE_CASES)) directed-nak-departure
 
-.PHONY: directed directed-fails directed-first-fails $(DIRECTED_TESTS)
+.PHONY: directed directed-fails directed-first-fails directed-second-fails $(DIRECTED_TESTS)
 
 # The NAK departure test also runs on the speed grade's copy (tools/fast.mk).
 directed: $(DIRECTED_TESTS) directed-nak-departure-fast
@@ -95,3 +96,21 @@ directed-first-fails: $(FIRST_REPAIR_RTL)/.patched
 	    echo "$$test stopped without a FAIL line on $(FIRST_REPAIR_RTL)"; tail -n 5 build/directed-first-$$test.log; status=1; \
 	  fi; \
 	done; test $$status -eq 0 && echo "directed-first-fails: every test failed on $(FIRST_REPAIR_RTL), as it must"
+
+# Release 1.7 carried the first two patches. A control word built in the
+# cycle of a store still took the withdrawn NAK, and an INIT word that
+# arrived as an answer was taken raised a second answer, so the
+# nak_withdraw and answer_take cases must fail there.
+DIRECTED_SECOND_TESTS := directed-core-nak_withdraw directed-core-answer_take
+
+directed-second-fails: $(SECOND_REPAIR_RTL)/.patched
+	@status=0; for test in $(DIRECTED_SECOND_TESTS); do \
+	  if $(MAKE) --no-print-directory $$test DIRECTED_RTL=$(SECOND_REPAIR_RTL) \
+	       DIRECTED_BUILD=build/directed-second > build/directed-second-$$test.log 2>&1; then \
+	    echo "$$test passed on $(SECOND_REPAIR_RTL)"; status=1; \
+	  elif grep -qE '^(ERROR|FAIL)' build/directed-second-$$test.log; then \
+	    echo "$$test: $$(grep -m 1 -E '^(ERROR|FAIL)' build/directed-second-$$test.log | cut -c 1-200)"; \
+	  else \
+	    echo "$$test stopped without a FAIL line on $(SECOND_REPAIR_RTL)"; tail -n 5 build/directed-second-$$test.log; status=1; \
+	  fi; \
+	done; test $$status -eq 0 && echo "directed-second-fails: every test failed on $(SECOND_REPAIR_RTL), as it must"
