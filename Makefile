@@ -47,7 +47,8 @@ include tools/extra_bench.mk
 # proofs of surviving mutants, the unit tests, the directed link-layer tests
 # on the repaired copy with the frozen RTL as their bad input (and the
 # link-layer repair without the NAK departure patch for the NAK departure
-# test and the nak_in_lanes case), the flow
+# test and the nak_in_lanes case, and the first two patches without the
+# third for the nak_withdraw and answer_take cases), the flow
 # through global placement with its own
 # checks, equivalence of that netlist with the RTL, the early sign-off of
 # the placed design, the kit update with the banned-instance check's bad
@@ -70,7 +71,7 @@ test:
 ci: $(CI_GROUPS)
 
 ci-rtl:
-	$(MAKE) -j1 unit directed directed-fails directed-first-fails bench-all bench-selftest bench-selftest-faults own-checks
+	$(MAKE) -j1 unit directed directed-fails directed-first-fails directed-second-fails bench-all bench-selftest bench-selftest-faults own-checks
 
 ci-proofs:
 	$(MAKE) -j1 proofs-ci signoff-function signoff-function-compact
