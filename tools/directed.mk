@@ -20,12 +20,14 @@ DIRECTED_CORE   = $(addprefix $(DIRECTED_RTL)/, \
 DIRECTED_LEAVE_UP_CASES := frame_phy_reset init_phy_reset init_frame_end
 DIRECTED_CORE_CASES     := frame_end nak_exit restart_fields nak_phy_reset nak_in_lanes nak_withdraw answer_take
 DIRECTED_TESTS          := directed-config-resets $(addprefix directed-leave-up-,$(DIRECTED_LEAVE_UP_CASES)) \
-                           $(addprefix directed-core-,$(DIRECTED_CORE_CASES)) directed-nak-departure
+                           $(addprefix directed-core-,$(DIRECTED_CORE_CASES)) directed-nak-departure \
+                           directed-nak-withdraw
 
 .PHONY: directed directed-fails directed-first-fails directed-second-fails $(DIRECTED_TESTS)
 
-# The NAK departure test also runs on the speed grade's copy (tools/fast.mk).
-directed: $(DIRECTED_TESTS) directed-nak-departure-fast
+# The NAK departure and withdrawal tests also run on the speed grade's copy
+# (tools/fast.mk).
+directed: $(DIRECTED_TESTS) directed-nak-departure-fast directed-nak-withdraw-fast
 
 # A run passes only with exit status 0 and its own PASS line.
 directed-config-resets: $(if $(filter $(REPAIR_RTL),$(DIRECTED_RTL)),$(REPAIR_RTL)/.patched)
@@ -65,6 +67,16 @@ directed-nak-departure: $(if $(filter $(REPAIR_RTL),$(DIRECTED_RTL)),$(REPAIR_RT
 	  tests/directed/llb_nak_departure_tb.sv +period_ns=$(NAK_PERIOD) > $(DIRECTED_BUILD)/nak_departure.log 2>&1; \
 	status=$$?; grep -m 5 "^FAIL" $(DIRECTED_BUILD)/nak_departure.log; tail -n 5 $(DIRECTED_BUILD)/nak_departure.log; \
 	test $$status -eq 0 && grep -q "^PASS llb_nak_departure_tb$$" $(DIRECTED_BUILD)/nak_departure.log
+
+# NAK WITHDRAWAL
+# At NAK_PERIOD, like the departure test.
+directed-nak-withdraw: $(if $(filter $(REPAIR_RTL),$(DIRECTED_RTL)),$(REPAIR_RTL)/.patched)
+	@mkdir -p $(DIRECTED_BUILD)
+	@test -f $(DIRECTED_RTL)/llb_bridge.sv || { echo "FAIL llb_nak_withdraw_tb: no $(DIRECTED_RTL)/llb_bridge.sv"; exit 1; }
+	$(DIRECTED_SIM) --timescale 1ns/1ps --seed $(SEED) --top llb_nak_withdraw_tb $(DIRECTED_BRIDGE) \
+	  tests/directed/llb_nak_withdraw_tb.sv +period_ns=$(NAK_PERIOD) > $(DIRECTED_BUILD)/nak_withdraw.log 2>&1; \
+	status=$$?; grep -m 5 "^FAIL" $(DIRECTED_BUILD)/nak_withdraw.log; tail -n 5 $(DIRECTED_BUILD)/nak_withdraw.log; \
+	test $$status -eq 0 && grep -q "^PASS llb_nak_withdraw_tb$$" $(DIRECTED_BUILD)/nak_withdraw.log
 
 # BAD INPUT
 # The frozen RTL carries every defect that the repair mends, so each test

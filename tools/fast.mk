@@ -40,11 +40,15 @@ $(FAST)/hierarchy.v: $(FAST_DESIGN)
 	  --lib $(LAYOUT_LIB_DIR)/fakeregfile_128x64.lib \
 	  -o $@ $(FAST_FILES) > $(FAST)/hierarchy.log 2>&1 || { tail -5 $(FAST)/hierarchy.log; exit 1; }
 
-# NAK DEPARTURE AT 0.800 NS
-# The directed test on the speed grade's copy at its own period, with the
-# clock gates that its patches add.
-.PHONY: directed-nak-departure-fast
+# NAK TESTS AT 0.800 NS
+# The NAK departure and withdrawal tests on the speed grade's copy at its
+# own period, with the clock gates that its patches add.
+.PHONY: directed-nak-departure-fast directed-nak-withdraw-fast
 
 directed-nak-departure-fast: $(FAST_RTL)/.patched
 	@$(MAKE) --no-print-directory directed-nak-departure DIRECTED_RTL=$(FAST_RTL) DIRECTED_BUILD=build/directed-fast \
+	  DIRECTED_MODELS="$(GATED_MODELS)" NAK_PERIOD=$(FAST_PERIOD)
+
+directed-nak-withdraw-fast: $(FAST_RTL)/.patched
+	@$(MAKE) --no-print-directory directed-nak-withdraw DIRECTED_RTL=$(FAST_RTL) DIRECTED_BUILD=build/directed-fast \
 	  DIRECTED_MODELS="$(GATED_MODELS)" NAK_PERIOD=$(FAST_PERIOD)
