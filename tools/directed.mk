@@ -3,8 +3,8 @@
 # names the folder that holds the RTL and its models, so other copies can be
 # run the same way. Every test must fail on the frozen RTL, the NAK
 # departure test and the nak_in_lanes case also on the link-layer repair
-# alone, and the nak_withdraw and answer_take cases also on the first two
-# patches.
+# alone, and the NAK withdrawal test with the nak_withdraw and answer_take
+# cases also on the first two patches.
 DIRECTED_RTL   ?= $(REPAIR_RTL)
 DIRECTED_BUILD ?= build/directed
 DIRECTED_SIM   ?= $(if $(SIM),$(SIM),poppy sim)
@@ -111,9 +111,10 @@ directed-first-fails: $(FIRST_REPAIR_RTL)/.patched
 
 # Release 1.7 carried the first two patches. A control word built in the
 # cycle of a store still took the withdrawn NAK, and an INIT word that
-# arrived as an answer was taken raised a second answer, so the
-# nak_withdraw and answer_take cases must fail there.
-DIRECTED_SECOND_TESTS := directed-core-nak_withdraw directed-core-answer_take
+# arrived as an answer was taken raised a second answer, so the NAK
+# withdrawal test and the nak_withdraw and answer_take cases must fail
+# there.
+DIRECTED_SECOND_TESTS := directed-nak-withdraw directed-core-nak_withdraw directed-core-answer_take
 
 directed-second-fails: $(SECOND_REPAIR_RTL)/.patched
 	@status=0; for test in $(DIRECTED_SECOND_TESTS); do \
