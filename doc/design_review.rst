@@ -15,7 +15,10 @@ of the plan for the speed grade with spare cells and rows L1 to L4 from the
 review of the link-layer repair, which worked cases cycle by cycle through
 the repaired RTL and simulated the first. Row L5 comes from simulation at
 the ports of the repaired databases, and rows L6 and L7 from a review of
-its mend that worked the same way. The last five reviews each
+its mend that worked the same way. Row L8 comes from simulation at the
+ports of release 1.7 and row L9 from a search of the control word path for
+the same fault. A review of their mend, which worked cases cycle by cycle
+and simulated link control alone, found no other. The last five reviews each
 read the plan once against the requirements, the
 implemented RTL and flow and the kit's Liberty and LEF, taking the budgets
 first and then limits and mode changes. The compact review also recomputed
@@ -535,6 +538,31 @@ argument.
      - The specification says which words can leave, and that such a NAK
        is taken as not sent.
      - ``directed-nak-departure`` (NAKs seen after the fall are dropped)
+   * - L8
+     - A NAK that was due when its expected frame was stored still left if
+       the frame in progress ended in the next core cycle. Its pending
+       flag cleared a cycle after the expected sequence moved, so the word
+       built in the cycle of the store carried the new expected sequence
+       with the NAK set. The partner then replayed every outstanding frame
+       of the class after the stored one, although none was lost.
+     - medium
+     - The word's NAK fields and the demand that raises a word take the
+       NAK masked in the cycle of the store. A word already taken still
+       leaves with the old expected sequence and the NAK, and the
+       specification says so.
+     - ``make directed`` (``directed-nak-withdraw`` at 0.909 ns and on the
+       speed grade's copy at 0.800 ns, ``directed-core-nak_withdraw``),
+       both failing on the first two patches in ``directed-second-fails``
+   * - L9
+     - An INIT word with partner seen that arrived in UP in the core cycle
+       in which our answer was taken raised a second answer, because the
+       1,024-row answer gap restarted a cycle later. Two answers then left
+       one or two rows apart.
+     - low
+     - The answer demand is masked in the cycle in which an answer is
+       taken.
+     - ``directed-core-answer_take``, failing on the first two patches in
+       ``directed-second-fails``
 
 The timing preview measured 28.1 to 43.6 ps of hold at the macro inputs at
 FF on the kit-update ECO database, not single picoseconds, because the

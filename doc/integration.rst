@@ -385,3 +385,15 @@ time after a PHY reset, or when the link leaves UP before its NAK has been
 sent. Die, ports, pin shapes and positions, constraints and port budgets
 are unchanged, and the layouts, clock trees, scan chains and views are new.
 The metal revision is again the revision patch on the same spare cells.
+
+NAK withdrawal (release 1.8)
+----------------------------
+
+From release 1.8 a NAK that is due when its expected frame is stored is
+withdrawn unless its control word has already been taken, so no control
+word carries a NAK together with the expected sequence after the stored
+frame. An INIT word that arrives in UP as our answer is taken gets no
+second answer. Die, ports, pin shapes and positions, constraints and port
+budgets are unchanged, and the layouts, clock trees, scan chains and views
+are new. The metal revision is again the revision patch on the same spare
+cells of the new compact layout.

@@ -1421,6 +1421,14 @@ queued when the link leaves UP. The four lane FIFOs are written and read
 together, so lane 0 stands for the row. This adds 20 flops, and the three
 databases were laid out again as for release 1.6.
 
+Release 1.8 adds a third patch, ``eco/nak_withdraw.patch``, to link
+control. A due NAK clears one cycle after the expected sequence of its
+class moves, so the control word fields and the demand that raises a word
+take it masked in the cycle of the store. The INIT answer demand is masked
+in the cycle in which an answer is taken, because the answer gap restarts
+one cycle later. The patch adds gates only, and the three databases were
+laid out again from synthesis with the flow unchanged.
+
 Two settings of the compact route change with the new placement. The
 router's first call ends after 24 iterations, since a few vias of
 neighbouring macro pins on one M5 track are routed again without the pin
