@@ -12,10 +12,11 @@ $(COMPACT_STAGES): private export SET_RC_TCL = $(KIT_UPDATE)/setRC.tcl
 $(COMPACT_STAGES): private export RCX_RULES = $(KIT_UPDATE)/rcx_patterns.rules
 
 # FLOORPLAN
-# The outline is sized from the derivative's netlist at 65% starting
-# utilization, macros counted, with the released margins, grid and aspect.
-# Pins keep the released order on each edge.
+# The die is the slot's, with the released margins and grid, and the
+# synthesized netlist must fill its core to the starting utilization or
+# more, macros counted. Pins keep the released order on each edge.
 $(COMPACT_STAGES): private export CORE_UTILIZATION = 65
+$(COMPACT_STAGES): private export DIE_SIZE = $(COMPACT_DIE_SIZE)
 $(COMPACT_STAGES): private export CORE_SIZE =
 $(COMPACT_STAGES): private export RECEIVE_TIERS = 1
 $(COMPACT_STAGES): private export RECEIVE_TIER_CHANNEL = 4.32
@@ -84,7 +85,8 @@ $(COMPACT_STAGES): private export DRT_REPAIR_ROUNDS = 3
 $(COMPACT_STAGES): private export DRT_END_ITERATION = 24
 
 # CHECKS
-# The outline that 65% gives the synthesized netlist, and the placed
-# utilization (macros counted) that the repaired placement may reach.
+# The slot's die, which 65% gave the first synthesized netlist and the
+# floorplan now takes as fixed, and the placed utilization (macros counted)
+# that the repaired placement may reach.
 COMPACT_DIE_SIZE = 173.232 88.560
 COMPACT_MAX_PLACED_UTILIZATION = 78

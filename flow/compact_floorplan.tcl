@@ -8,10 +8,10 @@ link_design $::env(DESIGN_NAME)
 set block [ord::get_db_block]
 
 # DIE SIZE
-# The core holds the synthesized cells and the macros at no less than the
-# starting utilization. The core height is rounded to whole row steps, and
-# the width rounded down to whole site steps, so the utilization never falls
-# below the target.
+# The die is the compact slot's, fixed since its first release, because the
+# chip places four bridges in slots of that size with the pins where they
+# are. The core is the die less the margin, and the outline check holds the
+# utilization that the netlist gives at 65% or above.
 set cell_area  0.0
 set macro_area 0.0
 set macros {}
@@ -26,15 +26,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+lassign $::env(DIE_SIZE) die_width die_height
 set margin      $::env(CORE_MARGIN)
-set aspect      $::env(CORE_ASPECT_RATIO)
-set die_height  [expr {(2 * $margin * (1 + $aspect) + sqrt(pow(2 * $margin * (1 - $aspect), 2) + 4 * $aspect * $core_target)) / 2}]
-set core_height [expr {round(($die_height - 2 * $margin) / $::env(CORE_STEP_Y)) * $::env(CORE_STEP_Y)}]
-set core_width  [expr {floor($core_target / $core_height / $::env(CORE_STEP_X)) * $::env(CORE_STEP_X)}]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 
 puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2 (%d)" $cell_area $macro_area [llength $macros]]
 puts [format "FLOORPLAN die %.3f x %.3f um (%.1f um2, aspect %.2f), core %.3f x %.3f um, utilization %.2f %%" \
