@@ -845,13 +845,16 @@ released flow.
 Outline
 ~~~~~~~
 
-The floorplan stage sizes the core from the derivative's own netlist at 65%
-starting utilization, macros counted. In run compact-dev2 the netlist holds
-4,195.7 um2 of cells and the macros 5,056.1 um2, so the core needs 14,234
-um2. The stage takes the height of a 2:1 die with the released 2.16 um
-margin, rounds the core height to whole steps of 2.16 um and rounds the
-width down to whole steps of 0.432 um, so that the utilization cannot fall
-below 65%. That gives a core of 168.912 x 84.240 um.
+The core was sized from the derivative's first netlist at 65% starting
+utilization, macros counted. In run compact-dev2 the netlist holds 4,195.7
+um2 of cells and the macros 5,056.1 um2, so the core needs 14,234 um2. We
+took the height of a 2:1 die with the released 2.16 um margin, rounded the
+core height to whole steps of 2.16 um and rounded the width down to whole
+steps of 0.432 um, so that the utilization cannot fall below 65%. That
+gives a core of 168.912 x 84.240 um. The chip places four bridges in slots
+of this die, so from release 1.8 the floorplan stage takes the die as
+fixed, and a later netlist must fill the same core to 65% or more (65.17%
+with the third repair patch).
 
 .. list-table::
    :header-rows: 1

@@ -469,3 +469,13 @@ commit that it was made from and its record.
      - 0 router, 0 deck markers outside the stock rules
      - compact 33,245 cells with 336 spares and 2,696 hold cells (1,421 at macro inputs); speed grade 32,650 cells, 1,260 hold cells
      - `Release 1.7 <release_1_7.rst>`_
+   * - nak-withdraw-1.8, nak-withdraw-fast-1.8, nak-withdraw-second-1.8, nak-withdraw-review, nak-withdraw-layout-1, nak-withdraw-layout-2
+     - 67d4bf5 to 408b10c, main build folder
+     - directed tests on the repaired copy, the speed grade's copy and the first two patches; a review of the mend with a link-control bench; the compact derivative, the speed grade and the metal revision to GDS with the sign-off's slack and electrical groups
+     - +15.8 and +20.9 compact, +17.4 and +22.0 speed grade at 0.800 ns (sign-off, SS)
+     - 0
+     - +8.1 and +8.4 compact, +5.3 and +4.5 speed grade (FF)
+     - 0
+     - 0 router markers
+     - the NAK withdrawal test failing on the first two patches (50 of 2,736 exchanges) and passing at both periods; compact 2,255 hold cells (1,016 at macro inputs) on the slot die, after a first layout whose die came out one site step too wide
+     - `NAK withdrawal <nak_withdraw.rst>`_
