@@ -19,6 +19,15 @@ those of the run table in ``runs/README.rst``.
      - Compact
      - Speed grade
      - Metal revision
+   * - 1.8
+     - (this release)
+     - 80c6e64
+     - 28
+     - 29
+     - 29
+     - 28
+     - 28
+     - 29
    * - 1.7
      - d54e4fd
      - 790da21
@@ -109,6 +118,52 @@ those of the run table in ``runs/README.rst``.
      - n/a
      - n/a
      - n/a
+
+Release 1.8
+-----------
+
+Release 1.8 (this commit, signed off at 80c6e64) withdraws a due
+NAK whose expected frame is stored before its control word is taken, with
+a third patch of the frozen RTL, ``eco/nak_withdraw.patch``, applied after
+the other two. The compact derivative, the speed grade and the metal
+revision carry all three patches, were laid out again, and are the
+databases that we hand over. The frozen, kit-update ECO and clock-gated
+databases are rebuilt as they were, and their DEFs equal release 1.7's.
+
+- A control word built in the cycle in which the expected frame of a class
+  is stored no longer carries that class's due NAK with the new expected
+  sequence. A word taken before the store still leaves with the old
+  sequence and the NAK.
+- An INIT word that arrives in UP in the cycle in which our answer is
+  taken no longer raises a second answer.
+- The interface specification's Replay section withdraws only a NAK not
+  yet taken into a control word, and says that a taken one still leaves
+  (design review rows L8 and L9).
+- The directed NAK withdrawal test runs at 0.909 ns on the repaired copy
+  and at 0.800 ns on the speed grade's copy, and fails on the first two
+  patches, as do the link core test's new ``nak_withdraw`` and
+  ``answer_take`` cases (``runs/nak_withdraw.rst``).
+- The compact floorplan takes the slot's die, 173.232 x 88.560 um, as
+  fixed. Sized from the new netlist at 65% it would have been one site
+  step wider.
+
+``make signoff`` gave SIGNOFF PASS on all six (28, 29, 29, 28, 28 and 29
+checks) in 96 minutes (runs signoff-frozen-1.8 to signoff-metal-1.8,
+``runs/release_1_8.rst``). The frozen, kit-update ECO and clock-gated
+figures equal those of release 1.7. Against release 1.7, setup at SS fell
+from +34.1 to +20.9 ps on the compact derivative and the metal revision
+and from +25.7 to +22.0 ps on the speed grade, and hold at FF moved from
++8.1 to +8.4 ps, +8.1 to +8.6 ps and +4.4 to +4.5 ps, with the new
+placements. The compact derivative's hold cells at macro inputs fell from
+1,421 to 1,016, under the plan's 1,241. The release bars ran on the three
+repaired databases, one by one. The speed grade passed, and the compact
+derivative and the metal revision miss the mutant bar there with 25 of 30
+(bar 26), without the extra bench, with the survivors of release 1.7, and
+pass every other release bar. The frozen, kit-update ECO and clock-gated
+databases were not run again. ``make handoff``
+wrote the three repaired view sets, each passing its 88 model rows, and
+both bad inputs were refused. CI (``.ci/run``) passed with an empty HOME in a
+clean clone of 80c6e64 in 10 min 37 s.
 
 Release 1.7
 -----------

@@ -479,3 +479,13 @@ commit that it was made from and its record.
      - 0 router markers
      - the NAK withdrawal test failing on the first two patches (50 of 2,736 exchanges) and passing at both periods; compact 2,255 hold cells (1,016 at macro inputs) on the slot die, after a first layout whose die came out one site step too wide
      - `NAK withdrawal <nak_withdraw.rst>`_
+   * - flow-1.8, eco-1.8, gated-1.8, compact-1.8, fast-1.8, metal-1.8, signoff-frozen-1.8 to signoff-metal-1.8, release-1.8, handoff-1.8, latency-compact-1.8, latency-fast-1.8
+     - 80c6e64, clean clone beside the locked limits and testbench (release 1.8); latency runs in the main build folder at 80c6e64
+     - GDS of six databases, whole sign-off (six PASS), release bars of the three repaired databases and their views with the model check; acknowledgement to replay 9 cycles on the compact and speed grade RTL
+     - +39.2 frozen, +29.2 ECO, +31.6 gated, +20.9 compact, +22.0 speed grade at 0.800 ns, +20.9 metal (sign-off, SS)
+     - 0
+     - +7.4 frozen, +7.5 ECO and gated, +8.4 compact, +8.6 metal, +4.5 speed grade (FF)
+     - 0
+     - 0 router, 0 deck markers outside the stock rules
+     - compact 33,117 cells with 336 spares and 2,255 hold cells (1,016 at macro inputs); speed grade 32,446 cells, 1,225 hold cells
+     - `Release 1.8 <release_1_8.rst>`_

@@ -16,19 +16,19 @@ llb_bridge,timed_endpoints,40786
 llb_bridge,wire_length_um,251291
 llb_bridge_compact,bench_rx_payload_mbps,33761
 llb_bridge_compact,bench_tx_payload_mbps,34075
-llb_bridge_compact,cell_area_um2,5486.73
+llb_bridge_compact,cell_area_um2,5473.05
 llb_bridge_compact,core_area_um2,14229.1
 llb_bridge_compact,die_area_um2,15341.4
 llb_bridge_compact,excepted_endpoints,2098
 llb_bridge_compact,exceptions,55
-llb_bridge_compact,hold_slack_ns,0.008104
+llb_bridge_compact,hold_slack_ns,0.008366
 llb_bridge_compact,max_delays_ns,0.909
 llb_bridge_compact,period_ns,0.909
-llb_bridge_compact,power_mw,92.2471
-llb_bridge_compact,setup_slack_ns,0.034078
-llb_bridge_compact,synth_cells,26944
+llb_bridge_compact,power_mw,92.336
+llb_bridge_compact,setup_slack_ns,0.020945
+llb_bridge_compact,synth_cells,27041
 llb_bridge_compact,timed_endpoints,41102
-llb_bridge_compact,wire_length_um,249496
+llb_bridge_compact,wire_length_um,246984
 llb_bridge_eco,bench_rx_payload_mbps,33761
 llb_bridge_eco,bench_tx_payload_mbps,34075
 llb_bridge_eco,cell_area_um2,5699.88
@@ -46,19 +46,19 @@ llb_bridge_eco,timed_endpoints,40786
 llb_bridge_eco,wire_length_um,256444
 llb_bridge_fast,bench_rx_payload_mbps,33504
 llb_bridge_fast,bench_tx_payload_mbps,34075
-llb_bridge_fast,cell_area_um2,5551.8
+llb_bridge_fast,cell_area_um2,5509.83
 llb_bridge_fast,core_area_um2,14229.1
 llb_bridge_fast,die_area_um2,15341.4
 llb_bridge_fast,excepted_endpoints,2098
 llb_bridge_fast,exceptions,55
-llb_bridge_fast,hold_slack_ns,0.004376
+llb_bridge_fast,hold_slack_ns,0.004503
 llb_bridge_fast,max_delays_ns,0.8
 llb_bridge_fast,period_ns,0.8
-llb_bridge_fast,power_mw,94.6134
-llb_bridge_fast,setup_slack_ns,0.025672
-llb_bridge_fast,synth_cells,27224
+llb_bridge_fast,power_mw,94.6389
+llb_bridge_fast,setup_slack_ns,0.021995
+llb_bridge_fast,synth_cells,27195
 llb_bridge_fast,timed_endpoints,41118
-llb_bridge_fast,wire_length_um,252419
+llb_bridge_fast,wire_length_um,246570
 llb_bridge_gated,bench_rx_payload_mbps,33761
 llb_bridge_gated,bench_tx_payload_mbps,34075
 llb_bridge_gated,cell_area_um2,5701.42
@@ -76,16 +76,16 @@ llb_bridge_gated,timed_endpoints,40858
 llb_bridge_gated,wire_length_um,257264
 llb_bridge_metal,bench_rx_payload_mbps,33761
 llb_bridge_metal,bench_tx_payload_mbps,34075
-llb_bridge_metal,cell_area_um2,5486.73
+llb_bridge_metal,cell_area_um2,5473.05
 llb_bridge_metal,core_area_um2,14229.1
 llb_bridge_metal,die_area_um2,15341.4
 llb_bridge_metal,excepted_endpoints,2098
 llb_bridge_metal,exceptions,55
-llb_bridge_metal,hold_slack_ns,0.008104
+llb_bridge_metal,hold_slack_ns,0.00858
 llb_bridge_metal,max_delays_ns,0.909
 llb_bridge_metal,period_ns,0.909
-llb_bridge_metal,power_mw,92.2478
-llb_bridge_metal,setup_slack_ns,0.034078
-llb_bridge_metal,synth_cells,27237
+llb_bridge_metal,power_mw,92.3365
+llb_bridge_metal,setup_slack_ns,0.020941
+llb_bridge_metal,synth_cells,26873
 llb_bridge_metal,timed_endpoints,41102
-llb_bridge_metal,wire_length_um,249751
+llb_bridge_metal,wire_length_um,247227
