@@ -20,7 +20,7 @@ those of the run table in ``runs/README.rst``.
      - Speed grade
      - Metal revision
    * - 1.8
-     - (this release)
+     - 988ca62
      - 80c6e64
      - 28
      - 29
@@ -122,7 +122,7 @@ those of the run table in ``runs/README.rst``.
 Release 1.8
 -----------
 
-Release 1.8 (this commit, signed off at 80c6e64) withdraws a due
+Release 1.8 (commit 988ca62, signed off at 80c6e64) withdraws a due
 NAK whose expected frame is stored before its control word is taken, with
 a third patch of the frozen RTL, ``eco/nak_withdraw.patch``, applied after
 the other two. The compact derivative, the speed grade and the metal
