@@ -163,7 +163,8 @@ pass every other release bar. The frozen, kit-update ECO and clock-gated
 databases were not run again. ``make handoff``
 wrote the three repaired view sets, each passing its 88 model rows, and
 both bad inputs were refused. CI (``.ci/run``) passed with an empty HOME in a
-clean clone of 80c6e64 in 10 min 37 s.
+clean clone of 80c6e64 in 10 min 37 s, and of 1dc935b, the commit that
+names the release, in 8 min 17 s.
 
 Release 1.7
 -----------

@@ -164,4 +164,6 @@ CI
 commit signed off, in 10 min 37 s, with the NAK withdrawal tests and their
 bad inputs among its checks. An earlier clean run of 80c6e64's ancestor
 94bd477 failed in the compact checks on the die one site step too wide,
-which 408b10c mends (``runs/nak_withdraw.rst``).
+which 408b10c mends (``runs/nak_withdraw.rst``). It passed again in a
+clean clone of 1dc935b, the commit that names the release in the README,
+in 8 min 17 s.
